@@ -1,0 +1,281 @@
+Catnip-ITM plan
+===============
+
+Catnip-ITM is the SDR-to-HDR inverse tone mapper of a broadcast format converter. It takes
+BT.709 video at 10 bit, splits linear luma into a base layer and a detail layer with a 5x5
+guided filter, expands the base layer with a global curve and local gains computed from
+the previous frame's statistics, boosts the detail, scales chroma by the luma ratio and
+encodes HLG BT.2100 at 12 bit. It runs at one pixel per clock at 1.08 GHz, with a fixed
+latency of four line periods plus D cycles. The port behaviour is in doc/interface.rst.
+
+The block is one level, ``catnip_itm``, hardened flat in ASAP7 with 13 SRAM macros.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (module)
+     - function
+   * - input stage ``catnip_input_stage``
+     - input registers, packet parser, acknowledge queue, frame timing with phantom rows
+       and cadence check, parameter registers (pending and active), region geometry,
+       luma linearization
+   * - line buffer 1 ``catnip_line_buffer`` (5 x ``catnip_sram_2048x39``)
+     - four stored rows of (linear luma 14 bit, chroma 10 bit)
+   * - guided filter ``catnip_guided_filter``
+     - first box (``catnip_box5`` over I, q and q squared), moments (``catnip_moments``),
+       coefficient divider (``catnip_array_divider``), (a, b) coding, line buffer 2
+       (``catnip_line_buffer``, 4 x ``catnip_sram_2048x39``), second box over a and b,
+       base and detail
+   * - highlight segmentation ``catnip_highlight_seg`` (4 x ``catnip_sram_256x64``)
+     - region index, per-region 8-bin base histogram, highlight count, sum and peak,
+       read-modify-write into the accumulating statistics set; clearing after reset
+   * - calculator ``catnip_calculator``
+     - in the calculator window: global histogram, thresholded histogram projection to a
+       9-knot curve, per-region gains, clearing of the set that it read
+   * - expander ``catnip_expander``
+     - bilinear local gain, curve, detail boost, peak scaling, HLG encoding, luma ratio by
+       a second ``catnip_array_divider``, chroma scaling, output formatter merging
+       acknowledges
+   * - wrappers
+     - ``catnip_sram_2048x39``, ``catnip_sram_256x64``, ``catnip_clock_gate``,
+       ``catnip_clock_mux``, ``catnip_reset_sync``
+
+Function
+--------
+
+This section fixes every value that reaches the output. All quantities are integers.
+``>>`` is an arithmetic shift right (floor), ``clamp(x, lo, hi)`` limits x to [lo, hi],
+and ``round(x)`` of a real number is ``floor(x + 0.5)``. Tables are computed once from
+the formulas given here by model/catnip/tables.py, which also writes the generated
+SystemVerilog package rtl/catnip_tables_pkg.sv.
+
+Positions
+~~~~~~~~~
+
+For a frame with active W, H and P, row ``n`` (0 to H+3) of the input timing carries
+input row ``n`` for ``n < H``; rows H to H+3 are phantom rows. A row index outside the
+picture is clamped to [0, H-1] and a column index to [0, W-1] wherever a window reaches
+outside (border replication). Every 5x5 window thus holds 25 samples.
+
+Linearization
+~~~~~~~~~~~~~
+
+The 10-bit luma code ``y`` becomes linear luma ``I`` (14 bit, 16383 = SDR white) by a
+65-knot piecewise-linear table:
+
+- ``LIN[k] = round(16383 * bt709_inverse(clamp((16k - 64) / 876, 0, 1)))`` for k = 0 to 64,
+  where ``bt709_inverse(e) = e / 4.5`` for ``e < 0.081`` and
+  ``((e + 0.099) / 1.099) ** (1 / 0.45)`` otherwise;
+- ``k = y >> 4``, ``f = y & 15``;
+- ``I = LIN[k] + (((LIN[k+1] - LIN[k]) * f + 8) >> 4)``.
+
+Chroma codes are carried unchanged to the expander.
+
+Guided filter
+~~~~~~~~~~~~~
+
+The guided filter is self-guided (guide and input are both I), with a 5x5 window, as in
+"Implement Detail Enhancement Algorithm on FPGA for Real-Time and Energy-Efficient Embedded
+Systems", section II, equations 1 to 3.
+
+First box, for each pixel (r, c), over the 25 clamped samples of its window:
+
+- ``q = min((I + 16) >> 5, 511)`` (the rounded guide, 9 bit);
+- ``S_I = sum(I)`` (19 bit), ``S_q = sum(q)`` (14 bit), ``S_qq = sum(q * q)`` (23 bit).
+
+Moments and coefficient a (8 bit, 8 fraction bits, saturating below 1.0):
+
+- ``V = 25 * S_qq - S_q * S_q`` (28 bit, never negative);
+- ``E = 625 * epsilon`` (26 bit), with epsilon from the regularization packet (at least 1);
+- ``a = floor(256 * V / (V + E))``, in 0 to 255, computed by a restoring array divider;
+- ``m = (S_I * 5243 + 65536) >> 17`` (the window mean of I, 14 bit);
+- ``b = m - ((a * m + 128) >> 8)`` (14 bit), computed from the coded a.
+
+Coefficient code, 19 bit per pixel in line buffer 2: ``{a[7:0], B[10:0]}``. B is b in a
+floating-point form that is exact below 256 (DR-4):
+
+- if ``b < 256``: ``B = b`` (exponent 0);
+- else with ``e = floor(log2(b)) - 7`` (1 to 6): the mantissa is ``u = b - 256`` for
+  e = 1 and ``u = ((b + 2^(e-2)) >> (e-1)) - 256`` for e >= 2 (rounded); if u = 256, then
+  u = 0 and e = e + 1; ``B = {e[2:0], u[7:0]}``;
+- decoding: ``e = 0`` gives ``b' = u``; otherwise ``b' = (256 + u) << (e - 1)``.
+
+The largest b is 16383, which codes as e = 6, u = 256 (rounded) and so e = 7, u = 0, that
+is ``b' = 16384``. Its relative error is at most 1/512.
+
+Second box, for each pixel over the clamped window of coded coefficients:
+
+- ``S_a = sum(a)`` (13 bit), ``S_b = sum(b')`` (19 bit);
+- ``base = clamp(((S_a * I + 256 * S_b) * 5243 + 2^24) >> 25, 0, 16383)``, with I the
+  centre pixel's linear luma;
+- ``detail = I - base`` (signed, 15 bit).
+
+Highlight segmentation
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each base-layer pixel of frame f, in its region (doc/interface.rst, "Region statistics
+and gains"):
+
+- histogram bin ``base >> 11`` (8 bins) is incremented;
+- if ``base >= T`` (the highlight threshold active in frame f): highlight count +1,
+  highlight sum + base;
+- region peak = max(region peak, base), over all pixels of the region.
+
+Record per region (190 of 192 bits, 18-bit fields; none saturates for any accepted frame
+size, since a region holds at most 352 x 518 = 182,336 pixels):
+
+- word 0: ``{sum[9:0], bin2, bin1, bin0}``;
+- word 1: ``{sum[19:10], bin5, bin4, bin3}``;
+- word 2: ``{2'b00, sum[31:20], peak[13:0], count[17:0], bin6}``.
+
+Bin 7 is not
+stored: it is the region's pixel count less the sum of bins 0 to 6 (DR-5). Word k of region
+r is in memory ``(3r + k) mod 2`` of the set at address ``(3r + k) >> 1``. A set holds up to
+170 regions.
+
+Calculator
+~~~~~~~~~~
+
+After frame f, for each region r in index order (``r = row * REGION_COLS + column``), with
+its pixel count ``N_r``:
+
+- ``bin7 = N_r - (bin0 + ... + bin6)``; the global histogram ``G[k]`` adds each bin;
+  the global peak is the maximum of the region peaks;
+- if the highlight count is 0, ``g_r = 256``; otherwise
+  ``mean = floor(sum / count)``, ``share = floor(count * 256 / N_r)``,
+  ``g_r = min(1023, 256 + (((mean - T) * share) >> 12))``, with T the threshold active in
+  frame f. g_r is a gain with 8 fraction bits (256 = 1.0).
+
+Then the curve, by thresholded histogram projection (reference, section II):
+
+- ``occupied[k] = G[k] > (W * H) >> 6``; ``cum[0] = 0``, ``cum[k+1] = cum[k] + occupied[k]``;
+  ``n = cum[8]``;
+- if n = 0: ``proj[k] = 2048 k``; otherwise
+  ``proj[k] = (((cum[k] * R[n]) >> 4) + 2048 k + 1) >> 1`` with ``R[n] = round(2^18 / n)``;
+- ``s = min(16383, floor((16383 << 12) / max(peak, 4096)))``;
+- knots ``K[k] = min(16384, (proj[k] * s + 2048) >> 12)`` for k = 0 to 8.
+
+The calculator writes the gains and knots into shadow registers and clears the words it
+read. The shadow becomes active at the next accepted start of frame if the pass finished.
+After reset ``K[k] = 2048 k`` and every ``g_r = 256``.
+
+Expander
+~~~~~~~~
+
+For each output pixel (r, c) with base, detail, I and chroma ``C`` (10 bit):
+
+1. Curve: ``k = base >> 11``, ``f = base & 2047``,
+   ``v_c = K[k] + (((K[k+1] - K[k]) * f + 1024) >> 11)``.
+2. Local gain, bilinear between region centres. With ``u = c - (RW >> 1)``: if ``u < 0``
+   then ``j = 0, fx = 0``; else ``j = floor(u / RW)``, ``fx = ((u mod RW) * RRW) >> 8``
+   with ``RRW = floor(65536 / RW)``; if ``j >= REGION_COLS - 1`` then
+   ``j = REGION_COLS - 1, fx = 0``. Rows likewise give ``i`` and ``fy`` from r, RH, 8 and
+   ``RRH = floor(65536 / RH)``. Then per region column ``gv[j] = g[i][j] +
+   (((g[i+1][j] - g[i][j]) * fy + 128) >> 8)`` (the second term is 0 when fy = 0) and
+   ``g = gv[j] + (((gv[j+1] - gv[j]) * fx + 128) >> 8)`` (likewise).
+3. ``e = (v_c * g + 128) >> 8``.
+4. ``d = (detail * detail_gain) >> 4`` (signed).
+5. ``Y = min(65535, (max(e + d, 0) * peak + 2048) >> 12)``.
+6. HLG: ``Yh = HLG(Y)`` (0 to 3504); output luma ``256 + Yh``.
+7. SDR luma code recovered from I: ``v = INV709(I)`` (64 to 940).
+8. Ratio with 8 fraction bits: ``R = 256`` if ``v < 80``, else
+   ``R = min(4095, floor((Yh << 6) / (v - 64)))``.
+9. Chroma: the ratio of the even column of each pair scales both Cb (even) and Cr (odd)
+   of the pair: ``C_out = clamp(2048 + (((C - 512) * R_even + 32) >> 6), 0, 4095)``.
+
+Log-segment tables. ``HLG`` (16-bit input) and ``INV709`` (14-bit input) are
+piecewise-linear over segments of 1/8 octave:
+
+- for ``x < 8``: index ``x``, no interpolation (``f = 0``, ``fb = 0``);
+- otherwise ``p = floor(log2(x))``, ``fb = p - 3``, ``idx = 8 + 8*(p-3) + ((x >> fb) & 7)``,
+  ``f = x & (2^fb - 1)``;
+- knot positions ``X[i] = i`` for i < 8 and ``X[8 + 8j + s] = (8 + s) << j``; the last
+  knot sits at ``2^N``;
+- value ``T[idx] + (((T[idx+1] - T[idx]) * f + 2^(fb-1)) >> fb)`` (for ``fb = 0``,
+  ``T[idx]``).
+- ``HLG``: N = 16, 113 knots, ``T[i] = round(3504 * hlg_oetf(min(X[i] / 65535, 1)))`` with
+  the BT.2100 HLG OETF (a = 0.17883277, b = 0.28466892, c = 0.55991073).
+- ``INV709``: N = 14, 97 knots, ``T[i] = round(64 + 876 * bt709_oetf(min(X[i] / 16383, 1)))``
+  with ``bt709_oetf(L) = 4.5 L`` for ``L < 0.018`` and ``1.099 L^0.45 - 0.099`` otherwise.
+
+Output TDATA is ``{C_out[11:0], 256 + Yh}``.
+
+Timing and pipeline
+-------------------
+
+Output pixel (r, c) needs input rows up to r+4 (two 5x5 boxes in cascade), so the
+latency is ``L = 4P + D`` with ``D = 143`` cycles, within the specification's 160. The
+depths of the units add up to D; the expander's output formatter holds the balance.
+
+Unit interfaces
+---------------
+
+Every unit runs on ``clk`` (the clock mux output) with the synchronous active-high reset
+``rst`` from ``catnip_reset_sync``. Units that gate clocks take ``test_enable`` (the
+``scan_en`` port). Positions travel with the data as a sideband, so no unit keeps its own
+copy of the frame timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+   * - input stage to line buffer 1
+     - ``slot_valid``, ``slot_row[12:0]`` (n, 0 to H+3), ``slot_col[11:0]``,
+       ``slot_sol``, ``slot_eol``, ``slot_data[23:0]`` = ``{chroma[9:0], I[13:0]}``
+   * - line buffer (both)
+     - in: ``in_valid``, ``in_row``, ``in_col``, ``in_sol``, ``in_eol``, ``in_data[WIDTH-1:0]``;
+       out: the same sideband delayed by the buffer, and ``out_rows[5*WIDTH-1:0]``, rows
+       n-4 (bits [WIDTH-1:0]) to n (the live row, top bits), unclamped
+   * - guided filter to segmentation and expander
+     - ``base_valid``, ``base_row[11:0]`` (r), ``base_col[11:0]``, ``base_sol``,
+       ``base_eol``, ``base_value[13:0]``, ``base_detail[14:0]`` (signed),
+       ``base_luma[13:0]`` (I), ``base_chroma[9:0]``; valid only for 0 <= r < H
+   * - input stage to all
+     - active parameters: ``frame_width``, ``frame_height``, ``epsilon``, ``detail_gain``,
+       ``threshold``, ``peak_level``; region geometry ``region_width[8:0]``,
+       ``region_height[8:0]``, ``region_width_recip[12:0]`` (RRW),
+       ``region_height_recip[16:0]`` (RRH); ``frame_parity``; pulses ``frame_start`` (an
+       accepted start of frame), ``calc_start`` (the calculator window opens)
+   * - input stage to expander
+     - acknowledge beats ``ack_valid``, ``ack_data[23:0]``, ``ack_last``, timed so that
+       they leave the output at ``h + k + L``
+   * - calculator to segmentation
+     - memory access to the closed set: ``calc_mem_read``, ``calc_mem_write``,
+       ``calc_mem_select`` (memory 0 or 1 of the set), ``calc_mem_address[7:0]``; write
+       data is always 0 (clearing); ``calc_mem_rdata[63:0]`` returns 3 cycles after the read
+   * - calculator to expander
+     - active tables ``curve_knots`` (9 x 15 bit) and ``region_gains``
+       (``8 * REGION_COLS`` x 10 bit, index ``row * REGION_COLS + column``)
+
+Memories
+--------
+
+Line buffer 1: five ``fakeram7_2048x39`` act as one 195-bit word. Word w holds columns 2w
+and 2w+1 of the four stored rows, 24 bits a pixel (192 bits used). Each word is read on
+an even cycle of the line and rewritten, shifted by one row with the new row in, on an odd
+cycle. 2,048 words hold 4,096 columns.
+
+Line buffer 2: four ``fakeram7_2048x39`` act as one 156-bit word of 2 columns x 4 rows of
+19-bit coefficient codes (152 bits used), with the same scheme.
+
+Statistics: two sets of two ``fakeram_256x64``. Frame f accumulates into set ``f mod 2``
+(f counts accepted starts of frame from 0), while the calculator reads and clears the
+other one after the previous frame.
+
+Every SRAM input and output is registered next to the macro pins.
+
+Clocks, reset and test
+----------------------
+
+``vclk`` and ``scan_clk`` meet in ``catnip_clock_mux``, which selects ``scan_clk`` when
+``test_mode & scan_en``. ``rst_n`` passes ``catnip_reset_sync`` (two flip-flops); every
+control register uses the synchronous internal reset. In test mode (``test_mode`` = 1)
+the pin drives the internal reset directly. Clock gates (``catnip_clock_gate``, the kit's
+ICG with test enable ``scan_en``) serve the parameter registers, the calculator, the
+shadow and active tables and the statistics accumulators. The internal reset opens every
+gate, so a synchronous reset always reaches the registers behind it (DR-3). Every flip-flop
+is a scan flip-flop, in 8 chains balanced by length, stitched by location after placement.
