@@ -61,15 +61,16 @@ def package_text():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true",
-                        help="fail if the committed package differs from the tables")
+                        help="fail if the package file differs from the tables")
+    parser.add_argument("--output", type=pathlib.Path, default=PACKAGE_PATH)
     arguments = parser.parse_args()
     text = package_text()
     if arguments.check:
-        if not PACKAGE_PATH.exists() or PACKAGE_PATH.read_text() != text:
-            print(f"{PACKAGE_PATH.relative_to(REPOSITORY)} is out of date: run {COMMAND}")
+        if not arguments.output.exists() or arguments.output.read_text() != text:
+            print(f"{arguments.output} is out of date: run {COMMAND}")
             return 1
         return 0
-    PACKAGE_PATH.write_text(text)
+    arguments.output.write_text(text)
     return 0
 
 
