@@ -1,0 +1,307 @@
+module catnip_gain_interp #(
+  parameter int REGION_COLS = 16
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          frame_start,
+  input  logic [8:0]                    region_width,
+  input  logic [8:0]                    region_height,
+  input  logic [13:0]                   region_width_recip,
+  input  logic [16:0]                   region_height_recip,
+  input  logic [8*REGION_COLS*10-1:0]   region_gains,
+  input  logic                          in_valid,
+  input  logic                          in_sol,
+  input  logic                          in_eol,
+  output logic [9:0]                    out_gain
+);
+
+  localparam int COLUMN_WIDTH = $clog2(REGION_COLS);
+  localparam logic [COLUMN_WIDTH-1:0] LAST_COLUMN = COLUMN_WIDTH'(REGION_COLS - 1);
+
+  logic [9:0] gains [8][REGION_COLS];
+
+  for (genvar row = 0; row < 8; row++) begin : g_row
+    for (genvar column = 0; column < REGION_COLS; column++) begin : g_column
+      assign gains[row][column] = region_gains[10 * (row * REGION_COLS + column) +: 10];
+    end
+  end
+
+  // row triggers: row 0 two cycles after the start of frame, row r+1 after the last pixel of row r
+  logic [1:0] start_delay_q;
+  logic       row_init;
+  logic       row_step_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_delay_q <= '0;
+      row_step_q <= 1'b0;
+    end else begin
+      start_delay_q <= {start_delay_q[0], frame_start};
+      row_step_q <= in_valid && in_eol;
+    end
+  end
+
+  assign row_init = start_delay_q[1];
+
+  // vertical position of the next row: u = r - (RH >> 1), region row i, remainder u mod RH
+  logic        row_before_q;
+  logic [7:0]  row_lead_q;
+  logic [2:0]  row_index_q;
+  logic [8:0]  row_remainder_q;
+  logic [15:0] row_accumulator_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_before_q <= 1'b1;
+      row_lead_q <= '0;
+      row_index_q <= '0;
+      row_remainder_q <= '0;
+      row_accumulator_q <= '0;
+    end else if (row_init) begin
+      row_before_q <= region_height[8:1] != 8'd0;
+      row_lead_q <= region_height[8:1];
+      row_index_q <= '0;
+      row_remainder_q <= '0;
+      row_accumulator_q <= '0;
+    end else if (row_step_q) begin
+      if (row_before_q) begin
+        row_lead_q <= row_lead_q - 8'd1;
+        row_before_q <= row_lead_q != 8'd1;
+      end else if (row_remainder_q == region_height - 9'd1) begin
+        row_remainder_q <= '0;
+        row_accumulator_q <= '0;
+        if (row_index_q != 3'd7) begin
+          row_index_q <= row_index_q + 3'd1;
+        end
+      end else begin
+        row_remainder_q <= row_remainder_q + 9'd1;
+        row_accumulator_q <= 16'(row_accumulator_q + region_height_recip);
+      end
+    end
+  end
+
+  // row selects and vertical fraction, static while a row is filled
+  logic [2:0] low_row_q;
+  logic [2:0] high_row_q;
+  logic [7:0] row_fraction_q;
+
+  always_ff @(posedge clk) begin
+    low_row_q <= row_index_q;
+    if (row_index_q == 3'd7) begin
+      high_row_q <= 3'd7;
+    end else begin
+      high_row_q <= row_index_q + 3'd1;
+    end
+    if (row_before_q || row_index_q == 3'd7) begin
+      row_fraction_q <= '0;
+    end else begin
+      row_fraction_q <= row_accumulator_q[15:8];
+    end
+  end
+
+  // fill sequencer, one region column a cycle, waiting one cycle for the row selects of the new row
+  logic                    start_fill_q;
+  logic                    fill_active_q;
+  logic [COLUMN_WIDTH-1:0] fill_column_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_fill_q <= 1'b0;
+    end else begin
+      start_fill_q <= row_init || row_step_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_active_q <= 1'b0;
+      fill_column_q <= '0;
+    end else if (row_init || row_step_q) begin
+      fill_active_q <= 1'b0;
+      fill_column_q <= '0;
+    end else if (start_fill_q) begin
+      fill_active_q <= 1'b1;
+      fill_column_q <= '0;
+    end else if (fill_active_q) begin
+      fill_column_q <= fill_column_q + 1'b1;
+      if (fill_column_q == LAST_COLUMN) begin
+        fill_active_q <= 1'b0;
+      end
+    end
+  end
+
+  // column select over all eight region rows
+  logic [9:0]              column_gains_q [8];
+  logic                    column_valid_q;
+  logic [COLUMN_WIDTH-1:0] column_index_q;
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 8; row++) begin
+      column_gains_q[row] <= gains[row][fill_column_q];
+    end
+    column_index_q <= fill_column_q;
+  end
+
+  // region row select
+  logic [9:0]              low_gain_q;
+  logic [9:0]              high_gain_q;
+  logic                    select_valid_q;
+  logic [COLUMN_WIDTH-1:0] select_index_q;
+
+  always_ff @(posedge clk) begin
+    low_gain_q <= column_gains_q[low_row_q];
+    high_gain_q <= column_gains_q[high_row_q];
+    select_index_q <= column_index_q;
+  end
+
+  // vertical difference
+  logic signed [10:0]      vertical_slope_q;
+  logic [9:0]              vertical_base_q;
+  logic                    slope_valid_q;
+  logic [COLUMN_WIDTH-1:0] slope_index_q;
+
+  always_ff @(posedge clk) begin
+    vertical_slope_q <= $signed({1'b0, high_gain_q}) - $signed({1'b0, low_gain_q});
+    vertical_base_q <= low_gain_q;
+    slope_index_q <= select_index_q;
+  end
+
+  // vertical product
+  logic signed [19:0]      vertical_product;
+  logic signed [19:0]      vertical_product_q;
+  logic [9:0]              vertical_product_base_q;
+  logic                    product_valid_q;
+  logic [COLUMN_WIDTH-1:0] product_index_q;
+
+  assign vertical_product = vertical_slope_q * $signed({1'b0, row_fraction_q});
+
+  always_ff @(posedge clk) begin
+    vertical_product_q <= vertical_product + 20'sd128;
+    vertical_product_base_q <= vertical_base_q;
+    product_index_q <= slope_index_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_valid_q <= 1'b0;
+      select_valid_q <= 1'b0;
+      slope_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
+    end else begin
+      column_valid_q <= fill_active_q;
+      select_valid_q <= column_valid_q;
+      slope_valid_q <= select_valid_q;
+      product_valid_q <= slope_valid_q;
+    end
+  end
+
+  // vertically interpolated gains gv[j] of the current row
+  logic [9:0] row_gains_q [REGION_COLS];
+  logic [9:0] row_gain;
+
+  assign row_gain = 10'($signed({1'b0, vertical_product_base_q}) + 11'(vertical_product_q >>> 8));
+
+  always_ff @(posedge clk) begin
+    if (product_valid_q) begin
+      row_gains_q[product_index_q] <= row_gain;
+    end
+  end
+
+  // horizontal position of the pixel: u = c - (RW >> 1), region column j, remainder u mod RW
+  logic                    column_before_q;
+  logic [7:0]              column_lead_q;
+  logic [COLUMN_WIDTH-1:0] region_column_q;
+  logic [8:0]              column_remainder_q;
+  logic [15:0]             column_accumulator_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_before_q <= 1'b1;
+      column_lead_q <= '0;
+      region_column_q <= '0;
+    end else if (in_valid) begin
+      if (in_sol) begin
+        column_before_q <= region_width[8:1] != 8'd0;
+        column_lead_q <= region_width[8:1];
+        region_column_q <= '0;
+      end else if (column_before_q) begin
+        column_lead_q <= column_lead_q - 8'd1;
+        column_before_q <= column_lead_q != 8'd1;
+      end else if (column_remainder_q == region_width - 9'd1 && region_column_q != LAST_COLUMN) begin
+        region_column_q <= region_column_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      if (in_sol || column_before_q || column_remainder_q == region_width - 9'd1) begin
+        column_remainder_q <= '0;
+        column_accumulator_q <= '0;
+      end else begin
+        column_remainder_q <= column_remainder_q + 9'd1;
+        column_accumulator_q <= 16'(column_accumulator_q + region_width_recip);
+      end
+    end
+  end
+
+  // gains of region columns j and j+1
+  logic [COLUMN_WIDTH-1:0] next_region_column;
+  logic [9:0]              left_gain_q;
+  logic [9:0]              right_gain_q;
+  logic [7:0]              column_fraction_q;
+
+  always_comb begin
+    if (region_column_q == LAST_COLUMN) begin
+      next_region_column = region_column_q;
+    end else begin
+      next_region_column = region_column_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    left_gain_q <= row_gains_q[region_column_q];
+    right_gain_q <= row_gains_q[next_region_column];
+    if (column_before_q || region_column_q == LAST_COLUMN) begin
+      column_fraction_q <= '0;
+    end else begin
+      column_fraction_q <= column_accumulator_q[15:8];
+    end
+  end
+
+  // horizontal difference
+  logic signed [10:0] horizontal_slope_q;
+  logic [9:0]         horizontal_base_q;
+  logic [7:0]         horizontal_fraction_q;
+
+  always_ff @(posedge clk) begin
+    horizontal_slope_q <= $signed({1'b0, right_gain_q}) - $signed({1'b0, left_gain_q});
+    horizontal_base_q <= left_gain_q;
+    horizontal_fraction_q <= column_fraction_q;
+  end
+
+  // horizontal product
+  logic signed [19:0] horizontal_product;
+  logic signed [19:0] horizontal_product_q;
+  logic [9:0]         horizontal_product_base_q;
+
+  assign horizontal_product = horizontal_slope_q * $signed({1'b0, horizontal_fraction_q});
+
+  always_ff @(posedge clk) begin
+    horizontal_product_q <= horizontal_product + 20'sd128;
+    horizontal_product_base_q <= horizontal_base_q;
+  end
+
+  // local gain
+  always_ff @(posedge clk) begin
+    out_gain <= 10'($signed({1'b0, horizontal_product_base_q}) + 11'(horizontal_product_q >>> 8));
+  end
+
+  // a row step inside a fill means that horizontal blanking was below its minimum
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(row_step_q && (fill_active_q || start_fill_q)));
+    end
+  end
+
+endmodule
