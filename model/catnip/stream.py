@@ -110,10 +110,11 @@ class StreamModel:
     # reset
 
     def reset(self, cycle):
-        # output beats still in flight are lost, so the output is idle from this edge on
+        # the output register clears at this edge: the beat sampled here still leaves,
+        # every later beat in flight is lost
         if self.open_frame is not None:
             self.finish_frame(cycle, self.open_frame, complete=False)
-        self.chunks = [tuple(array[chunk[0] < cycle] for array in chunk) for chunk in self.chunks]
+        self.chunks = [tuple(array[chunk[0] <= cycle] for array in chunk) for chunk in self.chunks]
         self.clear()
         self.event(cycle, "reset")
 

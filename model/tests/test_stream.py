@@ -295,9 +295,9 @@ def test_later_packet_of_one_type_wins():
 def test_reset_takes_effect_two_edges_after_rst_n_low():
     low = 20000
     stim = new_stimulus(low + 40000)
-    # acknowledges due at edges low+1 and low+2: the internal reset starts at low+2
-    stim.beat(low + 1 - DEFAULT_LATENCY, 0xA30000, last=1)
-    stim.beat(low + 2 - DEFAULT_LATENCY, 0xA40000, last=1)
+    # acknowledges due at edges low+2 and low+3: the internal reset clears the output at low+2
+    stim.beat(low + 2 - DEFAULT_LATENCY, 0xA30000, last=1)
+    stim.beat(low + 3 - DEFAULT_LATENCY, 0xA40000, last=1)
     stim.reset(low, 3)
     stim.beat(low + 3 + 1, 0xA30000, last=1)
     stim.beat(low + 3 + 2, 0xA50000, last=1)
@@ -305,7 +305,7 @@ def test_reset_takes_effect_two_edges_after_rst_n_low():
     stim.beat(low - 5, 0xA20000)
     stim.beat(low + 7, 3, last=1)
     beats, events = run(stim)
-    assert beats == (ack_beats(3, 8, 0, low + 1 - DEFAULT_LATENCY, 1)
+    assert beats == (ack_beats(3, 8, 0, low + 2 - DEFAULT_LATENCY, 1)
                      + ack_beats(5, 8, 0, low + 5, 1))
     assert [event.cycle for event in of_kind(events, "reset")] == [4 - 4, low + 2]
 
@@ -328,14 +328,14 @@ def test_reset_in_a_frame_restores_defaults_and_identity_tables():
     stim.frame(second_start, third, PERIOD)
     beats, events = run(stim)
 
-    before = [beat for beat in beats if beat[0] < reset_at + 2]
-    after = [beat for beat in beats if beat[0] >= reset_at + 2]
+    before = [beat for beat in beats if beat[0] <= reset_at + 2]
+    after = [beat for beat in beats if beat[0] > reset_at + 2]
     expected_first, stages = frame_beats(start, first, SMALL, pixel.Tables.identity(16))
     expected_second, _ = frame_beats(start + READY, words(13), replace(SMALL, epsilon=7),
                                      stages["next_tables"])
     assert before == [beat for beat in ack_beats(1, 1, 0, 20, 2) + expected_first
                       + ack_beats(2, 1, 1, start + READY - 50, 2, LATENCY) + expected_second
-                      if beat[0] < reset_at + 2]
+                      if beat[0] <= reset_at + 2]
     expected_third, _ = frame_beats(second_start, third, SMALL, pixel.Tables.identity(16))
     assert after == ack_beats(1, 1, 0, reset_at + 5, 2) + expected_third
     assert of_kind(events, "start_accepted")[-1].info["frame_count"] == 1
