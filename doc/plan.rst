@@ -237,7 +237,7 @@ copy of the frame timing.
    * - input stage to all
      - active parameters: ``frame_width``, ``frame_height``, ``epsilon``, ``detail_gain``,
        ``threshold``, ``peak_level``; region geometry ``region_width[8:0]``,
-       ``region_height[8:0]``, ``region_width_recip[12:0]`` (RRW),
+       ``region_height[8:0]``, ``region_width_recip[13:0]`` (RRW),
        ``region_height_recip[16:0]`` (RRH); ``frame_parity``; pulses ``frame_start`` (an
        accepted start of frame), ``calc_start`` (the calculator window opens)
    * - input stage to expander
