@@ -62,6 +62,7 @@ class Frame:
     open_end: int
     ready: int
     data: np.ndarray
+    statistics_set: int = 0
     stages: dict = None
 
 
@@ -144,12 +145,14 @@ class StreamModel:
                       cycle + (parameters.height - 1) * parameters.period + parameters.width - 1,
                       cycle + (parameters.height + 5) * parameters.period
                       + calculator_cycles(self.region_cols),
-                      np.zeros((parameters.height, parameters.width), dtype=np.int64))
+                      np.zeros((parameters.height, parameters.width), dtype=np.int64),
+                      (self.frame_count - 1) % 2)
         self.frames.append(frame)
         self.open_frame = frame
         self.ready = frame.ready
         self.event(cycle, "start_accepted", frame=frame.number, frame_count=self.frame_count,
-                   parameters=parameters, latency=frame_latency, record=frame)
+                   parameters=parameters, latency=frame_latency,
+                   statistics_set=frame.statistics_set, record=frame)
         self.pixel_cycle(cycle, frame, 0, 0, True, True, last, data)
 
     def pixel_cycle(self, cycle, frame, row, column, valid, user, last, data):
