@@ -1,0 +1,566 @@
+module catnip_calculator
+  import catnip_tables_pkg::*;
+#(
+  parameter int REGION_COLS = 16
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_enable,
+
+  input  logic                        calc_start,
+  input  logic                        frame_start,
+  input  logic [11:0]                 frame_width,
+  input  logic [11:0]                 frame_height,
+  input  logic [8:0]                  region_width,
+  input  logic [8:0]                  region_height,
+  input  logic [13:0]                 threshold,
+
+  output logic                        calc_mem_read,
+  output logic                        calc_mem_write,
+  output logic                        calc_mem_select,
+  output logic [7:0]                  calc_mem_address,
+  input  logic [63:0]                 calc_mem_rdata,
+
+  output logic [9*15-1:0]             curve_knots,
+  output logic [8*REGION_COLS*10-1:0] region_gains
+);
+
+  localparam int REGIONS = 8 * REGION_COLS;
+
+  // pass length: sizes, five products, regions, histogram, nine knots
+  localparam int REGION_STEPS = 41;
+  localparam int PASS_CYCLES = (REGION_COLS - 1) + 5 * 17 + REGIONS * REGION_STEPS + 16 + 9 * 18;
+  localparam int WINDOW_CYCLES = 48 * REGIONS + 64;
+
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] SIZE = 3'd1;
+  localparam logic [2:0] PRODUCT = 3'd2;
+  localparam logic [2:0] REGION = 3'd3;
+  localparam logic [2:0] HISTOGRAM = 3'd4;
+  localparam logic [2:0] CURVE = 3'd5;
+
+  // region steps: reads of words 0 to 2 leave in steps 1 to 3 and return in steps 5 to 7,
+  // clearing writes leave in steps 4 to 6
+  localparam logic [5:0] DIVIDE_STEP = 6'd8;
+  localparam logic [5:0] DIFFERENCE_STEP = 6'd23;
+  localparam logic [5:0] MULTIPLY_STEP = 6'd24;
+  localparam logic [5:0] GAIN_STEP = 6'd40;
+
+  logic [2:0]  state;
+  logic [5:0]  step;
+  logic        pass_clk;
+  logic        busy;
+
+  assign busy = state != IDLE;
+
+  catnip_clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(busy || calc_start || rst),
+    .test_enable(test_enable),
+    .gated_clk(pass_clk)
+  );
+
+  // sizes of the last region column and row
+  logic [11:0] last_width;
+  logic [11:0] last_height;
+
+  // pixel counts: inner, last row, last column, corner, frame
+  logic [2:0]  job;
+  logic [17:0] pixels_inner;
+  logic [17:0] pixels_bottom;
+  logic [17:0] pixels_right;
+  logic [17:0] pixels_corner;
+  logic [23:0] frame_pixels;
+
+  // region walk
+  logic [7:0]  region_index;
+  logic [4:0]  region_column;
+  logic [2:0]  region_row;
+  logic [8:0]  word_base;
+  logic        last_region;
+
+  assign last_region = region_index == 8'(REGIONS - 1);
+
+  // one region record
+  logic [17:0] record_bin [7];
+  logic [9:0]  sum_low;
+  logic [9:0]  sum_middle;
+  logic [11:0] sum_high;
+  logic [17:0] count;
+  logic [13:0] peak;
+  logic        count_zero;
+  logic [13:0] difference;
+
+  // frame results
+  logic [23:0] histogram [8];
+  logic [13:0] global_peak;
+  logic [23:0] histogram_last;
+  logic [7:0]  occupied;
+  logic [3:0]  occupied_count;
+  logic [18:0] recip;
+  logic [18:0] cumulative;
+  logic [14:0] projection;
+  logic [3:0]  knot_index;
+
+  // units
+  logic        divide_start;
+  logic [31:0] divide_dividend;
+  logic [17:0] divide_divisor;
+  logic        divide_done;
+  logic [13:0] quotient;
+  logic        share_done;
+  logic [8:0]  share;
+  logic [17:0] region_pixels;
+  logic        multiply_start;
+  logic [14:0] multiplicand;
+  logic [14:0] multiplier;
+  logic        multiply_done;
+  logic [29:0] product;
+
+  logic        divide_busy;
+  logic        share_busy;
+  logic        multiply_busy;
+
+  // sequence
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      state <= IDLE;
+      step <= '0;
+      job <= '0;
+      knot_index <= '0;
+    end else if (calc_start) begin
+      state <= SIZE;
+      step <= '0;
+      job <= '0;
+      knot_index <= '0;
+    end else begin
+      step <= step + 6'd1;
+      case (state)
+        SIZE: begin
+          if (step == 6'(REGION_COLS - 2)) begin
+            state <= PRODUCT;
+            step <= '0;
+          end
+        end
+        PRODUCT: begin
+          if (multiply_done) begin
+            job <= job + 3'd1;
+            step <= '0;
+            if (job == 3'd4) begin
+              state <= REGION;
+            end
+          end
+        end
+        REGION: begin
+          if (step == GAIN_STEP) begin
+            step <= '0;
+            if (last_region) begin
+              state <= HISTOGRAM;
+            end
+          end
+        end
+        HISTOGRAM: begin
+          if (step == 6'd15) begin
+            state <= CURVE;
+            step <= '0;
+          end
+        end
+        CURVE: begin
+          if (step == 6'd17) begin
+            step <= '0;
+            knot_index <= knot_index + 4'd1;
+            if (knot_index == 4'd8) begin
+              state <= IDLE;
+            end
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // region walk in index order
+  always_ff @(posedge pass_clk) begin
+    if (calc_start) begin
+      region_index <= '0;
+      region_column <= '0;
+      region_row <= '0;
+      word_base <= '0;
+    end else if (state == REGION && step == GAIN_STEP) begin
+      region_index <= region_index + 8'd1;
+      word_base <= word_base + 9'd3;
+      if (region_column == 5'(REGION_COLS - 1)) begin
+        region_column <= '0;
+        region_row <= region_row + 3'd1;
+      end else begin
+        region_column <= region_column + 5'd1;
+      end
+    end
+  end
+
+  // memory accesses, registered: word k of region r is in memory (r + k) mod 2
+  logic [1:0] word;
+  logic       access_read;
+  logic       access_write;
+
+  always_comb begin
+    access_read = state == REGION && step <= 6'd2;
+    access_write = state == REGION && step >= 6'd3 && step <= 6'd5;
+    word = access_read ? step[1:0] : 2'(step - 6'd3);
+  end
+
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      calc_mem_read <= 1'b0;
+      calc_mem_write <= 1'b0;
+    end else begin
+      calc_mem_read <= access_read;
+      calc_mem_write <= access_write;
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    calc_mem_select <= word_base[0] ^ (word == 2'd1);
+    case (word)
+      2'd0: calc_mem_address <= word_base[8:1];
+      2'd1: calc_mem_address <= word_base[8:1] + 8'(word_base[0]);
+      default: calc_mem_address <= word_base[8:1] + 8'd1;
+    endcase
+  end
+
+  // sizes
+  always_ff @(posedge pass_clk) begin
+    if (calc_start) begin
+      last_width <= frame_width;
+      last_height <= frame_height;
+    end else if (state == SIZE) begin
+      last_width <= last_width - 12'(region_width);
+      if (step < 6'd7) begin
+        last_height <= last_height - 12'(region_height);
+      end
+    end
+  end
+
+  // products
+  always_ff @(posedge pass_clk) begin
+    if (state == PRODUCT && multiply_done) begin
+      case (job)
+        3'd0: pixels_inner <= product[17:0];
+        3'd1: pixels_bottom <= product[17:0];
+        3'd2: pixels_right <= product[17:0];
+        3'd3: pixels_corner <= product[17:0];
+        default: frame_pixels <= product[23:0];
+      endcase
+    end
+  end
+
+  // record capture, then the bins shift out to the histogram
+  always_ff @(posedge pass_clk) begin
+    if (state == REGION && step == 6'd5) begin
+      record_bin[0] <= calc_mem_rdata[17:0];
+      record_bin[1] <= calc_mem_rdata[35:18];
+      record_bin[2] <= calc_mem_rdata[53:36];
+      sum_low <= calc_mem_rdata[63:54];
+    end
+    if (state == REGION && step == 6'd6) begin
+      record_bin[3] <= calc_mem_rdata[17:0];
+      record_bin[4] <= calc_mem_rdata[35:18];
+      record_bin[5] <= calc_mem_rdata[53:36];
+      sum_middle <= calc_mem_rdata[63:54];
+    end
+    if (state == REGION && step == 6'd7) begin
+      record_bin[6] <= calc_mem_rdata[17:0];
+      count <= calc_mem_rdata[35:18];
+      peak <= calc_mem_rdata[49:36];
+      sum_high <= calc_mem_rdata[61:50];
+    end
+    if (state == REGION && step >= 6'd8 && step <= 6'd14) begin
+      for (int k = 0; k < 6; k++) begin
+        record_bin[k] <= record_bin[k + 1];
+      end
+      record_bin[6] <= '0;
+    end
+  end
+
+  // histogram: eight rotations per region add record_bin 0 to 6 (bin 7 is derived at the end);
+  // eight more at the end walk the record_bin for the occupancy test
+  logic rotate;
+  logic [23:0] occupancy_value;
+  logic        occupancy_bit;
+
+  assign rotate = (state == REGION && step >= 6'd8 && step <= 6'd15) || (state == HISTOGRAM && step <= 6'd7);
+  assign occupancy_value = step == 6'd7 ? histogram_last : histogram[0];
+  assign occupancy_bit = occupancy_value > 24'(frame_pixels[23:6]);
+
+  always_ff @(posedge pass_clk) begin
+    if (calc_start) begin
+      for (int k = 0; k < 8; k++) begin
+        histogram[k] <= '0;
+      end
+    end else if (rotate) begin
+      for (int k = 0; k < 7; k++) begin
+        histogram[k] <= histogram[k + 1];
+      end
+      histogram[7] <= histogram[0] + 24'(record_bin[0]);
+    end
+  end
+
+  // bin 7 summed over all regions is the frame's pixel count less record_bin 0 to 6
+  always_ff @(posedge pass_clk) begin
+    if (state == REGION && step == GAIN_STEP) begin
+      histogram_last <= frame_pixels;
+    end else if (state == HISTOGRAM && step <= 6'd6) begin
+      histogram_last <= histogram_last - histogram[0];
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    if (calc_start) begin
+      global_peak <= '0;
+    end else if (state == REGION && step == DIVIDE_STEP && peak > global_peak) begin
+      global_peak <= peak;
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    if (state == REGION && step == DIVIDE_STEP) begin
+      count_zero <= count == 18'd0;
+    end
+    if (state == REGION && step == DIFFERENCE_STEP) begin
+      difference <= quotient - threshold;
+    end
+  end
+
+  // occupancy
+  always_ff @(posedge pass_clk) begin
+    if (state == REGION) begin
+      occupied <= '0;
+      occupied_count <= '0;
+    end else if (state == HISTOGRAM && step <= 6'd7) begin
+      occupied <= {occupancy_bit, occupied[7:1]};
+      occupied_count <= occupied_count + 4'(occupancy_bit);
+    end else if (state == HISTOGRAM && step == 6'd8) begin
+      recip <= projection_recip(occupied_count);
+    end else if (state == CURVE && step == 6'd0) begin
+      occupied <= {1'b0, occupied[7:1]};
+    end
+  end
+
+  // projection: cumulative holds cum[k] * R[n]
+  always_ff @(posedge pass_clk) begin
+    if (state == HISTOGRAM) begin
+      cumulative <= '0;
+    end else if (state == CURVE && step == 6'd0) begin
+      if (occupied[0]) begin
+        cumulative <= cumulative + recip;
+      end
+      if (occupied_count == 4'd0) begin
+        projection <= {knot_index, 11'd0};
+      end else begin
+        projection <= 15'((19'(cumulative[18:4]) + 19'({knot_index, 11'd0}) + 19'd1) >> 1);
+      end
+    end
+  end
+
+  // dividers: mean and curve scale on one, share on the other
+  always_comb begin
+    region_pixels = pixels_inner;
+    if (region_row == 3'd7 && region_column == 5'(REGION_COLS - 1)) begin
+      region_pixels = pixels_corner;
+    end else if (region_row == 3'd7) begin
+      region_pixels = pixels_bottom;
+    end else if (region_column == 5'(REGION_COLS - 1)) begin
+      region_pixels = pixels_right;
+    end
+  end
+
+  assign divide_start = (state == REGION && step == DIVIDE_STEP) || (state == HISTOGRAM && step == 6'd0);
+  assign divide_dividend = state == REGION ? {sum_high, sum_middle, sum_low} : 32'd67104768;
+  assign divide_divisor = state == REGION ? count : 18'(global_peak < 14'd4096 ? 14'd4096 : global_peak);
+
+  catnip_sequential_divider #(
+    .DIVIDEND_WIDTH(32),
+    .DIVISOR_WIDTH(18),
+    .QUOTIENT_WIDTH(14)
+  ) u_mean_divider (
+    .clk(pass_clk),
+    .rst(rst),
+    .start(divide_start),
+    .dividend(divide_dividend),
+    .divisor(divide_divisor),
+    .busy(divide_busy),
+    .done(divide_done),
+    .quotient(quotient)
+  );
+
+  catnip_sequential_divider #(
+    .DIVIDEND_WIDTH(26),
+    .DIVISOR_WIDTH(18),
+    .QUOTIENT_WIDTH(9)
+  ) u_share_divider (
+    .clk(pass_clk),
+    .rst(rst),
+    .start(state == REGION && step == DIVIDE_STEP),
+    .dividend({count, 8'd0}),
+    .divisor(region_pixels),
+    .busy(share_busy),
+    .done(share_done),
+    .quotient(share)
+  );
+
+  // multiplier: pixel counts, region gain, knots
+  always_comb begin
+    multiply_start = 1'b0;
+    multiplicand = '0;
+    multiplier = '0;
+    case (state)
+      PRODUCT: begin
+        multiply_start = step == 6'd0;
+        case (job)
+          3'd0: begin
+            multiplicand = 15'(region_width);
+            multiplier = 15'(region_height);
+          end
+          3'd1: begin
+            multiplicand = 15'(region_width);
+            multiplier = 15'(last_height);
+          end
+          3'd2: begin
+            multiplicand = 15'(last_width);
+            multiplier = 15'(region_height);
+          end
+          3'd3: begin
+            multiplicand = 15'(last_width);
+            multiplier = 15'(last_height);
+          end
+          default: begin
+            multiplicand = 15'(frame_width);
+            multiplier = 15'(frame_height);
+          end
+        endcase
+      end
+      REGION: begin
+        multiply_start = step == MULTIPLY_STEP;
+        multiplicand = 15'(difference);
+        multiplier = 15'(share);
+      end
+      CURVE: begin
+        multiply_start = step == 6'd1;
+        multiplicand = projection;
+        multiplier = 15'(quotient);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  catnip_sequential_multiplier #(
+    .MULTIPLICAND_WIDTH(15),
+    .MULTIPLIER_WIDTH(15)
+  ) u_multiplier (
+    .clk(pass_clk),
+    .rst(rst),
+    .start(multiply_start),
+    .multiplicand(multiplicand),
+    .multiplier(multiplier),
+    .busy(multiply_busy),
+    .done(multiply_done),
+    .product(product)
+  );
+
+  // region gain, 8 fraction bits, saturating at 1023
+  logic [9:0] gain;
+  logic [9:0] scaled;
+
+  assign scaled = product[21:12];
+  assign gain = count_zero ? 10'd256 : (scaled >= 10'd768 ? 10'd1023 : scaled + 10'd256);
+
+  // knot, rounded and limited to 16384
+  logic [16:0] knot_rounded;
+  logic [14:0] knot;
+
+  assign knot_rounded = 17'(product[28:12]) + 17'(product[11]);
+  assign knot = knot_rounded >= 17'd16384 ? 15'd16384 : knot_rounded[14:0];
+
+  // shadow tables fill in index order
+  logic                        gain_shift;
+  logic                        knot_shift;
+  logic                        gain_shadow_clk;
+  logic                        knot_shadow_clk;
+  logic [8*REGION_COLS*10-1:0] gain_shadow;
+  logic [9*15-1:0]             knot_shadow;
+
+  assign gain_shift = state == REGION && step == GAIN_STEP;
+  assign knot_shift = state == CURVE && step == 6'd17;
+
+  catnip_clock_gate u_gain_shadow_gate (
+    .clk(clk),
+    .enable(gain_shift || rst),
+    .test_enable(test_enable),
+    .gated_clk(gain_shadow_clk)
+  );
+
+  catnip_clock_gate u_knot_shadow_gate (
+    .clk(clk),
+    .enable(knot_shift || rst),
+    .test_enable(test_enable),
+    .gated_clk(knot_shadow_clk)
+  );
+
+  always_ff @(posedge gain_shadow_clk) begin
+    gain_shadow <= {gain, gain_shadow[8*REGION_COLS*10-1:10]};
+  end
+
+  always_ff @(posedge knot_shadow_clk) begin
+    knot_shadow <= {knot, knot_shadow[9*15-1:15]};
+  end
+
+  // a finished pass becomes active at the next start of frame
+  logic finished;
+  logic table_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finished <= 1'b0;
+    end else if (calc_start || frame_start) begin
+      finished <= 1'b0;
+    end else if (knot_shift && knot_index == 4'd8) begin
+      finished <= 1'b1;
+    end
+  end
+
+  catnip_clock_gate u_table_gate (
+    .clk(clk),
+    .enable((frame_start && finished) || rst),
+    .test_enable(test_enable),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    if (rst) begin
+      for (int k = 0; k < 9; k++) begin
+        curve_knots[15*k +: 15] <= 15'(2048 * k);
+      end
+      for (int r = 0; r < REGIONS; r++) begin
+        region_gains[10*r +: 10] <= 10'd256;
+      end
+    end else begin
+      curve_knots <= knot_shadow;
+      region_gains <= gain_shadow;
+    end
+  end
+
+  // the pass fits the calculator window and ends before the next start of frame
+  assert property (@(posedge clk) PASS_CYCLES <= WINDOW_CYCLES);
+  assert property (@(posedge clk) disable iff (rst) !frame_start || !busy);
+
+  // the fixed schedule meets the unit latencies
+  assert property (@(posedge clk) disable iff (rst) !(state == REGION && step == DIFFERENCE_STEP) || (divide_done && !share_busy));
+  assert property (@(posedge clk) disable iff (rst) !(state == REGION && step == GAIN_STEP) || multiply_done);
+  assert property (@(posedge clk) disable iff (rst) !(state == CURVE && step == 6'd0 && knot_index == 4'd0) || !divide_busy);
+  assert property (@(posedge clk) disable iff (rst) !(state == CURVE && step == 6'd17) || (multiply_done && !multiply_busy && !product[29]));
+  assert property (@(posedge clk) disable iff (rst) !(state == REGION && step == MULTIPLY_STEP) || (share_done || !share_busy));
+
+endmodule
