@@ -1,0 +1,223 @@
+module catnip_ack_queue #(
+  parameter int ACK_LEAD = 3
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // packet events from the parser
+  input  logic        header_event,
+  input  logic        second_beat_event,
+  input  logic        ack_create,
+  input  logic [3:0]  ack_type,
+  input  logic [7:0]  ack_status,
+  input  logic        ack_two_beats,
+  input  logic [15:0] ack_frame_count,
+  input  logic        load_size,
+  input  logic [14:0] new_latency,
+
+  // latency of the frame in force and of the next one
+  input  logic [11:0] active_period,
+  input  logic [14:0] active_latency,
+  input  logic [14:0] pending_latency,
+
+  output logic        queue_full,
+  output logic        sof_blocked,
+
+  // acknowledge beats, ACK_LEAD cycles ahead of their departure
+  output logic        ack_valid,
+  output logic [23:0] ack_data,
+  output logic        ack_last
+);
+
+  localparam int ENTRIES = 16;
+  localparam int GUARD_WIDTH = 18;
+
+  logic [14:0]            now;
+  logic [14:0]            departure_clock;
+  logic [14:0]            emit_clock;
+
+  logic [14:0]            packet_departure;
+  logic [14:0]            packet_age;
+  logic                   packet_overdue;
+  logic                   push;
+  logic [14:0]            push_departure;
+
+  logic [14:0]            entry_departure [ENTRIES];
+  logic                   entry_two_beats [ENTRIES];
+  logic [3:0]             entry_type [ENTRIES];
+  logic [7:0]             entry_status [ENTRIES];
+  logic [15:0]            entry_frame_count [ENTRIES];
+
+  logic [4:0]             write_pointer;
+  logic [4:0]             read_pointer;
+  logic [4:0]             occupancy;
+  logic                   entry_unread;
+
+  logic                   head_valid;
+  logic                   head_second;
+  logic [14:0]            head_departure;
+  logic                   head_two_beats;
+  logic [3:0]             head_type;
+  logic [7:0]             head_status;
+  logic [15:0]            head_frame_count;
+  logic                   issue_header;
+  logic                   issue_payload;
+  logic                   head_release;
+  logic                   head_load;
+  logic [ACK_LEAD-1:0]    departed;
+
+  logic signed [GUARD_WIDTH-1:0] guard_count;
+  logic signed [GUARD_WIDTH-1:0] guard_step;
+  logic signed [GUARD_WIDTH-1:0] latency_change;
+  logic                          guard_floor;
+
+  // time base: in the cycle of a beat, now is its sampling edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= '0;
+      departure_clock <= '0;
+      emit_clock <= 15'(ACK_LEAD);
+    end else begin
+      now <= now + 15'd1;
+      departure_clock <= now + 15'd1 + active_latency;
+      emit_clock <= now + 15'(ACK_LEAD + 1);
+    end
+  end
+
+  // header departure and the age of the packet; an acknowledge whose packet ends
+  // more than 4P after its header is not sent, it would be due before it exists
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_age <= '0;
+      packet_overdue <= 1'b0;
+    end else if (header_event) begin
+      packet_age <= 15'd1;
+      packet_overdue <= 1'b0;
+    end else if (!packet_overdue) begin
+      packet_age <= packet_age + 15'd1;
+      if (packet_age == {1'b0, active_period, 2'b00}) begin
+        packet_overdue <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_event) begin
+      packet_departure <= departure_clock;
+    end
+  end
+
+  assign push = ack_create & !(packet_overdue & !header_event);
+  assign push_departure = header_event ? departure_clock : packet_departure;
+
+  // entries
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_departure[write_pointer[3:0]] <= push_departure;
+      entry_two_beats[write_pointer[3:0]] <= ack_two_beats;
+      entry_type[write_pointer[3:0]] <= ack_type;
+      entry_status[write_pointer[3:0]] <= ack_status;
+      entry_frame_count[write_pointer[3:0]] <= ack_frame_count;
+    end
+  end
+
+  // an entry waits from its creation until its last beat has left
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      occupancy <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 5'd1;
+      end
+      occupancy <= occupancy + {4'd0, push} - {4'd0, departed[ACK_LEAD-1]};
+    end
+  end
+
+  assign queue_full = occupancy == 5'(ENTRIES);
+  assign entry_unread = read_pointer != write_pointer;
+
+  // departure of the head entry, header beat then payload beat
+  assign issue_header = head_valid & !head_second & (head_departure == emit_clock);
+  assign issue_payload = head_second;
+  assign head_release = (issue_header & !head_two_beats) | issue_payload;
+  assign head_load = (!head_valid | head_release) & entry_unread;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_second <= 1'b0;
+      read_pointer <= '0;
+      departed <= '0;
+    end else begin
+      head_second <= issue_header & head_two_beats;
+      if (head_load) begin
+        head_valid <= 1'b1;
+        read_pointer <= read_pointer + 5'd1;
+      end else if (head_release) begin
+        head_valid <= 1'b0;
+      end
+      departed <= {departed[ACK_LEAD-2:0], head_release};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_departure <= entry_departure[read_pointer[3:0]];
+      head_two_beats <= entry_two_beats[read_pointer[3:0]];
+      head_type <= entry_type[read_pointer[3:0]];
+      head_status <= entry_status[read_pointer[3:0]];
+      head_frame_count <= entry_frame_count[read_pointer[3:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_valid <= 1'b0;
+      ack_last <= 1'b0;
+      ack_data <= '0;
+    end else begin
+      ack_valid <= issue_header | issue_payload;
+      ack_last <= issue_payload | (issue_header & !head_two_beats);
+      if (issue_header) begin
+        ack_data <= {4'hA, head_type, 8'h00, head_status};
+      end else if (issue_payload) begin
+        ack_data <= {8'h00, head_frame_count};
+      end else begin
+        ack_data <= '0;
+      end
+    end
+  end
+
+  // format-change guard: guard_count is the last acknowledge's last departure
+  // less the cycle and the pending latency, plus one; a start of frame is
+  // blocked while it is positive. The packet in progress counts too.
+  always_ff @(posedge clk) begin
+    latency_change <= GUARD_WIDTH'(signed'({1'b0, pending_latency})) - GUARD_WIDTH'(signed'({1'b0, new_latency}));
+  end
+
+  assign guard_floor = guard_count[GUARD_WIDTH-1] & !guard_count[GUARD_WIDTH-2];
+
+  always_comb begin
+    guard_step = '0;
+    if (!second_beat_event & !guard_floor) begin
+      guard_step = -GUARD_WIDTH'(1);
+    end
+    if (load_size) begin
+      guard_step = guard_step + latency_change;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      guard_count <= '0;
+    end else if (header_event) begin
+      guard_count <= GUARD_WIDTH'(signed'({1'b0, active_latency})) - GUARD_WIDTH'(signed'({1'b0, pending_latency}));
+    end else begin
+      guard_count <= guard_count + guard_step;
+    end
+  end
+
+  assign sof_blocked = !guard_count[GUARD_WIDTH-1] & (guard_count != '0);
+
+endmodule
