@@ -1,0 +1,74 @@
+module catnip_window_clamp #(
+  parameter int WIDTH = 14,
+  parameter int OFFSET = 4
+) (
+  input  logic               clk,
+  input  logic [11:0]        frame_height,
+  input  logic [12:0]        row,
+  input  logic [5*WIDTH-1:0] taps,
+  output logic [5*WIDTH-1:0] clamped
+);
+
+  // tap k holds row n - OFFSET + k; rows above the picture take row 0 and rows below it take
+  // row H-1, both of which are taps of the same window
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = 3;
+  /* verilator lint_on UNUSEDPARAM */
+
+  logic [12:0]        last_tap_row;
+  logic [12:0]        bottom_distance;
+  logic [4:0]         above;
+  logic [2:0]         top_source;
+  logic [5*WIDTH-1:0] taps_held;
+  logic [5*WIDTH-1:0] taps_selected;
+  logic [4:0]         select [5];
+  logic [WIDTH-1:0]   selected [5];
+
+  // row n at which tap 0 holds row H-1, static within a frame
+  always_ff @(posedge clk) begin
+    last_tap_row <= 13'(frame_height) + 13'(OFFSET - 1);
+  end
+
+  // stage 1: distances to the picture edges
+  always_ff @(posedge clk) begin
+    bottom_distance <= last_tap_row - row;
+    top_source <= 3'(OFFSET) - row[2:0];
+    for (int k = 0; k < 5; k++) begin
+      above[k] <= (OFFSET > k) && (row < 13'(OFFSET - k));
+    end
+    taps_held <= taps;
+  end
+
+  // stage 2: one-hot source of each tap
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) begin
+      for (int j = 0; j < 5; j++) begin
+        if (above[k]) begin
+          select[k][j] <= top_source == 3'(j);
+        end else if (bottom_distance < 13'(k)) begin
+          select[k][j] <= bottom_distance == 13'(j);
+        end else begin
+          select[k][j] <= j == k;
+        end
+      end
+    end
+    taps_selected <= taps_held;
+  end
+
+  // stage 3: and-or multiplexer
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      selected[k] = '0;
+      for (int j = 0; j < 5; j++) begin
+        selected[k] = selected[k] | ({WIDTH{select[k][j]}} & taps_selected[j*WIDTH +: WIDTH]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) begin
+      clamped[k*WIDTH +: WIDTH] <= selected[k];
+    end
+  end
+
+endmodule
