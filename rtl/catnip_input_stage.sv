@@ -40,6 +40,9 @@ module catnip_input_stage #(
   // a beat sampled at edge t is on the slot outputs in cycle t + LATENCY
   localparam int LATENCY = 5;
 
+  // frame_start follows the start of frame once the region geometry is valid,
+  // so that every unit sees the whole frame's geometry from its pulse on
+
   logic        beat_valid;
   logic        beat_user;
   logic        beat_last;
@@ -53,6 +56,7 @@ module catnip_input_stage #(
   logic        sof_accept;
   logic        sof_blocked;
   logic [15:0] frame_count;
+  logic        frame_accepted;
 
   logic        header_event;
   logic        second_beat_event;
@@ -127,7 +131,7 @@ module catnip_input_stage #(
     .sof_accept(sof_accept),
     .frame_count(frame_count),
     .frame_parity(frame_parity),
-    .frame_start(frame_start),
+    .frame_start(frame_accepted),
     .calc_start(calc_start),
     .pixel_valid(pixel_valid),
     .pixel_row(pixel_row),
@@ -229,13 +233,14 @@ module catnip_input_stage #(
   ) u_region_geometry (
     .clk(clk),
     .rst(rst),
-    .start(frame_start),
+    .start(frame_accepted),
     .frame_width(frame_width),
     .frame_height(frame_height),
     .region_width(region_width),
     .region_height(region_height),
     .region_width_recip(region_width_recip),
-    .region_height_recip(region_height_recip)
+    .region_height_recip(region_height_recip),
+    .done(frame_start)
   );
 
   catnip_linearize #(

@@ -9,7 +9,8 @@ module catnip_region_geometry #(
   output logic [8:0]  region_width,
   output logic [8:0]  region_height,
   output logic [13:0] region_width_recip,
-  output logic [16:0] region_height_recip
+  output logic [16:0] region_height_recip,
+  output logic        done
 );
 
   import catnip_tables_pkg::region_scale;
@@ -102,6 +103,14 @@ module catnip_region_geometry #(
   );
 
   // the height quotient is the longer one, so both are ready at its done
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+    end else begin
+      done <= height_done;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       region_width <= 9'(DEFAULT_WIDTH);

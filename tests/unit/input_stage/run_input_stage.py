@@ -17,6 +17,7 @@ from catnip.stimulus import Stimulus  # noqa: E402
 BUILD = os.path.join(ROOT, "build", "rtl-top", "unit_input_stage")
 SLOT_LATENCY = 5
 ACK_LEAD = 2
+FRAME_START_DELAY = 34
 SOURCES = [
     "rtl/catnip_tables_pkg.sv",
     "rtl/catnip_clock_gate.sv",
@@ -192,7 +193,7 @@ def simulate(stim, length):
     return result.stdout.splitlines()
 
 
-def compare(lines, slots, frames, acknowledges, length):
+def compare(lines, slots, frames, acknowledges, resets):
     errors = []
     seen_slots = {}
     seen_acks = []
@@ -232,17 +233,21 @@ def compare(lines, slots, frames, acknowledges, length):
     want_calc = []
     for record, frame_count, stop in frames:
         parameters = record.parameters
-        want_frames.append([record.start + 1, parameters.width, parameters.height, parameters.epsilon,
+        want_frames.append([record.start + FRAME_START_DELAY, parameters.width, parameters.height, parameters.epsilon,
                             parameters.detail_gain, parameters.threshold, parameters.peak_level,
                             (frame_count - 1) % 2])
         calc = record.start + (parameters.height + 5) * parameters.period
         if calc < stop:
             want_calc.append(calc)
         geometry = pixel.region_geometry(parameters.width, parameters.height, 16)
-        check = record.start + 60
+        check = record.start + FRAME_START_DELAY
         current = [line for line in geometry_lines if line[0] <= check][-1][1:]
         if current != [geometry["RW"], geometry["RH"], geometry["RRW"], geometry["RRH"]]:
             errors.append(f"geometry of frame at {record.start}: {current}")
+    starts = {line[0] for line in frame_lines} | set(resets)
+    moved = [line for line in geometry_lines[1:] if line[0] not in starts]
+    if moved:
+        errors.append(f"geometry changed outside a frame start: {moved}")
     if frame_lines != want_frames:
         errors.append(f"frame starts differ: expected {want_frames}, got {frame_lines}")
     if calc_lines != want_calc:
@@ -254,7 +259,8 @@ def main():
     stim, length = build_stimulus()
     slots, frames, acknowledges, events = expected(stim, length)
     lines = simulate(stim, length)
-    errors, slot_count, ack_count, frame_count = compare(lines, slots, frames, acknowledges, length)
+    resets = [event.cycle for event in events if event.kind == "reset"]
+    errors, slot_count, ack_count, frame_count = compare(lines, slots, frames, acknowledges, resets)
     for error in errors[:20]:
         print(error)
     flags = sorted({event.info.get("reason") for event in events if event.kind == "flag"})
