@@ -563,4 +563,7 @@ module catnip_calculator
   assert property (@(posedge clk) disable iff (rst) !(state == CURVE && step == 6'd17) || (multiply_done && !multiply_busy && !product[29]));
   assert property (@(posedge clk) disable iff (rst) !(state == REGION && step == MULTIPLY_STEP) || (share_done || !share_busy));
 
+  // every highlight pixel is at least the threshold, so the mean is too
+  assert property (@(posedge clk) disable iff (rst) !(state == REGION && step == DIFFERENCE_STEP && !count_zero) || quotient >= threshold);
+
 endmodule

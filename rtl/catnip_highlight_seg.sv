@@ -404,6 +404,9 @@ module catnip_highlight_seg #(
 
   assign calc_mem_rdata = read_data[{closed_set, calc_select_delay[3]}];
 
+  // segments end at least 8 cycles apart (DR-6), so flushes never overlap
+  assert property (@(posedge clk) disable iff (rst) !segment_last || phase[6:0] == '0);
+
   // the calculator runs in its window only, when no segment is flushed and the clearing is over
   assert property (@(posedge clk) disable iff (rst) !(calc_access && (flush_read || flush_write)));
   assert property (@(posedge clk) disable iff (rst) !(clearing && (flush_read || flush_write || calc_access)));

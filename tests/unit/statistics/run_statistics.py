@@ -138,7 +138,8 @@ def build_stimulus(region_cols, seed):
     rng = np.random.default_rng(seed)
     stimulus = Stimulus(region_cols)
     regions = 8 * region_cols
-    stimulus.add("idle", 260)
+    # power-up contents are cleared within 258 cycles after the reset: 256 writes and the write latency
+    stimulus.add("idle", 258)
     stimulus.add("cleared", 0, 3)
     stimulus.identity()
 
@@ -188,6 +189,13 @@ def build_stimulus(region_cols, seed):
     stimulus.identity()
     stimulus.full_frame(base)
 
+    # start of frame in the first cycle after a reset
+    stimulus.add("reset", 3)
+    stimulus.add("start")
+    stimulus.identity()
+    stimulus.add("idle", 258)
+    stimulus.add("cleared", 0, 3)
+
     # full-size records loaded into the set: wide fields and bin 7 from the full frame
     for width, height, threshold in ((4094, 4095, 12288), (3840, 2160, 0), (8 * region_cols, 8, 16383)):
         stimulus.geometry(width, height, threshold)
@@ -230,10 +238,13 @@ def run(region_cols, simulator, seed, bad):
         command = ["vvp", "-n", str(binary), f"+stimulus={path}"]
     else:
         subprocess.run(["verilator", "--binary", "--timing", "--assert", "-j", "2",
-                        "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "statistics_tb",
+                        "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
+                        "--top-module", "statistics_tb",
                         f"-GREGION_COLS={region_cols}", "-Mdir", str(build / "verilator"),
                         "-o", "statistics", *sources], check=True, stdout=subprocess.DEVNULL)
-        command = [str(build / "verilator" / "statistics"), f"+stimulus={path}"]
+        # random power-up values in every register and memory (DR-3)
+        command = [str(build / "verilator" / "statistics"), f"+stimulus={path}",
+                   "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     output = result.stdout + result.stderr
     report = [line for line in output.splitlines()
