@@ -1,0 +1,143 @@
+TOP := catnip_itm
+BUILD ?= build/$(TOP)
+THREADS ?= 4
+PYTHON ?= python3
+export PYTHON
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+FLOW_DIR := flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+
+export TOP BUILD THREADS FLOW_DIR FLOW_HOME PLATFORM_DIR
+
+# kit views
+kit_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+MACROS := fakeram7_2048x39 fakeram_256x64
+export LIBS_SS := $(call kit_libs,LVT,SS)
+export LIBS_SS_SLVT := $(call kit_libs,SLVT,SS)
+export LIBS_FF := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_VIEWS := $(LIBS_SS) $(LIBS_SS_SLVT) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# rtl: the file list of design.json, else every file under rtl/
+RTL_FILES ?= $(shell $(PYTHON) $(FLOW_DIR)/design_files.py design.json rtl)
+export RTL_FILES
+
+# synthesis settings
+# the platform's don't-use list, with the hold buffers freed and dffhqx4 barred (it has no scan twin)
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export HOLD_BUFFERS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export CLOCK_PERIOD_PS := 925.9
+export ABC_DRIVER := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF := 3.898
+export TIEHI := TIEHIx1_ASAP7_75t_L H
+export TIELO := TIELOx1_ASAP7_75t_L L
+export MIN_BUF := BUFx2_ASAP7_75t_L A Y
+SYNTH_SETTINGS := $(DONT_USE) $(DFF_LIB) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(TIEHI) $(TIELO) $(MIN_BUF)
+
+# floorplan settings
+export CORE_UTILIZATION := 53
+export ASPECT_RATIO := 1.5
+export SOUTH_BAND_UM := 62
+export CHANNEL_UM := 22
+export MACRO_HALO_UM := 2.0
+export CORE_MARGIN_UM := 2.16
+export EAST_RESERVE_UM := 60
+# fixed outline "WIDTH HEIGHT" in um; empty derives it from the synthesized area
+export DIE_SIZE ?=
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(ASPECT_RATIO) $(SOUTH_BAND_UM) $(CHANNEL_UM) $(MACRO_HALO_UM) $(CORE_MARGIN_UM) $(EAST_RESERVE_UM) $(DIE_SIZE)
+
+# power grid settings: bump arrays of each rail at this pitch, offset by half of it
+export BUMP_PITCH_UM := 50
+export BUMP_PAD_UM := 16
+PDN_SETTINGS := $(BUMP_PITCH_UM) $(BUMP_PAD_UM)
+
+# routing layers: signals to M7, M8 and M9 for the chip's power
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+
+# placement settings
+export PLACE_DENSITY := 0.62
+PLACE_SETTINGS := $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS)
+
+export FLOW_SDC := constraints/$(TOP).flow.sdc
+SDC_FILES := $(FLOW_SDC) constraints/$(TOP).ports.sdc
+MODES := func shift capture
+
+STAMP = $(PYTHON) $(FLOW_DIR)/stamp.py
+LIBRARY := $(FLOW_DIR)/common.tcl
+
+.PHONY: all rules synth floorplan pins pdn place place-timing bumps gate rules-report test FORCE
+all: place
+
+# product rule set, from the installed kit
+$(BUILD)/rules.hash: FORCE
+	@$(STAMP) $@ --files $(FLOW_DIR)/rules.py $(LIBS_SS) $(LIBS_SS_SLVT) $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+$(BUILD)/rules.json: $(BUILD)/rules.hash
+	$(PYTHON) $(FLOW_DIR)/rules.py generate --platform $(PLATFORM_DIR) --vt L SL --out $(BUILD)/rules
+rules: $(BUILD)/rules.json
+
+# synthesis
+$(BUILD)/synth.hash: FORCE $(RTL_FILES)
+	@$(STAMP) $@ --files $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/cell_count.py $(LIBS_SS) $(MACRO_LIBS) --settings $(SYNTH_SETTINGS)
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(YOSYS) -c $(FLOW_DIR)/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	$(PYTHON) $(FLOW_DIR)/cell_count.py $(REPORTS)/synth_stat.json $(REPORTS)/synth_cells.txt
+synth: $(BUILD)/synth.v
+
+# openroad stages: each reads the previous database and writes its own
+define stage
+$(BUILD)/$(1).hash: FORCE $(2)
+	@$$(STAMP) $$@ --files $(2) $(FLOW_DIR)/$(1).tcl $(LIBRARY) $(SDC_FILES) $(KIT_VIEWS) --settings $(3)
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) -no_init -exit -threads $(THREADS) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call stage,floorplan,$(BUILD)/synth.v $(BUILD)/rules.json $(FLOW_DIR)/scan.tcl,$(FLOORPLAN_SETTINGS)))
+$(eval $(call stage,pins,$(BUILD)/floorplan.odb,))
+$(eval $(call stage,pdn,$(BUILD)/pins.odb $(BUILD)/rules.json $(FLOW_DIR)/bumps.py,$(PDN_SETTINGS)))
+$(eval $(call stage,place,$(BUILD)/pdn.odb $(BUILD)/rules.json,$(PLACE_SETTINGS)))
+
+# timing of the placed block in each sign-off mode, one session a mode
+$(REPORTS)/place_timing.txt: $(BUILD)/place.odb $(FLOW_DIR)/timing.tcl $(foreach mode,$(MODES),constraints/$(TOP).$(mode).sdc)
+	@rm -f $@.tmp
+	for mode in $(MODES); do \
+	  MODE=$$mode STAGE=place $(OPENROAD) -no_init -exit -threads $(THREADS) $(FLOW_DIR)/timing.tcl > $(LOGS)/place_timing_$$mode.log 2>&1 || exit 1; \
+	  cat $(REPORTS)/place_timing_$$mode.txt >> $@.tmp; \
+	done
+	mv $@.tmp $@
+	cat $@
+place-timing: $(REPORTS)/place_timing.txt
+
+# bump sources of the ir analysis, from the die size
+bumps: $(BUILD)/floorplan.odb
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/die_size.tcl > $(BUILD)/die_size.txt
+	$(PYTHON) $(FLOW_DIR)/bumps.py --die $$(cat $(BUILD)/die_size.txt) --pitch $(BUMP_PITCH_UM) --pad $(BUMP_PAD_UM) --out signoff/$(TOP).bumps.toml
+
+# floorplan and scan targets held on the placed block
+gate: $(BUILD)/place.odb
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/gate_facts.tcl > $(LOGS)/gate_facts.log 2>&1 || (tail -20 $(LOGS)/gate_facts.log; exit 1)
+	$(PYTHON) $(FLOW_DIR)/gate.py $(BUILD)/gate_facts.json
+
+FORCE:
+
+# product rule report on a routed database (STAGE names it)
+STAGE ?= final
+rules-report: $(BUILD)/rules.json
+	STAGE=$(STAGE) FACTS=$(BUILD)/rules_facts_$(STAGE).json $(OPENROAD) -no_init -exit $(FLOW_DIR)/rules_export.tcl > $(LOGS)/rules_export_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/rules_export_$(STAGE).log; exit 1)
+	$(PYTHON) $(FLOW_DIR)/rules.py check --rules $(BUILD)/rules.json --facts $(BUILD)/rules_facts_$(STAGE).json | tee $(REPORTS)/rules_$(STAGE).txt

@@ -1,0 +1,43 @@
+include = ["signoff/catnip_itm.limits.toml", "signoff/catnip_itm.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/catnip_itm/synth.v"
+odb = "build/catnip_itm/final.odb"
+gds = "build/catnip_itm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/catnip_itm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/catnip_itm.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/catnip_itm.capture.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chained by location after global placement; the rtl ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and is synchronized by u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes the reset pin drives the reset directly, changed by the tester while the clocks stand"
