@@ -297,10 +297,14 @@ module catnip_gain_interp #(
     out_gain <= 10'($signed({1'b0, horizontal_product_base_q}) + 11'(horizontal_product_q >>> 8));
   end
 
-  // a row step inside a fill means that horizontal blanking was below its minimum
+  // a pixel while a fill is in flight means that horizontal blanking was below its minimum
+  logic fill_busy;
+
+  assign fill_busy = start_fill_q || fill_active_q || column_valid_q || select_valid_q || slope_valid_q || product_valid_q;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(row_step_q && (fill_active_q || start_fill_q)));
+      assert (!(in_valid && fill_busy));
     end
   end
 

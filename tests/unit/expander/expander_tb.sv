@@ -91,7 +91,7 @@ module expander_tb;
     end
   end
 
-  // stimulus: lines "c ..." drive one cycle, "p", "k" and "g" set parameters and tables
+  // stimulus: lines "c ..." drive one cycle, "p", "k" and "g" set parameters and tables, "r" the reset
   integer stimulus;
   integer status;
   integer value;
@@ -143,6 +143,9 @@ module expander_tb;
           status = $fscanf(stimulus, " %d", value);
           region_gains[10 * index +: 10] = 10'(value);
         end
+      end else if (kind == "r") begin
+        status = $fscanf(stimulus, " %d", value);
+        rst = value[0];
       end else if (kind == "c") begin
         status = $fscanf(stimulus, " %h %h %h %h %h %h %h %h", control, row, col, luma_value, detail_value,
                          sdr_luma, chroma_value, ack_word);

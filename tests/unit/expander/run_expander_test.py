@@ -62,6 +62,17 @@ CASES = {
                  knots="random", gains="unity", pixels="extreme", seed=6),
         ],
     },
+    # a reset in mid-row, and a start of frame in the first cycle after it
+    "reset": {
+        "region_cols": 16,
+        "output_delay": 2,
+        "frames": [
+            dict(width=128, height=20, period=160, detail_gain=24, peak_level=4096,
+                 knots="random", gains="random", pixels="mixed", seed=9, reset_at=(7, 50)),
+            dict(width=140, height=24, period=172, detail_gain=60, peak_level=12000,
+                 knots="random", gains="random", pixels="extreme", seed=10),
+        ],
+    },
     "columns16": {
         "region_cols": 16,
         "output_delay": 5,
@@ -162,6 +173,7 @@ def build_case(case, self_check):
 
         # rows at the line period, an acknowledge in the output blanking before every third row
         acks = {}
+        reset_row, reset_col = frame.get("reset_at", (height, 0))
         for row in range(height):
             row_start = stimulus.cycle
             if row % 3 == 1:
@@ -169,6 +181,8 @@ def build_case(case, self_check):
                 acks[ack_cycle] = (0xA00001 + (frame_index << 16) + row, False)
                 acks[ack_cycle + 1] = (frame_index * 256 + row, True)
             for col in range(period):
+                if (row, col) == (reset_row, reset_col):
+                    break
                 ack = acks.pop(stimulus.cycle, None)
                 ack_control = 0
                 ack_word = 0
@@ -186,6 +200,17 @@ def build_case(case, self_check):
                                         int(chroma[row, col]), ack_word)
                 else:
                     stimulus.cycle_line(ack_control, ack=ack_word)
+            if row == reset_row:
+                break
+        if row == reset_row:
+            # beats already at the output register still leave, later ones are lost
+            cut = stimulus.cycle
+            for cycle in [cycle for cycle in expected if cycle > cut]:
+                del expected[cycle]
+            stimulus.lines.append("r 1")
+            stimulus.idle(3)
+            stimulus.lines.append("r 0")
+            continue
         assert not acks
         stimulus.idle(FRAME_GAP)
 
@@ -223,7 +248,9 @@ def simulate(name, case, stimulus, simulator):
         print(result.stdout[-4000:], result.stderr[-4000:])
         raise RuntimeError(f"{name}: build failed")
     result = subprocess.run(run, capture_output=True, text=True, timeout=300, cwd=work)
-    if result.returncode != 0 or not response_path.exists():
+    # icarus reports a failed assertion and runs on
+    failed_assertion = "ERROR:" in result.stdout or "%Error" in result.stdout
+    if result.returncode != 0 or failed_assertion or not response_path.exists():
         print(result.stdout[-4000:], result.stderr[-4000:])
         raise RuntimeError(f"{name}: simulation failed")
     return response_path.read_text().splitlines()
@@ -318,7 +345,7 @@ def main():
             for error in errors[:20]:
                 print("  " + error)
         else:
-            print(f"PASS {name}: {pixels} pixels, {len(expected)} beats, {summary}")
+            print(f"PASS {name}: {pixels} pixels in its frames, {len(expected)} beats, {summary}")
     return 1 if failed else 0
 
 
