@@ -70,7 +70,8 @@ module catnip_log_table #(
     value_q <= in_value;
   end
 
-  // segment index and left-aligned fraction
+  // segment index and fraction; the fraction is left-aligned to FRACTION_WIDTH bits, so one fixed
+  // shift by FRACTION_WIDTH replaces the shift by the segment's own fraction width
   logic [INPUT_WIDTH-2:0]    normalized;
   logic [INDEX_WIDTH-1:0]    segment;
   logic [INDEX_WIDTH-1:0]    segment_q;

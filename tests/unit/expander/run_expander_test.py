@@ -316,7 +316,7 @@ def coverage(case, frames):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to run")
-    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="icarus")
     parser.add_argument("--self-check", action="store_true",
                         help="corrupt one expected pixel and require the comparison to fail")
     arguments = parser.parse_args()
