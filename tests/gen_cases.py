@@ -741,6 +741,30 @@ def run_random():
     return finish(stream)
 
 
+def run_region_cols(region_cols, width):
+    """Uniform, letterboxed and textured frames at another region count, for tests/region_cols."""
+    stream = Stream(region_cols)
+    size = (width, 20, width + 40)
+    period = size[2]
+    first = start(stream, size, [(4, 9000)])
+    next_frame(stream, uniform(width, 20, 700, 450, 580), period, after=first)
+    next_frame(stream, letterboxed(width, 20, 101, 3), period)
+    next_frame(stream, textured(width, 20, 102), period)
+    next_frame(stream, region_picture(width, 20, 103), period)
+    return finish(stream)
+
+
+def run_fourstate():
+    """A packet, a small frame and its acknowledges, for the four-state check of tests/fourstate."""
+    stream = Stream()
+    first = start(stream, SMALL, [(2, 32)])
+    next_frame(stream, textured(128, 8, 111), 160, after=first)
+    stream.idle(10)
+    settings(stream, [(3, 20)])
+    return finish(stream)
+
+
+# sign-off runs of the testbench, then the cases of the project's other tests
 RUNS = {
     "workload": run_workload,
     "formats": run_formats,
@@ -752,12 +776,16 @@ RUNS = {
     "uniform": run_uniform,
     "dr4": run_dr4,
     "random": run_random,
+    "region_cols_12": lambda: run_region_cols(12, 100),
+    "region_cols_20": lambda: run_region_cols(20, 170),
+    "fourstate": run_fourstate,
 }
 
 
-def write_case(name, stream, region_cols=16):
+def write_case(name, stream):
     from catnip import stream as model_stream
 
+    region_cols = stream.region_cols
     arrays = stream.arrays()
     protocol = read_protocol(*arrays, region_cols=region_cols)
     model_beats = model_stream.run(*arrays, region_cols=region_cols, depth=DEPTH)
