@@ -27,9 +27,9 @@ module catnip_calculator
 
   localparam int REGIONS = 8 * REGION_COLS;
 
-  // pass length: sizes, five products, regions, histogram, nine knots
+  // pass length from the calc_start cycle: sizes, five products, regions, histogram, nine knots
   localparam int REGION_STEPS = 41;
-  localparam int PASS_CYCLES = (REGION_COLS - 1) + 5 * 17 + REGIONS * REGION_STEPS + 16 + 9 * 18;
+  localparam int PASS_CYCLES = 1 + (REGION_COLS - 1) + 5 * 17 + REGIONS * REGION_STEPS + 16 + 9 * 18;
   localparam int WINDOW_CYCLES = 48 * REGIONS + 64;
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -97,7 +97,7 @@ module catnip_calculator
   logic [23:0] histogram_last;
   logic [7:0]  occupied;
   logic [3:0]  occupied_count;
-  logic [18:0] recip;
+  logic [18:0] reciprocal;
   logic [18:0] cumulative;
   logic [14:0] projection;
   logic [3:0]  knot_index;
@@ -284,8 +284,8 @@ module catnip_calculator
     end
   end
 
-  // histogram: eight rotations per region add record_bin 0 to 6 (bin 7 is derived at the end);
-  // eight more at the end walk the record_bin for the occupancy test
+  // histogram: eight rotations per region add bins 0 to 6 (bin 7 is derived at the end);
+  // eight more at the end walk the bins for the occupancy test
   logic rotate;
   logic [23:0] occupancy_value;
   logic        occupancy_bit;
@@ -307,9 +307,9 @@ module catnip_calculator
     end
   end
 
-  // bin 7 summed over all regions is the frame's pixel count less record_bin 0 to 6
+  // bin 7 summed over all regions is the frame's pixel count less bins 0 to 6 (DR-5)
   always_ff @(posedge pass_clk) begin
-    if (state == REGION && step == GAIN_STEP) begin
+    if (state == REGION && step == GAIN_STEP && last_region) begin
       histogram_last <= frame_pixels;
     end else if (state == HISTOGRAM && step <= 6'd6) begin
       histogram_last <= histogram_last - histogram[0];
@@ -342,7 +342,7 @@ module catnip_calculator
       occupied <= {occupancy_bit, occupied[7:1]};
       occupied_count <= occupied_count + 4'(occupancy_bit);
     end else if (state == HISTOGRAM && step == 6'd8) begin
-      recip <= projection_recip(occupied_count);
+      reciprocal <= projection_recip(occupied_count);
     end else if (state == CURVE && step == 6'd0) begin
       occupied <= {1'b0, occupied[7:1]};
     end
@@ -354,7 +354,7 @@ module catnip_calculator
       cumulative <= '0;
     end else if (state == CURVE && step == 6'd0) begin
       if (occupied[0]) begin
-        cumulative <= cumulative + recip;
+        cumulative <= cumulative + reciprocal;
       end
       if (occupied_count == 4'd0) begin
         projection <= {knot_index, 11'd0};
@@ -377,7 +377,7 @@ module catnip_calculator
   end
 
   assign divide_start = (state == REGION && step == DIVIDE_STEP) || (state == HISTOGRAM && step == 6'd0);
-  assign divide_dividend = state == REGION ? {sum_high, sum_middle, sum_low} : 32'd67104768;
+  assign divide_dividend = state == REGION ? {sum_high, sum_middle, sum_low} : 32'(16383 << 12);
   assign divide_divisor = state == REGION ? count : 18'(global_peak < 14'd4096 ? 14'd4096 : global_peak);
 
   catnip_sequential_divider #(

@@ -188,6 +188,9 @@ module statistics_tb;
       elapsed++;
     end
     checks++;
+    if (elapsed != u_calculator.PASS_CYCLES) begin
+      fail($sformatf("calculator took %0d cycles, PASS_CYCLES is %0d", elapsed, u_calculator.PASS_CYCLES));
+    end
     if (elapsed > WINDOW_CYCLES) begin
       fail($sformatf("calculator took %0d cycles, window %0d", elapsed, WINDOW_CYCLES));
     end else begin
