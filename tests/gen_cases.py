@@ -11,11 +11,14 @@ resets that the testbench checks by itself). Line t of in.hex is sampled at risi
 
 Expected output comes from the reference model (model/catnip/stream.py). The frames and
 acknowledges in info.txt come from read_protocol() below, which applies the rules of the
-interface document to the input stream on its own. info.txt holds one record a line, a
-keyword and six decimal fields (unused ones 0): "cycles N", "frame t0 W H P last_output_cycle",
-"ack header_cycle beats type status frame_count P", "reset first_low_edge edge_0" and
-"pixels N" (input pixels of the frames whose output leaves whole within the run). Both must agree on every beat position,
-flag and acknowledge, or generation stops.
+interface document to the input stream on its own, without the model. Both must agree on
+every beat position, status and frame count, or generation stops.
+
+info.txt holds one record a line, a keyword and six decimal fields (unused ones 0):
+"cycles N", "frame t0 W H P last_output_cycle", "ack header_cycle beats type status
+frame_count P", "reset first_low_edge edge_0" and "pixels N" (input pixels of the frames
+whose output leaves whole within the run). The cases region_cols_12, region_cols_20 and
+fourstate serve tests/region_cols and tests/fourstate, not the testbench's runs.
 """
 
 import os
