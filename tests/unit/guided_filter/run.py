@@ -27,6 +27,18 @@ CODE_DELAY = 1 + BUFFER_LATENCY + 32
 BASE_DELAY = 1 + BUFFER_LATENCY + 57
 
 
+def build_icarus():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    binary = BUILD / "guided_filter_tb.vvp"
+    # icarus prints notes on constant part selects; they are shown only on failure
+    result = subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "guided_filter_tb"]
+                            + [str(ROOT / source) for source in SOURCES], capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        result.check_returncode()
+    return binary
+
+
 def build():
     BUILD.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -37,8 +49,9 @@ def build():
     return BUILD / "obj_dir" / "guided_filter_tb"
 
 
-def frames(rng):
-    """(name, W, H, P, epsilon, luma, chroma, reset position or None)."""
+def frames(rng, narrow):
+    """(name, W, H, P, epsilon, luma, chroma, reset position or None); narrow leaves out the
+    widest frame."""
     cases = []
 
     def add(name, width, height, epsilon, luma, reset=None, period=None):
@@ -61,7 +74,8 @@ def frames(rng):
     short = rng.integers(0, 16384, size=(12, 40))
     short[5, 21:] = short[5, 20]
     add("short line 40x12", 40, 12, 64, short)
-    add("random 4094x8", 4094, 8, 100, rng.integers(0, 16384, size=(8, 4094)))
+    if not narrow:
+        add("random 4094x8", 4094, 8, 100, rng.integers(0, 16384, size=(8, 4094)))
     add("reset mid-line 30x9", 30, 9, 64, rng.integers(0, 16384, size=(9, 30)), reset=(6, 12))
     add("random 30x9 after reset", 30, 9, 64, rng.integers(0, 16384, size=(9, 30)))
     add("random 14x8", 14, 8, 3000, rng.integers(0, 16384, size=(8, 14)))
@@ -134,6 +148,9 @@ def check(response_path, base, sums, codes):
         fields = text.split()
         if not fields:
             continue
+        if any(not value.lstrip("-").isdigit() for value in fields[1:]):
+            errors.append("unknown value: %s" % text)
+            continue
         kind, stamp, values = fields[0], int(fields[1]), [int(value) for value in fields[2:]]
         if kind == "B":
             if stamp not in base:
@@ -165,10 +182,12 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
                         help="alter one expected value, to see the check fail")
+    parser.add_argument("--icarus", action="store_true",
+                        help="four-state run: memories and registers start unknown")
     arguments = parser.parse_args()
     rng = np.random.default_rng(arguments.seed)
-    binary = build()
-    cases = frames(rng)
+    binary = build_icarus() if arguments.icarus else build()
+    cases = frames(rng, arguments.icarus)
     cycles, slots, resets = stimulus(cases, rng)
     stimulus_path = BUILD / "stimulus.txt"
     response_path = BUILD / "response.txt"
@@ -180,10 +199,12 @@ def main():
         want[5] ^= 1
         base[stamp] = tuple(want)
     failures = 0
-    for seed in (arguments.seed, arguments.seed + 1):
-        # memories and registers start from random contents
-        subprocess.run([str(binary), "+stimulus=%s" % stimulus_path, "+response=%s" % response_path,
-                        "+verilator+rand+reset+2", "+verilator+seed+%d" % (seed + 1)],
+    # memories and registers start from random contents, from all ones, or unknown in icarus
+    runs = [["vvp", "-n", str(binary)]] if arguments.icarus else [
+        [str(binary), "+verilator+rand+reset+2", "+verilator+seed+%d" % (seed + 1)]
+        for seed in (arguments.seed, arguments.seed + 1)] + [[str(binary), "+verilator+rand+reset+1"]]
+    for run in runs:
+        subprocess.run(run + ["+stimulus=%s" % stimulus_path, "+response=%s" % response_path],
                        check=True, stdout=subprocess.DEVNULL)
         errors = check(response_path, base, sums, codes)
         for error in errors[:10]:

@@ -125,11 +125,12 @@ def main():
         outputs[stamp] = (row, col, sol, eol, rows[:4] + [rows[4] ^ 1])
     known = sum(value is not None for output in outputs.values() for value in output[4])
     failures = 0
-    for seed in (arguments.seed, arguments.seed + 1):
-        # memories and registers start from random contents
-        subprocess.run([str(binary), "+stimulus=%s" % stimulus_path, "+response=%s" % response_path,
-                        "+verilator+rand+reset+2", "+verilator+seed+%d" % (seed + 1)],
-                       check=True, stdout=subprocess.DEVNULL)
+    # memories and registers start from random contents, then from all ones
+    runs = [["+verilator+rand+reset+2", "+verilator+seed+%d" % (seed + 1)]
+            for seed in (arguments.seed, arguments.seed + 1)] + [["+verilator+rand+reset+1"]]
+    for start in runs:
+        subprocess.run([str(binary), "+stimulus=%s" % stimulus_path, "+response=%s" % response_path]
+                       + start, check=True, stdout=subprocess.DEVNULL)
         errors = check(response_path, outputs)
         for error in errors[:10]:
             print("line_buffer: " + error)
