@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Unit test of highlight segmentation and the calculator against the model.
 
-Writes a stimulus file per REGION_COLS from model/catnip/pixel.py (segment and calculate),
-runs statistics_tb.sv on it and fails unless the testbench reports PASS.
+Runs the divider and SRAM wrapper benches, then writes a stimulus file per REGION_COLS from
+model/catnip/pixel.py (segment and calculate), runs statistics_tb.sv on it and fails unless
+every bench reports PASS. --bad corrupts one expected gain to show that the check fails.
 """
 
 import argparse
@@ -156,6 +157,10 @@ def build_stimulus(region_cols, seed):
     stimulus.geometry(8 * region_cols, 16, 8192)
     stimulus.full_frame(rng.integers(0, 16384, (16, 8 * region_cols)))
 
+    # region rows one line high, the last one two
+    stimulus.geometry(8 * region_cols + 2, 9, 8192)
+    stimulus.full_frame(rng.integers(0, 16384, (9, 8 * region_cols + 2)))
+
     # regions large enough to carry into the top sum field
     width = 16 * region_cols + 10
     stimulus.geometry(width, 64, 12000)
@@ -254,6 +259,20 @@ def run(region_cols, simulator, seed, bad):
         and not any(line.startswith("FAIL") or "ssert" in line for line in report)
 
 
+def run_small(name, sources):
+    # self-checking benches of the divider and the SRAM wrapper
+    build = BUILD / name
+    subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
+                    "-Wno-style", "--top-module", f"{name}_tb", "-Mdir", str(build), "-o", name,
+                    *[str(source) for source in sources], str(HERE / f"{name}_tb.sv")],
+                   check=True, stdout=subprocess.DEVNULL)
+    result = subprocess.run([str(build / name)], capture_output=True, text=True, timeout=120)
+    report = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
+    print("\n".join(report))
+    return result.returncode == 0 and report == [line for line in report if line.startswith("PASS")] \
+        and len(report) > 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--region-cols", type=int, nargs="+", default=[12, 16, 20])
@@ -261,8 +280,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--bad", action="store_true", help="corrupt one expected value")
     arguments = parser.parse_args()
-    passed = all([run(cols, arguments.simulator, arguments.seed, arguments.bad)
-                  for cols in arguments.region_cols])
+    passed = all([run_small("divider", [ROOT / "rtl" / "catnip_sequential_divider.sv"]),
+                  run_small("sram", [ROOT / "rtl" / "catnip_sram_256x64.sv",
+                                     ROOT / "sim" / "models" / "fakeram_256x64.sv"])]
+                 + [run(cols, arguments.simulator, arguments.seed, arguments.bad)
+                    for cols in arguments.region_cols])
     print("statistics unit test:", "PASS" if passed else "FAIL")
     return 0 if passed else 1
 
