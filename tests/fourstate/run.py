@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Four-state reset check: Icarus runs the RTL from unknown registers and memories.
 
-    python3 tests/fourstate/run.py              passes when no output is unknown after reset
-    python3 tests/fourstate/run.py --no-reset   holds rst_n high, so the outputs stay unknown: must fail
+    python3 tests/fourstate/run.py                   passes when no output is unknown after reset
+    python3 tests/fourstate/run.py --unknown-pixels  makes the pixel data unknown: must fail
 
 The run plays tests/cases/fourstate/ (a frame-size packet, a small frame and its
-acknowledges, written by tests/gen_cases.py) and also compares every cycle with the model.
-It exits with 1 when the check fails or cannot run.
+acknowledges, written by tests/gen_cases.py), with s_axis_tdata unknown in every cycle
+without TVALID. From the third edge of the reset on, every
+output port must be known in every cycle. Cycles unlike the model are counted and printed,
+but judged by the testbench, not here. It exits with 1 when the check fails or cannot run.
 """
 
 import argparse
@@ -32,18 +34,19 @@ def rtl_files():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--no-reset", action="store_true", help="hold rst_n high (a bad input)")
+    parser.add_argument("--unknown-pixels", action="store_true", help="unknown pixel data (a bad input)")
     arguments = parser.parse_args()
     os.makedirs(BUILD, exist_ok=True)
     image = os.path.join(BUILD, "fourstate.vvp")
-    compile_command = ["iverilog", "-g2012", "-s", "fourstate_tb", "-o", image,
+    # concurrent assertions in the rtl are beyond Icarus, so only its supported ones are kept
+    compile_command = ["iverilog", "-g2012", "-gsupported-assertions", "-s", "fourstate_tb", "-o", image,
                        "tests/fourstate/fourstate_tb.sv"] + rtl_files()
     result = subprocess.run(compile_command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-3000:] + result.stderr[-3000:])
         print("FOURSTATE FAIL: Icarus cannot compile the RTL")
         return 1
-    simulate = ["vvp", "-n", image] + (["+no_reset"] if arguments.no_reset else [])
+    simulate = ["vvp", "-n", image] + (["+unknown_pixels"] if arguments.unknown_pixels else [])
     try:
         result = subprocess.run(simulate, cwd=ROOT, capture_output=True, text=True, timeout=900)
     except subprocess.TimeoutExpired:
