@@ -1,4 +1,6 @@
-module itm_tb;
+module itm_tb #(
+  parameter int REGION_COLS = 16
+);
 
   localparam int MAX_CYCLES = 262144;
 
@@ -17,8 +19,11 @@ module itm_tb;
   logic [27:0] stimulus [MAX_CYCLES];
   int          cycles;
   string       stimulus_file;
+  bit          trace;
 
-  catnip_itm dut (
+  catnip_itm #(
+    .REGION_COLS(REGION_COLS)
+  ) dut (
     .vclk(vclk),
     .scan_clk(1'b0),
     .rst_n(rst_n),
@@ -50,6 +55,7 @@ module itm_tb;
     if (!$value$plusargs("cycles=%d", cycles)) begin
       $fatal(1, "no +cycles count");
     end
+    trace = $test$plusargs("trace");
     $readmemh(stimulus_file, stimulus);
     rst_n = 1'b0;
     s_axis_tvalid = 1'b0;
@@ -62,6 +68,10 @@ module itm_tb;
       {rst_n, s_axis_tvalid, s_axis_tuser, s_axis_tlast, s_axis_tdata} = stimulus[cycle];
       @(posedge vclk);
       #1;
+      if (trace && dut.base_valid) begin
+        $display("B %0d %0d %0d %0d %0d %0d %0d", cycle, dut.base_row, dut.base_col, dut.base_value,
+                 dut.base_detail, dut.base_luma, dut.base_chroma);
+      end
       if (m_axis_tvalid && cycle + 1 < cycles) begin
         $display("O %0d %0d %0d %0d", cycle + 1, m_axis_tuser, m_axis_tlast, m_axis_tdata);
       end

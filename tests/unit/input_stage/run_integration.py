@@ -14,17 +14,20 @@ sys.path.insert(0, os.path.dirname(__file__))
 
 from catnip import stream  # noqa: E402
 from catnip.stimulus import Stimulus  # noqa: E402
+import run_input_stage  # noqa: E402
 from run_input_stage import pixel_words, write_stimulus  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "rtl-top", "integration")
 
 
 def design_files():
-    rtl = sorted(os.path.join(ROOT, "rtl", name) for name in os.listdir(os.path.join(ROOT, "rtl"))
+    # SOURCE_ROOT points at another checkout of rtl/ and sim/, for example a snapshot of a commit
+    source = os.path.abspath(os.environ.get("SOURCE_ROOT", ROOT))
+    rtl = sorted(os.path.join(source, "rtl", name) for name in os.listdir(os.path.join(source, "rtl"))
                  if name.endswith(".sv") and name != "catnip_tables_pkg.sv")
-    models = sorted(os.path.join(ROOT, "sim", "models", name)
-                    for name in os.listdir(os.path.join(ROOT, "sim", "models")))
-    return [os.path.join(ROOT, "rtl", "catnip_tables_pkg.sv")] + rtl + models
+    models = sorted(os.path.join(source, "sim", "models", name)
+                    for name in os.listdir(os.path.join(source, "sim", "models")))
+    return [os.path.join(source, "rtl", "catnip_tables_pkg.sv")] + rtl + models
 
 
 def frame_content(rng, kind, height, width):
@@ -63,16 +66,18 @@ def build_stimulus(region_cols):
     return stim, start
 
 
-def simulate(stim, length):
-    os.makedirs(BUILD, exist_ok=True)
-    stimulus_path = os.path.join(BUILD, "stimulus.hex")
+def simulate(stim, length, region_cols, name):
+    build = os.path.join(BUILD, f"columns_{region_cols}")
+    os.makedirs(build, exist_ok=True)
+    stimulus_path = os.path.join(build, f"{name}.hex")
     write_stimulus(stim, length, stimulus_path)
     command = ["verilator", "--binary", "--timing", "-j", "2", "--threads", "2", "-Wno-fatal",
-               "-Wno-lint", "-Wno-style", "--top-module", "itm_tb", "-Mdir", os.path.join(BUILD, "obj")]
+               "-Wno-lint", "-Wno-style", "--top-module", "itm_tb", f"-GREGION_COLS={region_cols}",
+               "-Mdir", os.path.join(build, "obj")]
     command += design_files() + [os.path.join(os.path.dirname(__file__), "itm_tb.sv")]
-    subprocess.run(command, check=True, cwd=BUILD, stdout=subprocess.DEVNULL)
-    result = subprocess.run([os.path.join(BUILD, "obj", "Vitm_tb"), f"+stimulus={stimulus_path}",
-                             f"+cycles={length}"], check=True, cwd=BUILD, capture_output=True,
+    subprocess.run(command, check=True, cwd=build, stdout=subprocess.DEVNULL)
+    result = subprocess.run([os.path.join(build, "obj", "Vitm_tb"), f"+stimulus={stimulus_path}",
+                             f"+cycles={length}"], check=True, cwd=build, capture_output=True,
                             text=True)
     beats = []
     for line in result.stdout.splitlines():
@@ -98,27 +103,64 @@ def frame_windows(events):
     return windows
 
 
-def main():
-    region_cols = 16
-    stim, length = build_stimulus(region_cols)
+SCENARIOS = {
+    "frames_16": (16, lambda: build_stimulus(16)),
+    "frames_12": (12, lambda: build_stimulus(12)),
+    "frames_20": (20, lambda: build_stimulus(20)),
+    "faults_16": (16, run_input_stage.build_stimulus),
+}
+
+
+def run_scenario(name):
+    region_cols, builder = SCENARIOS[name]
+    stim, length = builder()
     arrays = [array[:length] for array in stim.arrays()]
     expected, events = stream.run(*arrays, region_cols=region_cols, trace=True)
-    got = simulate(stim, length)
+    got = simulate(stim, length, region_cols, name)
     failures = 0
     pixel_cycles = set()
     for record, first, last in frame_windows(events):
-        want = [beat for beat in expected if first <= beat[0] <= last and beat[0] in record_cycles(record)]
-        seen = [beat for beat in got if first <= beat[0] <= last and beat[0] in record_cycles(record)]
-        pixel_cycles |= record_cycles(record)
+        cycles = record_cycles(record)
+        want = [beat for beat in expected if first <= beat[0] <= last and beat[0] in cycles]
+        seen = [beat for beat in got if first <= beat[0] <= last and beat[0] in cycles]
+        pixel_cycles |= cycles
         matched = want == seen
         failures += not matched
-        print(f"frame {record.number} at {record.start}: {len(seen)} of {len(want)} beats, "
-              f"{'match' if matched else 'MISMATCH'}")
+        print(f"{name}: frame {record.number} at {record.start} "
+              f"({record.parameters.width}x{record.parameters.height}, P {record.parameters.period}): "
+              f"{len(seen)} of {len(want)} beats, {'match' if matched else 'MISMATCH'}")
+        if not matched:
+            report_mismatch(record, want, seen)
     want = [beat for beat in expected if beat[0] not in pixel_cycles]
     seen = [beat for beat in got if beat[0] not in pixel_cycles]
     matched = want == seen
     failures += not matched
-    print(f"acknowledges: {len(seen)} of {len(want)} beats, {'match' if matched else 'MISMATCH'}")
+    print(f"{name}: acknowledges and other beats: {len(seen)} of {len(want)}, "
+          f"{'match' if matched else 'MISMATCH'}")
+    if not matched:
+        print(f"  unexpected {sorted(set(seen) - set(want))[:4]}, missing {sorted(set(want) - set(seen))[:4]}")
+    return failures
+
+
+def report_mismatch(record, want, seen):
+    """Name the first differing pixel and the model's intermediate values there."""
+    parameters = record.parameters
+    seen_by_cycle = {beat[0]: beat for beat in seen}
+    for beat in want:
+        other = seen_by_cycle.get(beat[0])
+        if other != beat:
+            row, column = divmod(beat[0] - record.start - record.latency, parameters.period)
+            stages = record.stages
+            names = ["I", "base", "detail", "v_c", "gain", "e", "Y", "Yh", "v", "R", "C_out"]
+            values = {key: int(stages[key][row, column]) for key in names}
+            print(f"  first difference at pixel ({row}, {column}): model {beat}, rtl {other}")
+            print(f"  model stages there: {values}")
+            return
+
+
+def main():
+    names = sys.argv[1:] or list(SCENARIOS)
+    failures = sum(run_scenario(name) for name in names)
     if failures:
         print("INTEGRATION FAIL")
         return 1
