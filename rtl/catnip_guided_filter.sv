@@ -21,15 +21,15 @@ module catnip_guided_filter (
 );
 
   // depths of the parts, in the order of the data flow
-  localparam int CLAMP_LATENCY = 3;
-  localparam int FRONT_STAGES = CLAMP_LATENCY + 3;
+  localparam int CLAMP_LATENCY = 2;
+  localparam int FRONT_STAGES = CLAMP_LATENCY + 2;
   localparam int BOX_LATENCY = 7;
   localparam int MOMENTS_LATENCY = 4;
   localparam int DIVIDER_LATENCY = 9;
   localparam int ENCODE_LATENCY = 6;
   localparam int BUFFER_LATENCY = 6;
   localparam int BACK_STAGES = CLAMP_LATENCY + 1;
-  localparam int BASE_STAGES = 8;
+  localparam int BASE_STAGES = 7;
 
   // pixel (n-4, c) waits in the carry registers until the second box has its window sums
   localparam int CARRY_STAGES = FRONT_STAGES + BOX_LATENCY + MOMENTS_LATENCY + DIVIDER_LATENCY
@@ -45,15 +45,13 @@ module catnip_guided_filter (
   logic        front_sol [1:FRONT_STAGES];
   logic        front_eol [1:FRONT_STAGES];
 
-  logic [69:0] luma_taps;
-  logic [39:0] unused_chroma;
-  logic [69:0] luma_clamped;
-  logic [13:0] luma_guide [5];
-  logic [8:0]  guide [5];
-  logic [13:0] luma_square [5];
-  logic [8:0]  guide_square [5];
-  logic [13:0] square_low [5];
-  logic [12:0] square_high [5];
+  logic [114:0] guide_taps;
+  logic [39:0]  unused_chroma;
+  logic [114:0] guide_clamped;
+  logic [13:0]  luma_square [5];
+  logic [8:0]   guide_square [5];
+  logic [13:0]  square_low [5];
+  logic [12:0]  square_high [5];
   logic [69:0] box_luma_samples;
   logic [44:0] box_guide_samples;
   logic [89:0] box_square_samples;
@@ -61,7 +59,6 @@ module catnip_guided_filter (
   // first box and coefficients
   logic        first_valid;
   logic [12:0] first_row;
-  logic [11:0] first_col;
   logic        first_sol;
   logic        first_eol;
   logic [18:0] sum_luma;
@@ -70,7 +67,6 @@ module catnip_guided_filter (
 
   logic        moments_valid;
   logic [12:0] moments_row;
-  logic [11:0] moments_col;
   logic        moments_sol;
   logic        moments_eol;
   logic [27:0] variance;
@@ -79,13 +75,15 @@ module catnip_guided_filter (
 
   logic        divider_valid;
   logic [7:0]  coefficient_a;
-  logic [40:0] divider_sideband;
+  logic [28:0] divider_sideband;
   logic [13:0] divider_mean;
-  logic [26:0] position;
+  logic [14:0] position;
 
   logic        code_valid;
   logic [18:0] code;
-  logic [26:0] code_position;
+  logic [14:0] code_position;
+  logic [11:0] code_col;
+  logic [11:0] code_next_col;
 
   // line buffer 2 and back clamp
   logic        coef_valid;
@@ -107,7 +105,6 @@ module catnip_guided_filter (
   // second box
   logic        second_valid;
   logic [12:0] second_row;
-  logic [11:0] second_col;
   logic        second_sol;
   logic        second_eol;
   logic [12:0] sum_a;
@@ -120,7 +117,6 @@ module catnip_guided_filter (
   logic [12:0] height_plus_3;
   logic        stage_valid [1:BASE_STAGES-1];
   logic [11:0] stage_row [1:BASE_STAGES-1];
-  logic [11:0] stage_col [1:BASE_STAGES-1];
   logic        stage_sol [1:BASE_STAGES-1];
   logic        stage_eol [1:BASE_STAGES-1];
   logic [13:0] stage_luma [1:BASE_STAGES-1];
@@ -129,12 +125,10 @@ module catnip_guided_filter (
 
   logic [19:0] product_low;
   logic [19:0] product_high;
-  logic [18:0] sum_b_held [1:2];
-  logic [26:0] product;
+  logic [18:0] sum_b_held;
   logic [27:0] weighted;
   logic [29:0] weighted_5;
-  logic [31:0] weighted_15;
-  logic [29:0] weighted_3;
+  logic [27:0] weighted_held;
   logic [29:0] scaled_high;
   logic [34:0] scaled_low;
   logic [15:0] scaled;
@@ -168,9 +162,13 @@ module catnip_guided_filter (
     end
   end
 
-  // vertical clamp of rows n-4 to n
-  for (genvar k = 0; k < 5; k++) begin : luma_tap
-    assign luma_taps[14*k +: 14] = in_rows[24*k +: 14];
+  // guide q = min((I + 16) >> 5, 511) of rows n-4 to n, next to I
+  for (genvar k = 0; k < 5; k++) begin : guide_tap
+    logic [13:0] luma;
+    logic [8:0]  guide;
+    assign luma = in_rows[24*k +: 14];
+    assign guide = luma >= 14'd16368 ? 9'd511 : 9'((15'(luma) + 15'd16) >> 5);
+    assign guide_taps[23*k +: 23] = {guide, luma};
   end
 
   // only the chroma of row n-4 is carried
@@ -178,35 +176,25 @@ module catnip_guided_filter (
     assign unused_chroma[10*(k-1) +: 10] = in_rows[24*k+14 +: 10];
   end
 
+  // vertical clamp
   catnip_window_clamp #(
-    .WIDTH(14),
+    .WIDTH(23),
     .OFFSET(4)
-  ) u_luma_clamp (
+  ) u_guide_clamp (
     .clk(clk),
     .frame_height(frame_height),
     .row(in_row),
-    .taps(luma_taps),
-    .clamped(luma_clamped)
+    .taps(guide_taps),
+    .clamped(guide_clamped)
   );
 
-  // guide q = min((I + 16) >> 5, 511), then q squared from two partial products
+  // q squared from two partial products
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) begin
-      luma_guide[k] <= luma_clamped[14*k +: 14];
-      if (luma_clamped[14*k +: 14] >= 14'd16368) begin
-        guide[k] <= 9'd511;
-      end else begin
-        guide[k] <= 9'((15'(luma_clamped[14*k +: 14]) + 15'd16) >> 5);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) begin
-      luma_square[k] <= luma_guide[k];
-      guide_square[k] <= guide[k];
-      square_low[k] <= guide[k][4:0] * guide[k];
-      square_high[k] <= guide[k][8:5] * guide[k];
+      luma_square[k] <= guide_clamped[23*k +: 14];
+      guide_square[k] <= guide_clamped[23*k+14 +: 9];
+      square_low[k] <= guide_clamped[23*k+14 +: 5] * guide_clamped[23*k+14 +: 9];
+      square_high[k] <= guide_clamped[23*k+19 +: 4] * guide_clamped[23*k+14 +: 9];
     end
   end
 
@@ -219,6 +207,7 @@ module catnip_guided_filter (
   end
 
   // first box: S_I, S_q and S_qq; the three run in step, so one gives the position
+  /* verilator lint_off PINCONNECTEMPTY */
   catnip_box5 #(
     .SAMPLE_WIDTH(14),
     .SUM_WIDTH(19)
@@ -233,13 +222,12 @@ module catnip_guided_filter (
     .in_samples(box_luma_samples),
     .out_valid(first_valid),
     .out_row(first_row),
-    .out_col(first_col),
+    .out_col(),
     .out_sol(first_sol),
     .out_eol(first_eol),
     .out_sum(sum_luma)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
   catnip_box5 #(
     .SAMPLE_WIDTH(9),
     .SUM_WIDTH(14)
@@ -288,7 +276,6 @@ module catnip_guided_filter (
     .epsilon(epsilon),
     .in_valid(first_valid),
     .in_row(first_row),
-    .in_col(first_col),
     .in_sol(first_sol),
     .in_eol(first_eol),
     .in_sum_luma(sum_luma),
@@ -296,7 +283,6 @@ module catnip_guided_filter (
     .in_sum_square(sum_square),
     .out_valid(moments_valid),
     .out_row(moments_row),
-    .out_col(moments_col),
     .out_sol(moments_sol),
     .out_eol(moments_eol),
     .out_variance(variance),
@@ -309,25 +295,25 @@ module catnip_guided_filter (
     .DIVIDEND_WIDTH(36),
     .DIVISOR_WIDTH(28),
     .QUOTIENT_WIDTH(8),
-    .SIDEBAND_WIDTH(41)
+    .SIDEBAND_WIDTH(29)
   ) u_divider (
     .clk(clk),
     .rst(rst),
     .in_valid(moments_valid),
     .dividend({variance, 8'd0}),
     .divisor(total),
-    .in_sideband({moments_row, moments_col, moments_sol, moments_eol, mean}),
+    .in_sideband({moments_row, moments_sol, moments_eol, mean}),
     .out_valid(divider_valid),
     .quotient(coefficient_a),
     .out_sideband(divider_sideband)
   );
 
-  assign position = divider_sideband[40:14];
+  assign position = divider_sideband[28:14];
   assign divider_mean = divider_sideband[13:0];
 
   // b from the coded a, then the 19-bit code {a, B}
   catnip_coef_encode #(
-    .SIDEBAND_WIDTH(27)
+    .SIDEBAND_WIDTH(15)
   ) u_encode (
     .clk(clk),
     .rst(rst),
@@ -340,6 +326,15 @@ module catnip_guided_filter (
     .out_sideband(code_position)
   );
 
+  // column of the coefficient stream, counted from the line start
+  assign code_col = code_position[1] ? 12'd0 : code_next_col;
+
+  always_ff @(posedge clk) begin
+    if (code_valid) begin
+      code_next_col <= code_col + 12'd1;
+    end
+  end
+
   // line buffer 2 over the coefficients of centre row n-2
   catnip_line_buffer #(
     .WIDTH(19),
@@ -348,8 +343,8 @@ module catnip_guided_filter (
     .clk(clk),
     .rst(rst),
     .in_valid(code_valid),
-    .in_row(code_position[26:14]),
-    .in_col(code_position[13:2]),
+    .in_row(code_position[14:2]),
+    .in_col(code_col),
     .in_sol(code_position[1]),
     .in_eol(code_position[0]),
     .in_data(code),
@@ -410,6 +405,7 @@ module catnip_guided_filter (
   end
 
   // second box: S_a and S_b
+  /* verilator lint_off PINCONNECTEMPTY */
   catnip_box5 #(
     .SAMPLE_WIDTH(8),
     .SUM_WIDTH(13)
@@ -424,13 +420,12 @@ module catnip_guided_filter (
     .in_samples(box_a_samples),
     .out_valid(second_valid),
     .out_row(second_row),
-    .out_col(second_col),
+    .out_col(),
     .out_sol(second_sol),
     .out_eol(second_eol),
     .out_sum(sum_a)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
   catnip_box5 #(
     .SAMPLE_WIDTH(15),
     .SUM_WIDTH(19)
@@ -482,14 +477,12 @@ module catnip_guided_filter (
 
   always_ff @(posedge clk) begin
     stage_row[1] <= 12'(second_row - 13'd4);
-    stage_col[1] <= second_col;
     stage_sol[1] <= second_sol;
     stage_eol[1] <= second_eol;
     stage_luma[1] <= carry[CARRY_STAGES][13:0];
     stage_chroma[1] <= carry[CARRY_STAGES][23:14];
     for (int s = 2; s < BASE_STAGES; s++) begin
       stage_row[s] <= stage_row[s-1];
-      stage_col[s] <= stage_col[s-1];
       stage_sol[s] <= stage_sol[s-1];
       stage_eol[s] <= stage_eol[s-1];
       stage_luma[s] <= stage_luma[s-1];
@@ -502,44 +495,37 @@ module catnip_guided_filter (
   always_ff @(posedge clk) begin
     product_low <= sum_a * carry[CARRY_STAGES][6:0];
     product_high <= sum_a * carry[CARRY_STAGES][13:7];
-    sum_b_held[1] <= sum_b;
+    sum_b_held <= sum_b;
   end
 
-  // stage 2: S_a I
+  // stage 2: X = S_a I + 256 S_b, below 209,299,225
   always_ff @(posedge clk) begin
-    product <= 27'(product_low) + (27'(product_high) << 7);
-    sum_b_held[2] <= sum_b_held[1];
+    weighted <= 28'(product_low) + (28'(product_high) << 7) + (28'(sum_b_held) << 8);
   end
 
-  // stage 3: X = S_a I + 256 S_b, below 209,299,225
-  always_ff @(posedge clk) begin
-    weighted <= 28'(product) + (28'(sum_b_held[2]) << 8);
-  end
-
-  // stages 4 to 6: 5243 X = 1024 (5 X) + 8 (15 X) + 3 X, below 2^40
+  // stages 3 to 5: 5243 X = 1024 (5 X) + 128 X - 5 X, below 2^40
   always_ff @(posedge clk) begin
     weighted_5 <= (30'(weighted) << 2) + 30'(weighted);
-    weighted_15 <= (32'(weighted) << 4) - 32'(weighted);
-    weighted_3 <= (30'(weighted) << 1) + 30'(weighted);
+    weighted_held <= weighted;
   end
 
   always_ff @(posedge clk) begin
     scaled_high <= weighted_5;
-    scaled_low <= (35'(weighted_15) << 3) + 35'(weighted_3);
+    scaled_low <= (35'(weighted_held) << 7) - 35'(weighted_5);
   end
 
   always_ff @(posedge clk) begin
     scaled <= 16'(((40'(scaled_high) << 10) + 40'(scaled_low)) >> 24);
   end
 
-  // stage 7: rounding by bit 24, then the upper clamp
+  // stage 6: rounding by bit 24, then the upper clamp
   assign base_rounded = scaled[15:1] + 15'(scaled[0]);
 
   always_ff @(posedge clk) begin
     base_clamped <= base_rounded[14] ? 14'd16383 : base_rounded[13:0];
   end
 
-  // stage 8: detail and output registers
+  // stage 7: detail and output registers; columns are counted from the line start
   always_ff @(posedge clk) begin
     if (rst) begin
       base_valid <= 1'b0;
@@ -549,8 +535,13 @@ module catnip_guided_filter (
   end
 
   always_ff @(posedge clk) begin
+    if (stage_valid[BASE_STAGES-1]) begin
+      base_col <= stage_sol[BASE_STAGES-1] ? 12'd0 : base_col + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     base_row <= stage_row[BASE_STAGES-1];
-    base_col <= stage_col[BASE_STAGES-1];
     base_sol <= stage_sol[BASE_STAGES-1];
     base_eol <= stage_eol[BASE_STAGES-1];
     base_value <= base_clamped;

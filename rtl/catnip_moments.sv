@@ -4,7 +4,6 @@ module catnip_moments (
   input  logic [15:0] epsilon,
   input  logic        in_valid,
   input  logic [12:0] in_row,
-  input  logic [11:0] in_col,
   input  logic        in_sol,
   input  logic        in_eol,
   input  logic [18:0] in_sum_luma,
@@ -12,7 +11,6 @@ module catnip_moments (
   input  logic [22:0] in_sum_square,
   output logic        out_valid,
   output logic [12:0] out_row,
-  output logic [11:0] out_col,
   output logic        out_sol,
   output logic        out_eol,
   output logic [27:0] out_variance,
@@ -25,7 +23,6 @@ module catnip_moments (
 
   logic        stage_valid [1:STAGES];
   logic [12:0] stage_row [1:STAGES];
-  logic [11:0] stage_col [1:STAGES];
   logic        stage_sol [1:STAGES];
   logic        stage_eol [1:STAGES];
 
@@ -69,12 +66,10 @@ module catnip_moments (
 
   always_ff @(posedge clk) begin
     stage_row[1] <= in_row;
-    stage_col[1] <= in_col;
     stage_sol[1] <= in_sol;
     stage_eol[1] <= in_eol;
     for (int s = 2; s <= STAGES; s++) begin
       stage_row[s] <= stage_row[s-1];
-      stage_col[s] <= stage_col[s-1];
       stage_sol[s] <= stage_sol[s-1];
       stage_eol[s] <= stage_eol[s-1];
     end
@@ -127,7 +122,6 @@ module catnip_moments (
 
   always_ff @(posedge clk) begin
     out_row <= stage_row[STAGES];
-    out_col <= stage_col[STAGES];
     out_sol <= stage_sol[STAGES];
     out_eol <= stage_eol[STAGES];
     out_variance <= variance;

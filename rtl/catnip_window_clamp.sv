@@ -12,16 +12,15 @@ module catnip_window_clamp #(
   // tap k holds row n - OFFSET + k; rows above the picture take row 0 and rows below it take
   // row H-1, both of which are taps of the same window
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 2;
   /* verilator lint_on UNUSEDPARAM */
 
   logic [12:0]        last_tap_row;
   logic [12:0]        bottom_distance;
   logic [4:0]         above;
   logic [2:0]         top_source;
-  logic [5*WIDTH-1:0] taps_held;
-  logic [5*WIDTH-1:0] taps_selected;
   logic [4:0]         select [5];
+  logic [5*WIDTH-1:0] taps_held;
   logic [WIDTH-1:0]   selected [5];
 
   // row n at which tap 0 holds row H-1, static within a frame
@@ -29,17 +28,15 @@ module catnip_window_clamp #(
     last_tap_row <= 13'(frame_height) + 13'(OFFSET - 1);
   end
 
-  // stage 1: distances to the picture edges
-  always_ff @(posedge clk) begin
-    bottom_distance <= last_tap_row - row;
-    top_source <= 3'(OFFSET) - row[2:0];
-    for (int k = 0; k < 5; k++) begin
-      above[k] <= (OFFSET > k) && (row < 13'(OFFSET - k));
-    end
-    taps_held <= taps;
+  // distances to the picture edges
+  assign bottom_distance = last_tap_row - row;
+  assign top_source = 3'(OFFSET) - row[2:0];
+
+  for (genvar k = 0; k < 5; k++) begin : edge_flag
+    assign above[k] = (OFFSET > k) && (row < 13'(OFFSET - k));
   end
 
-  // stage 2: one-hot source of each tap
+  // stage 1: one-hot source of each tap
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) begin
       for (int j = 0; j < 5; j++) begin
@@ -52,15 +49,15 @@ module catnip_window_clamp #(
         end
       end
     end
-    taps_selected <= taps_held;
+    taps_held <= taps;
   end
 
-  // stage 3: and-or multiplexer
+  // stage 2: and-or multiplexer
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       selected[k] = '0;
       for (int j = 0; j < 5; j++) begin
-        selected[k] = selected[k] | ({WIDTH{select[k][j]}} & taps_selected[j*WIDTH +: WIDTH]);
+        selected[k] = selected[k] | ({WIDTH{select[k][j]}} & taps_held[j*WIDTH +: WIDTH]);
       end
     end
   end

@@ -125,12 +125,12 @@ module guided_filter_tb;
     end
     if (u_guided_filter.first_valid) begin
       $fdisplay(response, "S %0d %0d %0d %0d %0d %0d", cycle, u_guided_filter.first_row,
-                u_guided_filter.first_col, u_guided_filter.sum_luma, u_guided_filter.sum_guide,
+                u_guided_filter.u_box_luma.out_col, u_guided_filter.sum_luma, u_guided_filter.sum_guide,
                 u_guided_filter.sum_square);
     end
     if (u_guided_filter.code_valid) begin
-      $fdisplay(response, "C %0d %0d %0d %0d", cycle, u_guided_filter.code_position[26:14],
-                u_guided_filter.code_position[13:2], u_guided_filter.code);
+      $fdisplay(response, "C %0d %0d %0d %0d", cycle, u_guided_filter.code_position[14:2],
+                u_guided_filter.code_col, u_guided_filter.code);
     end
   end
 

@@ -22,9 +22,9 @@ SOURCES = ["rtl/catnip_sram_2048x39.sv", "rtl/catnip_line_buffer.sv", "rtl/catni
 
 # cycles from a slot at the line buffer input to the sampled output of the same column
 BUFFER_LATENCY = 6
-SUMS_DELAY = 1 + BUFFER_LATENCY + 13
-CODE_DELAY = 1 + BUFFER_LATENCY + 32
-BASE_DELAY = 1 + BUFFER_LATENCY + 57
+SUMS_DELAY = 1 + BUFFER_LATENCY + 11
+CODE_DELAY = 1 + BUFFER_LATENCY + 30
+BASE_DELAY = 1 + BUFFER_LATENCY + 53
 
 
 def build_icarus():
