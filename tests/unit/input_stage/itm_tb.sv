@@ -55,6 +55,15 @@ module itm_tb #(
     if (!$value$plusargs("cycles=%d", cycles)) begin
       $fatal(1, "no +cycles count");
     end
+    // the top level mirrors the depth of each unit
+    if (dut.INPUT_LATENCY != dut.u_input_stage.LATENCY
+        || dut.LINE_BUFFER_LATENCY != dut.u_line_buffer.LATENCY
+        || dut.FILTER_LATENCY != dut.u_guided_filter.LATENCY
+        || dut.EXPANDER_LATENCY != dut.u_expander.LATENCY) begin
+      $fatal(1, "unit depths differ from catnip_itm: input %0d line buffer %0d filter %0d expander %0d",
+             dut.u_input_stage.LATENCY, dut.u_line_buffer.LATENCY, dut.u_guided_filter.LATENCY,
+             dut.u_expander.LATENCY);
+    end
     trace = $test$plusargs("trace");
     $readmemh(stimulus_file, stimulus);
     rst_n = 1'b0;

@@ -77,8 +77,11 @@ def simulate(stim, length, region_cols, name):
     command += design_files() + [os.path.join(os.path.dirname(__file__), "itm_tb.sv")]
     subprocess.run(command, check=True, cwd=build, stdout=subprocess.DEVNULL)
     result = subprocess.run([os.path.join(build, "obj", "Vitm_tb"), f"+stimulus={stimulus_path}",
-                             f"+cycles={length}"], check=True, cwd=build, capture_output=True,
-                            text=True)
+                             f"+cycles={length}"], cwd=build, capture_output=True, text=True)
+    if result.returncode != 0:
+        messages = [line for line in (result.stdout + result.stderr).splitlines()
+                    if not line.startswith(("O ", "B "))]
+        raise RuntimeError("simulation failed: " + " | ".join(messages[-3:]))
     beats = []
     for line in result.stdout.splitlines():
         fields = line.split()
@@ -160,7 +163,13 @@ def report_mismatch(record, want, seen):
 
 def main():
     names = sys.argv[1:] or list(SCENARIOS)
-    failures = sum(run_scenario(name) for name in names)
+    failures = 0
+    for name in names:
+        try:
+            failures += run_scenario(name)
+        except RuntimeError as error:
+            print(f"{name}: {error}")
+            failures += 1
     if failures:
         print("INTEGRATION FAIL")
         return 1
