@@ -67,7 +67,9 @@ module catnip_ack_queue #(
   logic [ACK_LEAD-1:0]    departed;
 
   logic signed [GUARD_WIDTH-1:0] guard_count;
-  logic signed [GUARD_WIDTH-1:0] guard_step;
+  logic signed [GUARD_WIDTH-1:0] guard_decrement;
+  logic signed [GUARD_WIDTH-1:0] guard_adjusted;
+  logic signed [GUARD_WIDTH-1:0] guard_header;
   logic signed [GUARD_WIDTH-1:0] latency_change;
   logic                          guard_floor;
 
@@ -191,30 +193,27 @@ module catnip_ack_queue #(
 
   // format-change guard: guard_count is the last acknowledge's last departure
   // less the cycle and the pending latency, plus one; a start of frame is
-  // blocked while it is positive. The packet in progress counts too.
+  // blocked while it is positive. The packet in progress counts too. The
+  // candidates are formed from registers so that the late packet events only select.
   always_ff @(posedge clk) begin
-    latency_change <= GUARD_WIDTH'(signed'({1'b0, pending_latency})) - GUARD_WIDTH'(signed'({1'b0, new_latency}));
+    latency_change <= GUARD_WIDTH'(signed'({1'b0, pending_latency})) - GUARD_WIDTH'(signed'({1'b0, new_latency}))
+                      - GUARD_WIDTH'(1);
   end
 
   assign guard_floor = guard_count[GUARD_WIDTH-1] & !guard_count[GUARD_WIDTH-2];
-
-  always_comb begin
-    guard_step = '0;
-    if (!second_beat_event & !guard_floor) begin
-      guard_step = -GUARD_WIDTH'(1);
-    end
-    if (load_size) begin
-      guard_step = guard_step + latency_change;
-    end
-  end
+  assign guard_decrement = guard_floor ? guard_count : guard_count - GUARD_WIDTH'(1);
+  assign guard_adjusted = guard_count + latency_change;
+  assign guard_header = GUARD_WIDTH'(signed'({1'b0, active_latency})) - GUARD_WIDTH'(signed'({1'b0, pending_latency}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       guard_count <= '0;
     end else if (header_event) begin
-      guard_count <= GUARD_WIDTH'(signed'({1'b0, active_latency})) - GUARD_WIDTH'(signed'({1'b0, pending_latency}));
-    end else begin
-      guard_count <= guard_count + guard_step;
+      guard_count <= guard_header;
+    end else if (load_size) begin
+      guard_count <= guard_adjusted;
+    end else if (!second_beat_event) begin
+      guard_count <= guard_decrement;
     end
   end
 
