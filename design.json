@@ -40,7 +40,26 @@
     {"port": "scan_clk", "period_ns": 10, "target_ns": 10}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {
+    "top": "catnip_itm_tb",
+    "files": ["tb/catnip_itm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=reset_frame",
+      "+test=reset_packet",
+      "+test=cadence",
+      "+test=packets",
+      "+test=region_min",
+      "+test=uniform",
+      "+test=dr4",
+      "+test=random"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/catnip/stream.py",
   "macros": ["fakeram7_2048x39", "fakeram_256x64"],
