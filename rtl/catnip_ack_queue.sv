@@ -11,7 +11,7 @@ module catnip_ack_queue #(
   input  logic [3:0]  ack_type,
   input  logic [7:0]  ack_status,
   input  logic        ack_two_beats,
-  input  logic [15:0] ack_frame_count,
+  input  logic [15:0] frame_count,
   input  logic        load_size,
   input  logic [14:0] new_latency,
 
@@ -46,7 +46,7 @@ module catnip_ack_queue #(
   logic                   entry_two_beats [ENTRIES];
   logic [3:0]             entry_type [ENTRIES];
   logic [7:0]             entry_status [ENTRIES];
-  logic [15:0]            entry_frame_count [ENTRIES];
+  logic                   entry_frame_parity [ENTRIES];
 
   logic [4:0]             write_pointer;
   logic [4:0]             read_pointer;
@@ -59,6 +59,7 @@ module catnip_ack_queue #(
   logic                   head_two_beats;
   logic [3:0]             head_type;
   logic [7:0]             head_status;
+  logic                   head_frame_parity;
   logic [15:0]            head_frame_count;
   logic                   issue_header;
   logic                   issue_payload;
@@ -119,7 +120,7 @@ module catnip_ack_queue #(
       entry_two_beats[write_pointer[3:0]] <= ack_two_beats;
       entry_type[write_pointer[3:0]] <= ack_type;
       entry_status[write_pointer[3:0]] <= ack_status;
-      entry_frame_count[write_pointer[3:0]] <= ack_frame_count;
+      entry_frame_parity[write_pointer[3:0]] <= frame_count[0];
     end
   end
 
@@ -169,9 +170,14 @@ module catnip_ack_queue #(
       head_two_beats <= entry_two_beats[read_pointer[3:0]];
       head_type <= entry_type[read_pointer[3:0]];
       head_status <= entry_status[read_pointer[3:0]];
-      head_frame_count <= entry_frame_count[read_pointer[3:0]];
+      head_frame_parity <= entry_frame_parity[read_pointer[3:0]];
     end
   end
+
+  // an entry keeps only the parity of the frame count at its creation: at most one
+  // start of frame can be accepted while it waits, since a start of frame needs every
+  // waiting acknowledge to leave before the new frame's first pixel
+  assign head_frame_count = (head_frame_parity == frame_count[0]) ? frame_count : frame_count - 16'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin

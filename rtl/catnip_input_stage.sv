@@ -64,7 +64,6 @@ module catnip_input_stage #(
   logic [3:0]  ack_type;
   logic [7:0]  ack_status;
   logic        ack_two_beats;
-  logic [15:0] ack_frame_count;
   logic        queue_full;
 
   logic        load_size;
@@ -152,7 +151,6 @@ module catnip_input_stage #(
     .beat_last(beat_last),
     .beat_data(beat_data),
     .queue_full(queue_full),
-    .frame_count(frame_count),
     .cadence_event(cadence_event),
     .sof_ignored_event(sof_ignored_event),
     .packet_ignored_event(packet_ignored_event),
@@ -162,7 +160,6 @@ module catnip_input_stage #(
     .ack_type(ack_type),
     .ack_status(ack_status),
     .ack_two_beats(ack_two_beats),
-    .ack_frame_count(ack_frame_count),
     .load_size(load_size),
     .load_epsilon(load_epsilon),
     .load_detail_gain(load_detail_gain),
@@ -186,7 +183,7 @@ module catnip_input_stage #(
     .ack_type(ack_type),
     .ack_status(ack_status),
     .ack_two_beats(ack_two_beats),
-    .ack_frame_count(ack_frame_count),
+    .frame_count(frame_count),
     .load_size(load_size),
     .new_latency(new_latency),
     .active_period(active_period),

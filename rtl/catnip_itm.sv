@@ -25,7 +25,7 @@ module catnip_itm #(
   localparam int DEPTH = 143;
   localparam int INPUT_LATENCY = 5;
   localparam int LINE_BUFFER_LATENCY = 6;
-  localparam int FILTER_LATENCY = 57;
+  localparam int FILTER_LATENCY = 53;
   localparam int EXPANDER_LATENCY = 35;
   localparam int PORT_REGISTER = 1;
   localparam int OUTPUT_DELAY = DEPTH - INPUT_LATENCY - LINE_BUFFER_LATENCY - FILTER_LATENCY

@@ -11,7 +11,6 @@ module catnip_packet_parser #(
   input  logic [23:0] beat_data,
 
   input  logic        queue_full,
-  input  logic [15:0] frame_count,
 
   // sticky event sources
   input  logic        cadence_event,
@@ -25,7 +24,6 @@ module catnip_packet_parser #(
   output logic [3:0]  ack_type,
   output logic [7:0]  ack_status,
   output logic        ack_two_beats,
-  output logic [15:0] ack_frame_count,
 
   // accepted values for the pending registers
   output logic        load_size,
@@ -158,7 +156,6 @@ module catnip_packet_parser #(
   assign ack_type = end_type;
   assign ack_status = {sticky_flags, outcome};
   assign ack_two_beats = end_by_cut ? (beat_count >= 3'd2) : payload_beat;
-  assign ack_frame_count = frame_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
