@@ -79,7 +79,7 @@ MODES := func shift capture
 STAMP = $(PYTHON) $(FLOW_DIR)/stamp.py
 LIBRARY := $(FLOW_DIR)/common.tcl
 
-.PHONY: all rules synth floorplan pins pdn place place-timing bumps gate rules-report test FORCE
+.PHONY: all rules synth synth-units floorplan pins pdn place place-timing bumps gate print-settings rules-report test FORCE
 all: place
 
 # product rule set, from the installed kit
@@ -97,6 +97,12 @@ $(BUILD)/synth.v: $(BUILD)/synth.hash
 	$(YOSYS) -c $(FLOW_DIR)/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 	$(PYTHON) $(FLOW_DIR)/cell_count.py $(REPORTS)/synth_stat.json $(REPORTS)/synth_cells.txt
 synth: $(BUILD)/synth.v
+
+# cell counts by unit, from a run that keeps the units apart
+$(REPORTS)/synth_units.txt: $(BUILD)/synth.hash $(FLOW_DIR)/synth_units.tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(YOSYS) -c $(FLOW_DIR)/synth_units.tcl > $(LOGS)/synth_units.log 2>&1 || (tail -20 $(LOGS)/synth_units.log; exit 1)
+synth-units: $(REPORTS)/synth_units.txt
 
 # openroad stages: each reads the previous database and writes its own
 define stage
@@ -124,15 +130,34 @@ $(REPORTS)/place_timing.txt: $(BUILD)/place.odb $(FLOW_DIR)/timing.tcl $(foreach
 	cat $@
 place-timing: $(REPORTS)/place_timing.txt
 
+# picture of the placed block
+$(REPORTS)/place.png: $(BUILD)/place.odb $(FLOW_DIR)/layout_image.py
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD)/place.def -rd png=$@ -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" > $(LOGS)/place_image.log 2>&1 || (tail $(LOGS)/place_image.log; exit 1)
+
+place: $(REPORTS)/place_timing.txt $(REPORTS)/place.png
+
 # bump sources of the ir analysis, from the die size
 bumps: $(BUILD)/floorplan.odb
 	$(OPENROAD) -no_init -exit $(FLOW_DIR)/die_size.tcl > $(BUILD)/die_size.txt
 	$(PYTHON) $(FLOW_DIR)/bumps.py --die $$(cat $(BUILD)/die_size.txt) --pitch $(BUMP_PITCH_UM) --pad $(BUMP_PAD_UM) --out signoff/$(TOP).bumps.toml
 
 # floorplan and scan targets held on the placed block
-gate: $(BUILD)/place.odb
-	$(OPENROAD) -no_init -exit $(FLOW_DIR)/gate_facts.tcl > $(LOGS)/gate_facts.log 2>&1 || (tail -20 $(LOGS)/gate_facts.log; exit 1)
-	$(PYTHON) $(FLOW_DIR)/gate.py $(BUILD)/gate_facts.json
+GATE_STAGE ?= place
+gate: $(BUILD)/$(GATE_STAGE).odb $(BUILD)/rules.json
+	GATE_STAGE=$(GATE_STAGE) GATE_FACTS=$(BUILD)/gate_facts.json $(OPENROAD) -no_init -exit $(FLOW_DIR)/gate_facts.tcl > $(LOGS)/gate_facts.log 2>&1 || (tail -20 $(LOGS)/gate_facts.log; exit 1)
+	$(MAKE) -s print-settings > $(BUILD)/settings.txt
+	$(PYTHON) $(FLOW_DIR)/gate.py --facts $(BUILD)/gate_facts.json --rules $(BUILD)/rules.json --settings $(BUILD)/settings.txt
+
+print-settings:
+	@echo MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER)
+	@echo MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+	@echo CORE_UTILIZATION=$(CORE_UTILIZATION)
+	@echo SOUTH_BAND_UM=$(SOUTH_BAND_UM)
+	@echo CHANNEL_UM=$(CHANNEL_UM)
+
+# tests of the flow's own scripts
+test:
+	$(PYTHON) -m pytest -q tests/flow
 
 FORCE:
 

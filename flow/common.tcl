@@ -35,9 +35,12 @@ proc set_layer_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
-proc set_flow_dont_use {} {
+# the hold buffers are delay cells: they serve hold repair only, never setup or slew repair
+proc set_flow_dont_use {{hold_repair 0}} {
   set_dont_use $::env(DONT_USE)
-  unset_dont_use $::env(HOLD_BUFFERS)
+  if {$hold_repair} {
+    unset_dont_use $::env(HOLD_BUFFERS)
+  }
 }
 
 proc read_rules {} {

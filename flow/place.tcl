@@ -19,7 +19,7 @@ stitch_scan_chains 8
 
 # port buffers, tie cells and electrical repair
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 repair_design -slew_margin 20 -cap_margin 20
@@ -40,3 +40,4 @@ report_checks -path_delay max -group_path_count 5 > $reports/place_flow_paths.tx
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
 write_stage place
+write_def $build/place.def

@@ -17,9 +17,9 @@ puts $handle [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -
 set worst {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
   set name [get_full_name [$path_end pin]]
-  set unit [lindex [split $name ./] 0]
+  set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
   if {![dict exists $worst $unit]} {
-    dict set worst $unit [list [$path_end slack] $name]
+    dict set worst $unit [list [expr {[$path_end slack] * 1e12}] $name]
   }
 }
 dict for {unit item} $worst {

@@ -18,6 +18,38 @@ sdc = ["constraints/catnip_itm.shift.sdc"]
 name = "capture"
 sdc = ["constraints/catnip_itm.capture.sdc"]
 
+# scan ports: the video budgets while they idle in the vclk modes, the tester's 2 ns each way in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# video ports while scan shifts: the tester's budget
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram7_2048x39"
 
