@@ -131,6 +131,8 @@ def build_stimulus():
     start = ready + 50
     stim.frame(start, random_frame(rng, 16, 128), 160)
     stim.reset(start + 5 * 160 + 40)
+    stim.beat(start + 5 * 160 + 44, (0xA << 20) | (3 << 16), last=1)
+    stim.parameter(start + 5 * 160 + 45, 3, 77)
     stim.parameter(start + 5 * 160 + 60, 2, 3)
     stim.frame_size(start + 5 * 160 + 70, 180, 128, 8)
     start = start + 5 * 160 + 70 + 16146 - 863 + 2
