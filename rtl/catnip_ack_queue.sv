@@ -71,6 +71,10 @@ module catnip_ack_queue #(
   logic signed [GUARD_WIDTH-1:0] guard_decrement;
   logic signed [GUARD_WIDTH-1:0] guard_adjusted;
   logic signed [GUARD_WIDTH-1:0] guard_header;
+  logic signed [GUARD_WIDTH-1:0] guard_value;
+  logic                          header_seen;
+  logic                          size_seen;
+  logic                          second_seen;
   logic signed [GUARD_WIDTH-1:0] latency_change;
   logic                          guard_floor;
 
@@ -197,11 +201,25 @@ module catnip_ack_queue #(
     end
   end
 
-  // format-change guard: guard_count is the last acknowledge's last departure
-  // less the cycle and the pending latency, plus one; a start of frame is
-  // blocked while it is positive. The packet in progress counts too. The
-  // candidates are formed from registers so that the late packet events only select.
+  // format-change guard: the guard value is the last acknowledge's last departure
+  // less the cycle and the pending latency, plus one; a start of frame is blocked
+  // while it is positive. The packet in progress counts too. The packet events are
+  // registered and applied one cycle late, so that the value and its sign come from
+  // registers only: guard_count holds the value of the previous cycle.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      header_seen <= 1'b0;
+      size_seen <= 1'b0;
+      second_seen <= 1'b0;
+    end else begin
+      header_seen <= header_event;
+      size_seen <= load_size;
+      second_seen <= second_beat_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    guard_header <= GUARD_WIDTH'(signed'({1'b0, active_latency})) - GUARD_WIDTH'(signed'({1'b0, pending_latency}));
     latency_change <= GUARD_WIDTH'(signed'({1'b0, pending_latency})) - GUARD_WIDTH'(signed'({1'b0, new_latency}))
                       - GUARD_WIDTH'(1);
   end
@@ -209,20 +227,27 @@ module catnip_ack_queue #(
   assign guard_floor = guard_count[GUARD_WIDTH-1] & !guard_count[GUARD_WIDTH-2];
   assign guard_decrement = guard_floor ? guard_count : guard_count - GUARD_WIDTH'(1);
   assign guard_adjusted = guard_count + latency_change;
-  assign guard_header = GUARD_WIDTH'(signed'({1'b0, active_latency})) - GUARD_WIDTH'(signed'({1'b0, pending_latency}));
+
+  always_comb begin
+    if (header_seen) begin
+      guard_value = guard_header;
+    end else if (size_seen) begin
+      guard_value = guard_adjusted;
+    end else if (second_seen) begin
+      guard_value = guard_count;
+    end else begin
+      guard_value = guard_decrement;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       guard_count <= '0;
-    end else if (header_event) begin
-      guard_count <= guard_header;
-    end else if (load_size) begin
-      guard_count <= guard_adjusted;
-    end else if (!second_beat_event) begin
-      guard_count <= guard_decrement;
+    end else begin
+      guard_count <= guard_value;
     end
   end
 
-  assign sof_blocked = !guard_count[GUARD_WIDTH-1] & (guard_count != '0);
+  assign sof_blocked = !guard_value[GUARD_WIDTH-1] & (guard_value != '0);
 
 endmodule
