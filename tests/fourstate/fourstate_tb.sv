@@ -48,7 +48,8 @@ module fourstate_tb;
     end
   end
 
-  // every register and memory starts unknown; from the third edge of the reset on, no output may be
+  // every register and memory starts unknown; from the third edge of the reset on, no output and no
+  // control signal between the units may be
   initial begin
     string line;
     int handle;
@@ -57,18 +58,29 @@ module fourstate_tb;
     int beat_index;
     int unknown;
     int errors;
-    bit unknown_pixels;
+    bit unknown_chroma;
+    bit pixel;
+    int frames;
+    int start [4];
+    int width [4];
+    int height [4];
+    int period [4];
     logic [27:0] word;
     logic [59:0] beat;
+    logic [14:0] controls;
 
-    unknown_pixels = $test$plusargs("unknown_pixels");
+    unknown_chroma = $test$plusargs("unknown_chroma");
     cycles = 0;
     handle = $fopen("tests/cases/fourstate/info.txt", "r");
+    frames = 0;
     if (handle != 0) begin
       while ($fgets(line, handle) != 0) begin
         value = 0;
         if ($sscanf(line, "cycles %d", value) == 1)
           cycles = value;
+        if (frames < 4 && $sscanf(line, "frame %d %d %d %d", start[frames], width[frames], height[frames],
+                                  period[frames]) == 4)
+          frames++;
       end
       $fclose(handle);
     end
@@ -96,14 +108,30 @@ module fourstate_tb;
       s_axis_tdata = word[23:0];
 
       // tdata without tvalid is unknown, and must not reach the output
-      if (!word[26] || (unknown_pixels && word[23:20] != 4'hA))
+      if (!word[26])
         s_axis_tdata = 'x;
+      else if (unknown_chroma) begin
+        pixel = 0;
+        for (int f = 0; f < frames; f++)
+          if (cycle >= start[f] && (cycle - start[f]) / period[f] < height[f]
+              && (cycle - start[f]) % period[f] < width[f])
+            pixel = 1;
+        if (pixel)
+          s_axis_tdata[19:10] = 'x;
+      end
       if (cycle >= 3) begin
-        if ((^{m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata, scan_out}) === 1'bx) begin
+        // ports, and the control signals between the units that the plan names; a sideband
+        // flag counts only while its valid is set
+        controls = {dut.rst, dut.slot_valid, dut.slot_valid & dut.slot_sol, dut.slot_valid & dut.slot_eol,
+                    dut.frame_start, dut.calc_start, dut.frame_parity, dut.ack_valid,
+                    dut.ack_valid & dut.ack_last, dut.base_valid, dut.base_valid & dut.base_sol,
+                    dut.base_valid & dut.base_eol, dut.calc_mem_read, dut.calc_mem_write,
+                    (dut.calc_mem_read | dut.calc_mem_write) & dut.calc_mem_select};
+        if ((^{m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata, scan_out, controls}) === 1'bx) begin
           unknown++;
           if (unknown <= REPORT_LIMIT)
-            $display("UNKNOWN cycle %0d: tvalid %b tuser %b tlast %b tdata %h scan_out %b", cycle,
-                     m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata, scan_out);
+            $display("UNKNOWN cycle %0d: tvalid %b tuser %b tlast %b tdata %h scan_out %b controls %b", cycle,
+                     m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata, scan_out, controls);
         end
         beat = expected[beat_index];
         if (beat !== '1 && beat[59:28] == cycle) begin

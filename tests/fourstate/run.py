@@ -2,12 +2,14 @@
 """Four-state reset check: Icarus runs the RTL from unknown registers and memories.
 
     python3 tests/fourstate/run.py                   passes when no output is unknown after reset
-    python3 tests/fourstate/run.py --unknown-pixels  makes the pixel data unknown: must fail
+    python3 tests/fourstate/run.py --unknown-chroma  makes the chroma of every pixel unknown: must fail
 
 The run plays tests/cases/fourstate/ (a frame-size packet, a small frame and its
 acknowledges, written by tests/gen_cases.py), with s_axis_tdata unknown in every cycle
 without TVALID. From the third edge of the reset on, every
-output port must be known in every cycle. Cycles unlike the model are counted and printed,
+output port and every control signal between the units (valid, start and end of line, frame
+start, calculator start, acknowledge, statistics access; the plan's unit interfaces) must be
+known in every cycle. Cycles unlike the model are counted and printed,
 but judged by the testbench, not here. It exits with 1 when the check fails or cannot run.
 """
 
@@ -34,7 +36,7 @@ def rtl_files():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--unknown-pixels", action="store_true", help="unknown pixel data (a bad input)")
+    parser.add_argument("--unknown-chroma", action="store_true", help="unknown pixel chroma (a bad input)")
     arguments = parser.parse_args()
     os.makedirs(BUILD, exist_ok=True)
     image = os.path.join(BUILD, "fourstate.vvp")
@@ -46,7 +48,7 @@ def main():
         print(result.stdout[-3000:] + result.stderr[-3000:])
         print("FOURSTATE FAIL: Icarus cannot compile the RTL")
         return 1
-    simulate = ["vvp", "-n", image] + (["+unknown_pixels"] if arguments.unknown_pixels else [])
+    simulate = ["vvp", "-n", image] + (["+unknown_chroma"] if arguments.unknown_chroma else [])
     try:
         result = subprocess.run(simulate, cwd=ROOT, capture_output=True, text=True, timeout=900)
     except subprocess.TimeoutExpired:
