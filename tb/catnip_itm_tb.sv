@@ -313,7 +313,7 @@ module catnip_itm_tb;
       return $sformatf("%0d cycles exceed the bench's %0d", cycles, MAX_CYCLES);
     sort_acks();
 
-    // the expected beats end where the cycle stops increasing
+    // entries past the last expected beat stay all ones
     for (int i = 0; i < MAX_BEATS; i++)
       expected[i] = '1;
     $readmemh({folder, "in.hex"}, stimulus, 0, cycles - 1);
@@ -335,7 +335,6 @@ module catnip_itm_tb;
   endfunction
 
   initial begin
-    logic [27:0] word;
     string problem;
 
     rst_n = 1'b0;

@@ -471,13 +471,15 @@ def run_workload():
     stream = Stream()
     first = start(stream, WORKLOAD, [(2, 40), (3, 32), (4, 9000), (5, 5000)])
     next_frame(stream, textured(3840, 8, 11), 4000, after=first)
-    blanking = [[(2, 200), (3, 20), (4, 10000), (5, 6000)],
-                [(2, 16), (3, 40), (4, 8000), (5, 4500)]]
-    for seed, packets in zip((12, 13), blanking):
-        stream.idle(4000)
-        settings(stream, packets, spacing=5)
-        next_frame(stream, textured(3840, 8, seed), 4000)
-    stream.idle(4000)
+
+    # packets early in one blanking and late in the next leave more than 2^16 cycles without one
+    stream.idle(20)
+    settings(stream, [(2, 200), (3, 20), (4, 10000), (5, 6000)], spacing=5)
+    next_frame(stream, textured(3840, 8, 12), 4000)
+    stream.until(stream.earliest_start() - 100)
+    settings(stream, [(2, 16), (3, 40), (4, 8000), (5, 4500)], spacing=5)
+    next_frame(stream, textured(3840, 8, 13), 4000)
+    stream.idle(20)
     settings(stream, [(1, WORKLOAD), (3, 28)], spacing=5)
     return finish(stream)
 
@@ -575,7 +577,9 @@ def run_reset_packet():
 
 
 def run_cadence():
-    """Short and long lines, TVALID gaps, stray TUSER and TLAST, beats and a packet between lines."""
+    """Short and long lines, TVALID gaps, stray TUSER and TLAST, beats and a packet between lines.
+
+    The third frame's start-of-frame beat carries TLAST, which is accepted and flagged."""
     stream = Stream()
     first = start(stream, SMALL, [(4, 8000)])
     picture = textured(128, 8, 51)
@@ -604,7 +608,7 @@ def run_cadence():
     next_frame(stream, textured(128, 8, 52), 160, pixel_edits=edits)
     stream.idle(50)
     settings(stream, [(3, 30)])
-    next_frame(stream, textured(128, 8, 53), 160)
+    next_frame(stream, textured(128, 8, 53), 160, pixel_edits={(0, 0): {"last": 1}})
     stream.idle(50)
     settings(stream, [(3, 24)])
     return finish(stream)
@@ -625,6 +629,7 @@ def run_packets():
     stream.packet(1, (128,), head=160)
     stream.packet(3, length=1)
     stream.packet(4, (9000,), gaps=(1,))
+    stream.packet(1, (128, 8, 0, 0, 0), head=160)
     # fields out of range, and the boundaries that pass; the queue holds 16, so two batches
     stream.idle(latency(160))
     settings(stream, [(2, 0), (1, (129, 8, 160)), (1, (126, 8, 160)), (1, (128, 7, 160)),
