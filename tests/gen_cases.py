@@ -594,6 +594,7 @@ def run_cadence():
         edits[(2, column)] = {"valid": 0, "data": 0}
     between = {3: [(offset, {"data": 0x01234 + offset, "last": int(offset == 4)}) for offset in range(5)],
                5: [(10, {"data": 0x012345}), (11, {"data": 0x0FEDCB, "last": 1, "user": 1})],
+               4: [(3, {"data": (HEADER << 20) | (3 << 16)}), (4, {"data": 9, "user": 1})],
                6: [(5, {"data": (HEADER << 20) | (2 << 16)}), (6, {"data": 7, "last": 1})]}
     next_frame(stream, picture, 160, after=first, pixel_edits=edits, between=between)
 
@@ -639,10 +640,13 @@ def run_packets():
     settings(stream, [(2, 65535), (2, 1), (3, 255), (4, 16383), (5, 65535), (3, 0)])
     stream.packet(2, (0x32345,))
 
-    # a packet cut by an early start of frame, then an early frame that is ignored
+    # packets of two beats and of one cut by early starts of frame, then an early frame that is ignored
     stream.until(t0 + 3000)
     stream.beat((HEADER << 20) | (1 << 16) | 160)
     stream.beat(128)
+    stream.beat(0x0100, user=1)
+    stream.idle(20)
+    stream.beat((HEADER << 20) | (2 << 16))
     stream.beat(0x0100, user=1)
     stream.idle(20)
     stream.frame(textured(128, 2, 62), 160)
