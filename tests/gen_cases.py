@@ -631,7 +631,8 @@ def run_packets():
     stream.packet(3, length=1)
     stream.packet(4, (9000,), gaps=(1,))
     stream.packet(1, (128, 8, 0, 0, 0), head=160)
-    # fields out of range, and the boundaries that pass; the queue holds 16, so two batches
+    # fields out of range, and the boundaries that pass; the queue holds 16, so two batches,
+    # the second ending in packets of wrong length whose values must not be taken
     stream.idle(latency(160))
     settings(stream, [(2, 0), (1, (129, 8, 160)), (1, (126, 8, 160)), (1, (128, 7, 160)),
                       (1, (128, 8, 159)), (1, (4094, 8, 4095)), (1, (4062, 4095, 4095)),
@@ -639,6 +640,12 @@ def run_packets():
     stream.idle(latency(160))
     settings(stream, [(2, 65535), (2, 1), (3, 255), (4, 16383), (5, 65535), (3, 0)])
     stream.packet(2, (0x32345,))
+    stream.packet(2, (5, 6))
+    stream.packet(1, (136, 8, 0), head=170)
+
+    # beats with codes next to the header code are not packets
+    for code in (0xB, 0xE, 0x8, 0x2):
+        stream.beat((code << 20) | (2 << 16) | 9, last=1)
 
     # packets of two beats and of one cut by early starts of frame, then an early frame that is ignored
     stream.until(t0 + 3000)
