@@ -107,18 +107,18 @@ class Stream:
     def frame_size(self, width, height, period):
         return self.packet(1, (width, height), head=period)
 
-    def frame(self, picture, period, pixel_edits=None, between=None, rows=None):
+    def frame(self, picture, period, pixel_edits=None, between=None):
         """Pixel beats of one frame from an H x W array of TDATA words; returns t0.
 
         pixel_edits maps (row, column) to beat fields that replace the normal ones;
         between maps a row to a list of (offset after column W-1, beat fields) in its
-        horizontal blanking. rows cuts the frame short (a reset follows).
+        horizontal blanking. The picture may hold fewer rows than the frame size.
         """
         height, width = picture.shape
         pixel_edits = pixel_edits or {}
         between = between or {}
         start = self.now
-        for row in range(height if rows is None else rows):
+        for row in range(height):
             for column in range(width):
                 fields = {"data": int(picture[row, column]), "user": int(row == 0 and column == 0),
                           "last": int(column == width - 1), "valid": 1}
@@ -427,7 +427,6 @@ def dark_gradient(width, height, low=64, high=112, vertical=False):
 
 SMALL = (128, 8, 160)
 WORKLOAD = (3840, 8, 4000)
-PRODUCT = (3840, 2160, 4000)
 
 
 def start(stream, size=SMALL, packets=(), low=4):
@@ -502,7 +501,7 @@ def run_formats():
     settings(stream, [(1, SMALL), (2, 500), (3, 8), (4, 11000), (5, 3000)], spacing=2)
     t0 = next_frame(stream, textured(128, 8, 23), 160)
 
-    # P up by 10 sent just before ready: no wait, since L grows
+    # P up by 10, sent just before ready: no wait, since L grows
     ready = t0 + 13 * 160 + calculator_cycles(16)
     stream.until(ready - 40)
     settings(stream, [(1, (136, 8, 170)), (2, 4000)])
