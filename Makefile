@@ -138,7 +138,7 @@ place: $(REPORTS)/place_timing.txt $(REPORTS)/place.png
 
 # bump sources of the ir analysis, from the die size
 bumps: $(BUILD)/floorplan.odb
-	$(OPENROAD) -no_init -exit $(FLOW_DIR)/die_size.tcl > $(BUILD)/die_size.txt
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/die_size.tcl | tail -1 > $(BUILD)/die_size.txt
 	$(PYTHON) $(FLOW_DIR)/bumps.py --die $$(cat $(BUILD)/die_size.txt) --pitch $(BUMP_PITCH_UM) --pad $(BUMP_PAD_UM) --out signoff/$(TOP).bumps.toml
 
 # floorplan and scan targets held on the placed block

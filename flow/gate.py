@@ -130,7 +130,7 @@ def check_pins(facts, settings, rule_set):
     tall = tall_macros(facts)
     band_top = min((macro["box"][1] for macro in tall), default=die[3])
     width = die[2] - die[0]
-    pins = {pin["name"]: pin for pin in facts["pins"]}
+    pins = {pin["name"]: pin for pin in facts["pins"] if not pin.get("supply")}
     for name, pin in pins.items():
         box = pin["box"]
         x, y = center(box)
@@ -160,6 +160,20 @@ def check_scan(facts, settings, rule_set):
     by_input = {}
     for flop in flops:
         by_input.setdefault(flop["si"], []).append(flop)
+    # port and repair buffers sit on the chains: a net reaches whatever its buffers drive
+    driven = {}
+    for source, sink in facts.get("buffers", []):
+        driven.setdefault(source, []).append(sink)
+
+    def reach(net):
+        found, todo = {net}, [net]
+        while todo:
+            for sink in driven.get(todo.pop(), []):
+                if sink not in found:
+                    found.add(sink)
+                    todo.append(sink)
+        return found
+
     pins = {pin["name"]: pin for pin in facts["pins"]}
     seen = set()
     lengths = []
@@ -171,8 +185,11 @@ def check_scan(facts, settings, rule_set):
             continue
         net = start["net"]
         length = 0
-        while net != end["net"]:
-            following = by_input.get(net, [])
+        while True:
+            nets = reach(net)
+            following = [flop for item in nets for flop in by_input.get(item, [])]
+            if end["net"] in nets and not following:
+                break
             if len(following) != 1:
                 failures.append(f"chain {chain} breaks after {length} flops at net {net} ({len(following)} scan inputs)")
                 break

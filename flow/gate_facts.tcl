@@ -20,6 +20,7 @@ proc net_name {iterm} {
 set macros {}
 set cells {}
 set flops {}
+set buffers {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -30,6 +31,13 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   lappend cells [json_box [$inst getBBox]]
+  if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+    set input [lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""] 0]
+    set output [lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""] 0]
+    if {$input ne "" && $output ne ""} {
+      lappend buffers [format {[%s, %s]} [net_name $input] [net_name $output]]
+    }
+  }
   if {[regexp {^(DFF|SDF)} [$master getName]]} {
     set si [$inst findITerm SI]
     lappend flops [format {{"name": %s, "master": "%s", "si": %s, "q": %s}} [json_string [$inst getName]] [$master getName] \
@@ -42,8 +50,8 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
   set net [$bterm getNet]
-  lappend pins [format {{"name": %s, "layer": "%s", "box": %s, "net": %s}} [json_string [$bterm getName]] $layer [json_box $box] \
-    [expr {$net eq "NULL" ? "null" : [json_string [$net getName]]}]]
+  lappend pins [format {{"name": %s, "layer": "%s", "box": %s, "net": %s, "supply": %s}} [json_string [$bterm getName]] $layer [json_box $box] \
+    [expr {$net eq "NULL" ? "null" : [json_string [$net getName]]}] [expr {[$bterm getSigType] in {POWER GROUND} ? "true" : "false"}]]
 }
 
 set obstructions {}
@@ -61,6 +69,7 @@ puts $out "\"macros\": \[[join $macros ,\n]\],"
 puts $out "\"pins\": \[[join $pins ,\n]\],"
 puts $out "\"obstructions\": \[[join $obstructions ,\n]\],"
 puts $out "\"flops\": \[[join $flops ,\n]\],"
+puts $out "\"buffers\": \[[join $buffers ,\n]\],"
 puts $out "\"cells\": \[[join $cells ,]\]"
 puts $out "}"
 close $out

@@ -13,7 +13,7 @@ hierarchy -check -top $top
 
 # the plan's units stay apart, everything below them is flattened into them
 foreach unit {catnip_input_stage catnip_line_buffer catnip_guided_filter catnip_highlight_seg catnip_calculator catnip_expander} {
-  setattr -mod -set keep_hierarchy 1 $unit
+  setattr -mod -set keep_hierarchy 1 "${unit}\$*"
 }
 flatten
 synth -top $top -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -114,3 +114,12 @@ def test_routing_layer_and_open_band_fail(layout):
     assert gate.check_layers(layout, {"MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M8"}, RULES)
     layout["obstructions"].pop(3)
     assert gate.check_layers(layout, SETTINGS, RULES)
+
+
+def test_buffered_chain_passes(layout):
+    layout["buffers"] = [["scan_in[0]", "scan_in_buffered"], ["n0", "n0_repair"]]
+    layout["flops"][0]["si"] = "scan_in_buffered"
+    layout["flops"][1]["si"] = "n0_repair"
+    layout["pins"].append({"name": "VDD", "layer": "M9", "box": [10.0, 10.0, 11.6, 230.0], "net": "VDD", "supply": True})
+    assert gate.check_scan(layout, SETTINGS, RULES) == []
+    assert gate.check_pins(layout, SETTINGS, RULES) == []
