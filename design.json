@@ -2,6 +2,7 @@
   "top": "catnip_itm",
   "files": [
     "rtl/catnip_tables_pkg.sv",
+    "rtl/catnip_delay.sv",
     "rtl/catnip_clock_gate.sv",
     "rtl/catnip_clock_mux.sv",
     "rtl/catnip_reset_sync.sv",
@@ -36,15 +37,31 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "vclk", "period_ns": 0.9259, "target_ns": 0.9259},
-    {"port": "scan_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "vclk",
+      "period_ns": 0.9259,
+      "target_ns": 0.9259
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "catnip_itm_tb",
-    "files": ["tb/catnip_itm_tb.sv"],
+    "files": [
+      "tb/catnip_itm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 4,
     "plusargs": [
@@ -62,9 +79,15 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/catnip/stream.py",
-  "macros": ["fakeram7_2048x39", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
