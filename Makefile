@@ -55,9 +55,10 @@ export CHANNEL_UM := 22
 export MACRO_HALO_UM := 2.0
 export CORE_MARGIN_UM := 2.16
 export EAST_RESERVE_UM := 60
+export REMOVE_SYNTH_BUFFERS ?= 0
 # fixed outline "WIDTH HEIGHT" in um; empty derives it from the synthesized area
 export DIE_SIZE ?=
-FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(ASPECT_RATIO) $(SOUTH_BAND_UM) $(CHANNEL_UM) $(MACRO_HALO_UM) $(CORE_MARGIN_UM) $(EAST_RESERVE_UM) $(DIE_SIZE)
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(ASPECT_RATIO) $(SOUTH_BAND_UM) $(CHANNEL_UM) $(MACRO_HALO_UM) $(CORE_MARGIN_UM) $(EAST_RESERVE_UM) $(REMOVE_SYNTH_BUFFERS) $(DIE_SIZE)
 
 # power grid settings: bump arrays of each rail at this pitch, offset by half of it
 export BUMP_PITCH_UM := 50

@@ -10,6 +10,11 @@ read_rules
 # full scan: every flop becomes its scan twin before the core is sized
 replace_scan_flops scan_en
 
+# abc's buffer trees were sized without wires; placement rebuilds what the wires need
+if {$::env(REMOVE_SYNTH_BUFFERS)} {
+  remove_buffers
+}
+
 # area to place: cells, one site of padding each side of listed cells, and macros
 set site_width 0.054
 set row_height 0.27

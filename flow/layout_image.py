@@ -19,12 +19,12 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# power straps above m6 would hide the cells: keep the lower layers and the macros
+# the power grid's straps would hide the cells: show the cell layers and the macros only
+hidden = ("M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8")
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
-    name = properties.source
-    if any(layer in name for layer in ("M7", "M8", "M9", "V6", "V7", "V8")):
+    if properties.source.split("/")[0].split(" ")[0] in hidden or any(properties.source.startswith(name + " ") or properties.source.startswith(name + ".") for name in hidden):
         properties.visible = False
     iterator.next()
 

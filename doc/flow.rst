@@ -1,0 +1,163 @@
+Implementation flow
+===================
+
+The block is implemented by a small flow of its own. Make runs each stage with
+``yosys`` or ``openroad`` directly, and every stage leaves a database under
+``build/catnip_itm/``. A stage reruns when the content of its inputs or settings
+changes, not their dates. ``flow/stamp.py`` writes ``NAME.hash`` only when the
+sha256 over the stage's input files and settings differs from the last run, and
+each stage's database depends on that stamp. ``make place`` rebuilds every result
+from the committed files and the installed kit. Each tool run uses ``THREADS``
+threads (4 unless set), so that runs repeat exactly.
+
+Stages
+------
+
+=============  ======================  =================================  =============================================
+stage          script                  result                             work
+=============  ======================  =================================  =============================================
+rules          ``flow/rules.py``       ``rules.json``, ``rules.tcl``      product rule set from the kit's Liberty and tracks
+synthesis      ``flow/synth.tcl``      ``synth.v``                        Yosys with ``read_slang``, flat, mapped for delay
+floorplan      ``flow/floorplan.tcl``  ``floorplan.odb``                  scan flop swap, outline, macros, rows and taps
+pins           ``flow/pins.tcl``       ``pins.odb``                       port placement by edge and band
+power grid     ``flow/pdn.tcl``        ``pdn.odb``                        M1 to M9 grid, macro grids, reserved M7 bands
+placement      ``flow/place.tcl``      ``place.odb``, ``place.def``       global placement, scan chains, repair, legal placement
+=============  ======================  =================================  =============================================
+
+``flow/common.tcl`` holds the procedures that the OpenROAD stages share, and
+``flow/scan.tcl`` the scan swap and chain stitching. Reports and logs go to
+``build/catnip_itm/reports/`` and ``build/catnip_itm/logs/``.
+
+==========================  ====================================================================
+command                     result
+==========================  ====================================================================
+``make place``              every stage, timing of each mode and a picture of the placed block
+``make synth-units``        cell counts by unit from a synthesis that keeps the units apart
+``make gate``               the placed block held to the floorplan and scan targets
+``make bumps``              bump sources of the IR analysis from the die size
+``make rules-report``       the product rule report on a routed database (``STAGE=final``)
+``make test``               tests of the rule and gate scripts
+==========================  ====================================================================
+
+Synthesis
+---------
+
+The RTL files are read in the order of ``design.json``. The design is flattened,
+and flip-flops keep the names of their registers: nets are split to single bits and
+each flop is renamed after its output before ``dfflibmap``, which helps the
+equivalence check. Adders are left to the Kogge-Stone carry map and to ABC, because
+the kit's full adder is slow at the slow corner. ABC maps for delay at the vclk
+period with LVT cells. Flops map to ``DFFHQNx*``, since ``DFFHQx4`` is barred for
+having no scan twin. The platform's list of cells not to use applies, and the hold
+buffers ``HB1xp67`` to ``HB4xp67`` are freed only for hold repair.
+
+Scan
+----
+
+The platform's ``scan_replace`` fails on this kit. The floorplan stage therefore
+swaps every ``DFFHQNx*`` for the ``SDFHx*`` of the same size and flavour by odb,
+with ``D``, ``CLK`` and ``QN`` on their nets and ``SE`` on ``scan_en``. Both cells
+give ``QN`` as the complement of the stored value, so the function is unchanged.
+After global placement the flops are cut into eight chains of equal length by
+location (strips from west to east, each walked in a serpentine), from
+``scan_in[k]`` to ``scan_out[k]``. The tie drivers that the RTL gives the scan
+outputs are removed, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core holds the cells after the scan swap, one site of padding on each side of
+every padded cell, and the macros at 53% utilization, 1.5 times as wide as it is
+tall. It must also be tall enough for the upright macros above a south band of at
+least 60 um. The script derives the outline from the measured areas until the
+outline is fixed at RTL freeze by ``DIE_SIZE``.
+
+The nine ``fakeram7_2048x39`` stand upright, flush with the north core edge. Their
+pins lie on one long edge (west in R0, east when mirrored), so pairs stand back to
+back and every pin edge faces a channel of 22 um or the middle of the core.
+
+===================  ==========================================  =======================================
+bank                 order from west to east                     pin edges face
+===================  ==========================================  =======================================
+line buffer 1        MY, channel, R0 MY, channel, R0 MY          the channels and the middle
+line buffer 2        R0 MY, channel, R0 MY, channel (east edge)  the middle, the channels
+statistics           R0 MY, channel, R0 MY                       the south band on both sides
+===================  ==========================================  =======================================
+
+Line buffer 1 starts at the west core edge and line buffer 2 ends one channel short
+of the east edge. The first box, moments and divider sit between them. The four
+``fakeram_256x64`` stand flush with the south edge in the east half of the band,
+60 um west of the east edge, where the segmentation and the calculator are placed.
+Rows are cut 2 um around every macro, and a tap cell every 25 um keeps each cell
+within 30 um of a tap.
+
+The video inputs ``s_axis_*`` sit on the west edge and the outputs ``m_axis_*`` on
+the east edge, in bus order, at the height of the south band (M4). Clocks, reset and
+scan ports sit in the middle of the south edge (M5).
+
+Power grid
+----------
+
+=====  ==========  ===========  ========  ================================================
+layer  direction   width (um)   pitch     placement
+=====  ==========  ===========  ========  ================================================
+M1     horizontal  0.018        0.54 um   cell rails
+M2     horizontal  0.018        0.54 um   cell rails
+M5     vertical    0.12         5.4 um    core straps; 2.7 um over the macros' M4 pins
+M6     horizontal  0.288        5.4 um    core straps
+M7     vertical    0.544        16.384 um outside the reserved bands
+M8     horizontal  1.6          25 um     a VDD and a VSS strap under every bump row
+M9     vertical    1.6          25 um     a VDD and a VSS strap under every bump column
+=====  ==========  ===========  ========  ================================================
+
+The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8
+and M9 one of 0.114 um, as the kit's deck requires. The platform gives M8 and M9 no
+resistance, so the flow sets the extraction rules' values (8.4e-3 and 8.9e-3 ohm a
+square). Each rail's bumps stand 50 um apart in both directions, and the VSS array
+is offset from the VDD array by 25 um. ``flow/bumps.py`` computes the bump columns
+and rows from the die size for the grid, and writes
+``signoff/catnip_itm.bumps.toml``, which feeds each 16 um pad at five points along
+its rail's M9 strap.
+
+Product rules
+-------------
+
+``flow/rules.py generate`` reads the installed kit at build time. Padding applies to
+scan flops (sequential cells with ``SE`` and ``SI``), full adders (an output that is
+the majority and one that is the parity of three inputs) and complex gates (four or
+more inputs and a function that is not a single AND or OR term). The M7 bands hold
+32 tracks in every 128, on the kit's M7 track grid, and are routing obstructions for
+every block wire. Clock trunks run on M5 and M6. ``make rules-report`` exports the
+routed block's M7 shapes, clock wires and cell rows, and ``flow/rules.py check``
+fails on any wire in a reserved band, any trunk wire below M5 farther than 1 um from
+a pin of its net, and any padded cell with a neighbour within one site.
+
+Constraints
+-----------
+
+Times are in ps and loads in fF. ``constraints/catnip_itm.ports.sdc`` holds what
+all modes share: the chip's driver (``BUFx4_ASAP7_75t_L``) and 5 fF on every port,
+5% derates early and late on cells and nets, 10% on the memories, whose only view is
+typical, and the bound on the asynchronous reset.
+
+=========  ==================  ===========================  =====================================================
+mode       clock               case analysis                port delays (at the mean clock arrival)
+=========  ==================  ===========================  =====================================================
+func       vclk, 925.9 ps      test_mode 0, scan_en 0       video and scan ports in 370 ps, out 460 ps
+shift      scan_clk, 10 ns     test_mode 1, scan_en 1       every port 2 ns each way
+capture    vclk, 925.9 ps      test_mode 1, scan_en 0       as func
+flow       both                none                         as func and shift, test controls on scan_clk
+=========  ==================  ===========================  =====================================================
+
+The flow's constraints leave ``test_mode`` and ``scan_en`` free. Both clocks then
+reach the registers through the clock mux, which passes one at a time, so they form
+physically exclusive groups.
+
+Checks
+------
+
+``make gate`` holds the placed block to its targets: utilization, outline, macro
+halos and the south band, macro orientation and channels, port edges, scan chains
+traced from port to port through buffers, and routing layers with every reserved
+band blocked. ``signoff run signoff/catnip_itm.toml --early build/catnip_itm/place.odb``
+judges the constraints and the taps in all three modes.
