@@ -113,7 +113,6 @@ module catnip_expander #(
 
   // curve, delayed to meet the gain
   logic [14:0] curve_value;
-  logic [14:0] curve_delay_q [GAIN_LATENCY - CURVE_LATENCY];
   logic [14:0] curve_value_q;
 
   catnip_curve u_curve (
@@ -123,14 +122,14 @@ module catnip_expander #(
     .out_value(curve_value)
   );
 
-  always_ff @(posedge clk) begin
-    curve_delay_q[0] <= curve_value;
-    for (int stage = 1; stage < GAIN_LATENCY - CURVE_LATENCY; stage++) begin
-      curve_delay_q[stage] <= curve_delay_q[stage - 1];
-    end
-  end
-
-  assign curve_value_q = curve_delay_q[GAIN_LATENCY - CURVE_LATENCY - 1];
+  catnip_delay #(
+    .WIDTH(15),
+    .DEPTH(GAIN_LATENCY - CURVE_LATENCY)
+  ) u_curve_delay (
+    .clk,
+    .in_data(curve_value),
+    .out_data(curve_value_q)
+  );
 
   // detail boost over the low and high gain nibbles
   logic signed [18:0] detail_low_product;
@@ -138,7 +137,7 @@ module catnip_expander #(
   logic signed [18:0] detail_low_product_q;
   logic signed [18:0] detail_high_product_q;
   logic signed [18:0] boost;
-  logic signed [18:0] boost_q [EXPANDED_STAGE - 1];
+  logic signed [18:0] boost_q;
 
   assign detail_low_product = detail_q * $signed({1'b0, detail_gain[3:0]});
   assign detail_high_product = detail_q * $signed({1'b0, detail_gain[7:4]});
@@ -150,12 +149,14 @@ module catnip_expander #(
 
   assign boost = detail_high_product_q + (detail_low_product_q >>> 4);
 
-  always_ff @(posedge clk) begin
-    boost_q[0] <= boost;
-    for (int stage = 1; stage < EXPANDED_STAGE - 1; stage++) begin
-      boost_q[stage] <= boost_q[stage - 1];
-    end
-  end
+  catnip_delay #(
+    .WIDTH(19),
+    .DEPTH(EXPANDED_STAGE - 1)
+  ) u_boost_delay (
+    .clk,
+    .in_data(boost),
+    .out_data(boost_q)
+  );
 
   // expanded base: curve times gain over the low and high 5 gain bits
   logic [19:0] expand_low_product;
@@ -183,7 +184,7 @@ module catnip_expander #(
   logic signed [19:0] boosted_sum;
   logic [18:0]        positive_q;
 
-  assign boosted_sum = $signed({3'b000, expanded_q}) + 20'(boost_q[EXPANDED_STAGE - 2]);
+  assign boosted_sum = $signed({3'b000, expanded_q}) + 20'(boost_q);
 
   always_ff @(posedge clk) begin
     if (boosted_sum < 20'sd0) begin
@@ -236,8 +237,10 @@ module catnip_expander #(
 
   // sdr luma code of the pixel, and the ratio divisor
   logic [9:0] sdr_code;
-  logic [9:0] divisor_q [HLG_STAGE - DIVISOR_STAGE + 1];
-  logic       dark_q [HLG_STAGE - DIVISOR_STAGE + 1];
+  logic [9:0] divisor_q;
+  logic       dark_q;
+  logic [9:0] divisor;
+  logic       dark;
 
   catnip_log_table #(
     .TABLE("inv709"),
@@ -250,20 +253,25 @@ module catnip_expander #(
   );
 
   always_ff @(posedge clk) begin
-    divisor_q[0] <= sdr_code - 10'd64;
-    dark_q[0] <= sdr_code < 10'd80;
-    for (int stage = 1; stage <= HLG_STAGE - DIVISOR_STAGE; stage++) begin
-      divisor_q[stage] <= divisor_q[stage - 1];
-      dark_q[stage] <= dark_q[stage - 1];
-    end
+    divisor_q <= sdr_code - 10'd64;
+    dark_q <= sdr_code < 10'd80;
   end
+
+  catnip_delay #(
+    .WIDTH(11),
+    .DEPTH(HLG_STAGE - DIVISOR_STAGE)
+  ) u_divisor_delay (
+    .clk,
+    .in_data({dark_q, divisor_q}),
+    .out_data({dark, divisor})
+  );
 
   // pixel sideband up to the divider
   logic       sideband_valid_q [HLG_STAGE];
-  logic       sideband_first_q [HLG_STAGE];
-  logic       sideband_last_q [HLG_STAGE];
-  logic       sideband_even_q [HLG_STAGE];
-  logic [9:0] sideband_chroma_q [HLG_STAGE];
+  logic       sideband_first;
+  logic       sideband_last;
+  logic       sideband_even;
+  logic [9:0] sideband_chroma;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -278,23 +286,18 @@ module catnip_expander #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    sideband_first_q[0] <= first_q;
-    sideband_last_q[0] <= eol_q;
-    sideband_even_q[0] <= even_q;
-    sideband_chroma_q[0] <= chroma_q;
-    for (int stage = 1; stage < HLG_STAGE; stage++) begin
-      sideband_first_q[stage] <= sideband_first_q[stage - 1];
-      sideband_last_q[stage] <= sideband_last_q[stage - 1];
-      sideband_even_q[stage] <= sideband_even_q[stage - 1];
-      sideband_chroma_q[stage] <= sideband_chroma_q[stage - 1];
-    end
-  end
+  catnip_delay #(
+    .WIDTH(13),
+    .DEPTH(HLG_STAGE)
+  ) u_sideband_delay (
+    .clk,
+    .in_data({first_q, eol_q, even_q, chroma_q}),
+    .out_data({sideband_first, sideband_last, sideband_even, sideband_chroma})
+  );
 
   // luma ratio: (hlg << 6) / (v - 64), 4095 when the quotient reaches 4096, 256 when v < 80
   localparam int RATIO_SIDEBAND_WIDTH = 27;
 
-  logic [9:0]                      divisor;
   logic                            overflow;
   logic [11:0]                     luma_code;
   logic [RATIO_SIDEBAND_WIDTH-1:0] ratio_sideband_in;
@@ -302,16 +305,15 @@ module catnip_expander #(
   logic                            ratio_valid;
   logic [11:0]                     quotient;
 
-  assign divisor = divisor_q[HLG_STAGE - DIVISOR_STAGE];
   assign overflow = 10'(hlg[11:6]) >= divisor;
   assign luma_code = hlg + 12'd256;
   assign ratio_sideband_in = {
-    sideband_first_q[HLG_STAGE - 1],
-    sideband_last_q[HLG_STAGE - 1],
-    sideband_even_q[HLG_STAGE - 1],
-    dark_q[HLG_STAGE - DIVISOR_STAGE],
+    sideband_first,
+    sideband_last,
+    sideband_even,
+    dark,
     overflow,
-    sideband_chroma_q[HLG_STAGE - 1],
+    sideband_chroma,
     luma_code
   };
 
@@ -358,9 +360,9 @@ module catnip_expander #(
 
   // luma and sideband alongside the chroma scaling
   logic        pixel_valid_q [CHROMA_LATENCY];
-  logic        pixel_first_q [CHROMA_LATENCY];
-  logic        pixel_last_q [CHROMA_LATENCY];
-  logic [11:0] pixel_luma_q [CHROMA_LATENCY];
+  logic        pixel_first;
+  logic        pixel_last;
+  logic [11:0] pixel_luma;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -375,16 +377,14 @@ module catnip_expander #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    pixel_first_q[0] <= ratio_first;
-    pixel_last_q[0] <= ratio_last;
-    pixel_luma_q[0] <= ratio_luma_code;
-    for (int stage = 1; stage < CHROMA_LATENCY; stage++) begin
-      pixel_first_q[stage] <= pixel_first_q[stage - 1];
-      pixel_last_q[stage] <= pixel_last_q[stage - 1];
-      pixel_luma_q[stage] <= pixel_luma_q[stage - 1];
-    end
-  end
+  catnip_delay #(
+    .WIDTH(14),
+    .DEPTH(CHROMA_LATENCY)
+  ) u_pixel_delay (
+    .clk,
+    .in_data({ratio_first, ratio_last, ratio_luma_code}),
+    .out_data({pixel_first, pixel_last, pixel_luma})
+  );
 
   // output formatter; acknowledges come one cycle ahead of the port and meet only its register
   catnip_output_formatter #(
@@ -393,9 +393,9 @@ module catnip_expander #(
     .clk,
     .rst,
     .pixel_valid(pixel_valid_q[CHROMA_LATENCY - 1]),
-    .pixel_first(pixel_first_q[CHROMA_LATENCY - 1]),
-    .pixel_last(pixel_last_q[CHROMA_LATENCY - 1]),
-    .pixel_data({scaled_chroma, pixel_luma_q[CHROMA_LATENCY - 1]}),
+    .pixel_first,
+    .pixel_last,
+    .pixel_data({scaled_chroma, pixel_luma}),
     .ack_valid,
     .ack_data,
     .ack_last,

@@ -28,10 +28,7 @@ module catnip_output_formatter #(
     assign delayed_last = pixel_last;
     assign delayed_data = pixel_data;
   end else begin : g_delay
-    logic        valid_q [OUTPUT_DELAY];
-    logic        first_q [OUTPUT_DELAY];
-    logic        last_q [OUTPUT_DELAY];
-    logic [23:0] data_q [OUTPUT_DELAY];
+    logic valid_q [OUTPUT_DELAY];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -46,21 +43,16 @@ module catnip_output_formatter #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      first_q[0] <= pixel_first;
-      last_q[0] <= pixel_last;
-      data_q[0] <= pixel_data;
-      for (int stage = 1; stage < OUTPUT_DELAY; stage++) begin
-        first_q[stage] <= first_q[stage - 1];
-        last_q[stage] <= last_q[stage - 1];
-        data_q[stage] <= data_q[stage - 1];
-      end
-    end
+    catnip_delay #(
+      .WIDTH(26),
+      .DEPTH(OUTPUT_DELAY)
+    ) u_pixel_delay (
+      .clk,
+      .in_data({pixel_first, pixel_last, pixel_data}),
+      .out_data({delayed_first, delayed_last, delayed_data})
+    );
 
     assign delayed_valid = valid_q[OUTPUT_DELAY - 1];
-    assign delayed_first = first_q[OUTPUT_DELAY - 1];
-    assign delayed_last = last_q[OUTPUT_DELAY - 1];
-    assign delayed_data = data_q[OUTPUT_DELAY - 1];
   end
 
   // output registers; a pixel takes the port over an acknowledge, which the stream timing never lets meet

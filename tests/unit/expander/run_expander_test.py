@@ -19,6 +19,7 @@ TESTBENCH = pathlib.Path(__file__).resolve().parent / "expander_tb.sv"
 RTL_FILES = [
     "catnip_tables_pkg.sv",
     "catnip_array_divider.sv",
+    "catnip_delay.sv",
     "catnip_log_table.sv",
     "catnip_curve.sv",
     "catnip_gain_interp.sv",
