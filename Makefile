@@ -124,7 +124,8 @@ $(eval $(call stage,place,$(BUILD)/pdn.odb $(BUILD)/rules.json,$(PLACE_SETTINGS)
 $(REPORTS)/place_timing.txt: $(BUILD)/place.odb $(FLOW_DIR)/timing.tcl $(foreach mode,$(MODES),constraints/$(TOP).$(mode).sdc)
 	@rm -f $@.tmp
 	for mode in $(MODES); do \
-	  MODE=$$mode STAGE=place $(OPENROAD) -no_init -exit -threads $(THREADS) $(FLOW_DIR)/timing.tcl > $(LOGS)/place_timing_$$mode.log 2>&1 || exit 1; \
+	  MODE=$$mode STAGE=place $(OPENROAD) -no_init -exit -threads $(THREADS) $(FLOW_DIR)/timing.tcl > $(LOGS)/place_timing_$$mode.log 2>&1 || (tail -20 $(LOGS)/place_timing_$$mode.log; exit 1) || exit 1; \
+	  if grep -E "STA-[0-9]+.* not found" $(LOGS)/place_timing_$$mode.log; then echo "constraints of mode $$mode name objects that do not exist"; exit 1; fi; \
 	  cat $(REPORTS)/place_timing_$$mode.txt >> $@.tmp; \
 	done
 	mv $@.tmp $@

@@ -29,6 +29,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# supplies of the cells that repair added
+global_connect
+
 # reports
 estimate_parasitics -placement
 report_area $reports/place_area.txt

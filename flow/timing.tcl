@@ -27,4 +27,64 @@ dict for {unit item} $worst {
 }
 close $handle
 report_checks -path_delay max -group_path_count 3 > $reports/${stage}_paths_$mode.txt
+
+# the input port behind a pin's net and its port buffers, if any
+proc from_port_through_buffers {pin_name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# an unconstrained endpoint, an unclocked register or a loop fails the stage. the asynchronous
+# reset has no input delay (it is bounded by set_max_delay), nor has the clock port that the
+# mode leaves unused, and the synchronizer's first stage is timed from the pin alone
+set asynchronous_inputs {rst_n}
+set clock_ports {vclk scan_clk}
+check_setup -verbose > $reports/${stage}_check_setup_$mode.txt
+set handle [open $reports/${stage}_check_setup_$mode.txt]
+set findings {}
+set section ""
+foreach line [split [read $handle] \n] {
+  if {[string match Warning:* $line]} {
+    set section $line
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {[string match "*missing set_input_delay*" $section] && $name in [concat $asynchronous_inputs $clock_ports]} {
+    continue
+  }
+  if {[string match "*unconstrained endpoint*" $section]} {
+    if {[from_port_through_buffers $name] in $asynchronous_inputs} {
+      continue
+    }
+  }
+  lappend findings "$section $name"
+}
+close $handle
 puts [exec cat $file]
+if {$findings ne ""} {
+  puts [join $findings \n]
+  error "timing: check_setup in mode $mode is not clean"
+}
