@@ -158,9 +158,16 @@ Then the curve, by thresholded histogram projection (reference, section II):
 - ``s = min(16383, floor((16383 << 12) / max(peak, 4096)))``;
 - knots ``K[k] = min(16384, (proj[k] * s + 2048) >> 12)`` for k = 0 to 8.
 
-The calculator writes the gains and knots into shadow registers and clears the words it
-read. The shadow becomes active at the next accepted start of frame if the pass finished.
-After reset ``K[k] = 2048 k`` and every ``g_r = 256``.
+The calculator writes the knots into shadow registers and clears the record words it read.
+It writes the gains of frame f into the statistics set that it reads (set ``f mod 2``),
+above the records (section "Memories"): the gains of region row i in memory ``i mod 2`` of
+the set, six to a 64-bit word, gain j of the row in bits ``[10 (j mod 6) + 9 : 10 (j mod 6)]``
+of the word at address ``240 + 4 (i >> 1) + floor(j / 6)``. The gains thus need no shadow and
+no active table; one valid flag stands for them. The shadow becomes active at the next
+accepted start of frame if the pass finished: the knots load from the shadow registers and
+the valid flag is set. During frame f+1 the expander reads the gains of frame f from set
+``f mod 2``, which no other unit uses in that frame. After reset ``K[k] = 2048 k`` and the
+valid flag is clear, so every ``g_r = 256`` until a finished pass becomes active.
 
 Expander
 ~~~~~~~~
@@ -264,7 +271,43 @@ Line buffer 2: four ``fakeram7_2048x39`` act as one 156-bit word of 2 columns x 
 
 Statistics: two sets of two ``fakeram_256x64``. Frame f accumulates into set ``f mod 2``
 (f counts accepted starts of frame from 0), while the calculator reads and clears the
-other one after the previous frame.
+other one after the previous frame. The records of N regions fill addresses 0 to
+``(3N - 1) >> 1`` of each memory, at most 239 at 160 regions. Addresses 240 to 255 of each
+memory hold region gains: 4 region rows a memory, 4 words a row, 6 gains of 10 bits a word
+(up to 24 region columns). The calculator writes the gains of frame f into set ``f mod 2``
+after frame f; the expander reads them from there during frame f+1, while frame f+1
+accumulates into the other set; in frame f+2 the roles swap.
+
+Each memory has one port, shared in time by four users:
+
+- clearing after reset: all 256 words of all four memories, in the 256 cycles after the
+  reset; no other user runs then (no base pixel arrives, the calculator has no pass and
+  the gains are unity, so the expander does not read);
+- segmentation flush: read-modify-write of the three record words of a region segment,
+  in the set that accumulates the current frame, at most once in 8 cycles;
+- calculator pass: in the calculator window, in the closed set: three record reads and
+  three clearing writes per region, and one gain word write after every sixth region and
+  at the end of each region row, in a step of the region schedule without a record access;
+- expander gain reads: in the frame after the pass, in the closed set, both memories at
+  once, since region rows i and i+1 lie in different memories. Before each output row (and
+  for row 0 after the start of frame) the expander reads the words of rows i and i+1, one
+  word pair every 6 cycles, and forms ``gv[j]`` one region column a cycle. At 20 region
+  columns the last read leaves 21 cycles and the last ``gv`` is written 30 cycles after the
+  previous row's last pixel at the expander, inside the horizontal blanking of at least
+  32 cycles.
+
+The users never meet on a port: the flush uses only the accumulating set; the calculator
+uses the closed set only in its window, which opens after the last row of the frame has left
+the expander; the expander reads the closed set only while the next frame's rows pass. In
+the first frame after reset the closed set is also the accumulating set, but the expander
+does not read it then. So the port needs a fixed priority, no arbitration, and assertions
+in ``catnip_highlight_seg`` check that no two users meet.
+
+The gains are kept in the memories because registers cost shadow and active tables of
+2 x 128 x 10 flip-flops (2,830 with the knot tables) and a selection from the 1,280-bit
+active table in the expander; the spare words cost no macro, and the closed set is idle
+during the next frame. Flat synthesis (flow/synth.tcl) of the block gives 69,526 cells with
+the gains in registers and 61,679 with them in the memories.
 
 Every SRAM input and output is registered next to the macro pins.
 

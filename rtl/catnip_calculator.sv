@@ -19,13 +19,19 @@ module catnip_calculator
   output logic                        calc_mem_write,
   output logic                        calc_mem_select,
   output logic [7:0]                  calc_mem_address,
+  output logic [63:0]                 calc_mem_wdata,
   input  logic [63:0]                 calc_mem_rdata,
 
   output logic [9*15-1:0]             curve_knots,
-  output logic [8*REGION_COLS*10-1:0] region_gains
+  output logic                        gains_valid
 );
 
   localparam int REGIONS = 8 * REGION_COLS;
+
+  // gain words: region row i in memory i mod 2 of the set, six gains a word, word w of the row
+  // at address {GAIN_PAGE, i[2:1], w}, above the records (addresses 0 to 239 at 160 regions)
+  localparam logic [3:0] GAIN_PAGE = 4'hf;
+  localparam logic [5:0] GAIN_WRITE_STEP = 6'd7;
 
   // pass length from the calc_start cycle: sizes, five products, regions, histogram, nine knots
   localparam int REGION_STEPS = 41;
@@ -200,10 +206,16 @@ module catnip_calculator
     end
   end
 
-  // memory accesses, registered: word k of region r is in memory (r + k) mod 2
+  // memory accesses, registered: word k of region r is in memory (r + k) mod 2;
+  // a completed gain word is written in step 7 of the next region or of the histogram
   logic [1:0] word;
   logic       access_read;
   logic       access_write;
+  logic       gain_write_due;
+  logic       gain_write;
+  logic       gain_writing;
+  logic       gain_select;
+  logic [7:0] gain_address;
 
   always_comb begin
     access_read = state == REGION && step <= 6'd2;
@@ -211,23 +223,32 @@ module catnip_calculator
     word = access_read ? step[1:0] : 2'(step - 6'd3);
   end
 
+  assign gain_write = gain_write_due && (state == REGION || state == HISTOGRAM) && step == GAIN_WRITE_STEP;
+
   always_ff @(posedge pass_clk) begin
     if (rst) begin
       calc_mem_read <= 1'b0;
       calc_mem_write <= 1'b0;
+      gain_writing <= 1'b0;
     end else begin
       calc_mem_read <= access_read;
-      calc_mem_write <= access_write;
+      calc_mem_write <= access_write || gain_write;
+      gain_writing <= gain_write;
     end
   end
 
   always_ff @(posedge pass_clk) begin
-    calc_mem_select <= word_base[0] ^ (word == 2'd1);
-    case (word)
-      2'd0: calc_mem_address <= word_base[8:1];
-      2'd1: calc_mem_address <= word_base[8:1] + 8'(word_base[0]);
-      default: calc_mem_address <= word_base[8:1] + 8'd1;
-    endcase
+    if (gain_write) begin
+      calc_mem_select <= gain_select;
+      calc_mem_address <= gain_address;
+    end else begin
+      calc_mem_select <= word_base[0] ^ (word == 2'd1);
+      case (word)
+        2'd0: calc_mem_address <= word_base[8:1];
+        2'd1: calc_mem_address <= word_base[8:1] + 8'(word_base[0]);
+        default: calc_mem_address <= word_base[8:1] + 8'd1;
+      endcase
+    end
   end
 
   // sizes
@@ -484,23 +505,69 @@ module catnip_calculator
   assign knot_rounded = 17'(product[28:12]) + 17'(product[11]);
   assign knot = knot_rounded >= 17'd16384 ? 15'd16384 : knot_rounded[14:0];
 
-  // shadow tables fill in index order
-  logic                        gain_shift;
-  logic                        knot_shift;
-  logic                        gain_shadow_clk;
-  logic                        knot_shadow_clk;
-  logic [8*REGION_COLS*10-1:0] gain_shadow;
-  logic [9*15-1:0]             knot_shadow;
+  // gain words: each gain goes to its slot of the word under a clock gate of its own
+  logic [2:0]  gain_slot;
+  logic [1:0]  gain_word;
+  logic        gain_shift;
+  logic        gain_word_end;
+  logic [59:0] gain_slots;
 
   assign gain_shift = state == REGION && step == GAIN_STEP;
-  assign knot_shift = state == CURVE && step == 6'd17;
+  assign gain_word_end = gain_slot == 3'd5 || region_column == 5'(REGION_COLS - 1);
 
-  catnip_clock_gate u_gain_shadow_gate (
-    .clk(clk),
-    .enable(gain_shift || rst),
-    .test_enable(test_enable),
-    .gated_clk(gain_shadow_clk)
-  );
+  for (genvar slot = 0; slot < 6; slot++) begin : g_gain_slot
+    logic       slot_clk;
+    logic [9:0] slot_gain;
+
+    catnip_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable((gain_shift && gain_slot == 3'(slot)) || rst),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_gain <= gain;
+    end
+
+    assign gain_slots[10*slot +: 10] = slot_gain;
+  end
+
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      gain_write_due <= 1'b0;
+    end else if (calc_start || gain_write) begin
+      gain_write_due <= 1'b0;
+    end else if (gain_shift && gain_word_end) begin
+      gain_write_due <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    if (calc_start) begin
+      gain_slot <= '0;
+      gain_word <= '0;
+    end else if (gain_shift) begin
+      if (gain_word_end) begin
+        gain_slot <= '0;
+        gain_word <= region_column == 5'(REGION_COLS - 1) ? 2'd0 : gain_word + 2'd1;
+        gain_select <= region_row[0];
+        gain_address <= {GAIN_PAGE, region_row[2:1], gain_word};
+      end else begin
+        gain_slot <= gain_slot + 3'd1;
+      end
+    end
+  end
+
+  // write data is 0 for the clearing writes
+  assign calc_mem_wdata = gain_writing ? {4'd0, gain_slots} : 64'd0;
+
+  // knot shadow fills in index order
+  logic            knot_shift;
+  logic            knot_shadow_clk;
+  logic [9*15-1:0] knot_shadow;
+
+  assign knot_shift = state == CURVE && step == 6'd17;
 
   catnip_clock_gate u_knot_shadow_gate (
     .clk(clk),
@@ -509,15 +576,12 @@ module catnip_calculator
     .gated_clk(knot_shadow_clk)
   );
 
-  always_ff @(posedge gain_shadow_clk) begin
-    gain_shadow <= {gain, gain_shadow[8*REGION_COLS*10-1:10]};
-  end
-
   always_ff @(posedge knot_shadow_clk) begin
     knot_shadow <= {knot, knot_shadow[9*15-1:15]};
   end
 
-  // a finished pass becomes active at the next start of frame
+  // a finished pass becomes active at the next start of frame: the knots load from the shadow and
+  // the gains, kept in the set that the pass read, become valid; after reset both are unity
   logic finished;
   logic table_clk;
 
@@ -543,17 +607,18 @@ module catnip_calculator
       for (int k = 0; k < 9; k++) begin
         curve_knots[15*k +: 15] <= 15'(2048 * k);
       end
-      for (int r = 0; r < REGIONS; r++) begin
-        region_gains[10*r +: 10] <= 10'd256;
-      end
+      gains_valid <= 1'b0;
     end else begin
       curve_knots <= knot_shadow;
-      region_gains <= gain_shadow;
+      gains_valid <= 1'b1;
     end
   end
 
   // the pass fits the calculator window and ends before the next start of frame
   assert property (@(posedge clk) PASS_CYCLES <= WINDOW_CYCLES);
+
+  // a gain word leaves in a step without record access, before the next gain arrives
+  assert property (@(posedge clk) disable iff (rst) !(gain_write_due && gain_shift));
   assert property (@(posedge clk) disable iff (rst) !frame_start || !busy);
 
   // the fixed schedule meets the unit latencies

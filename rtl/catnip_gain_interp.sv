@@ -8,7 +8,12 @@ module catnip_gain_interp #(
   input  logic [8:0]                    region_height,
   input  logic [13:0]                   region_width_recip,
   input  logic [16:0]                   region_height_recip,
-  input  logic [8*REGION_COLS*10-1:0]   region_gains,
+  input  logic                          gains_valid,
+  output logic                          gain_read,
+  output logic [7:0]                    gain_even_address,
+  output logic [7:0]                    gain_odd_address,
+  input  logic [63:0]                   gain_even_data,
+  input  logic [63:0]                   gain_odd_data,
   input  logic                          in_valid,
   input  logic                          in_sol,
   input  logic                          in_eol,
@@ -18,13 +23,10 @@ module catnip_gain_interp #(
   localparam int COLUMN_WIDTH = $clog2(REGION_COLS);
   localparam logic [COLUMN_WIDTH-1:0] LAST_COLUMN = COLUMN_WIDTH'(REGION_COLS - 1);
 
-  logic [9:0] gains [8][REGION_COLS];
-
-  for (genvar row = 0; row < 8; row++) begin : g_row
-    for (genvar column = 0; column < REGION_COLS; column++) begin : g_column
-      assign gains[row][column] = region_gains[10 * (row * REGION_COLS + column) +: 10];
-    end
-  end
+  // gain words of the closed statistics set: region row i in memory i mod 2, six gains a word,
+  // word w of the row at address {GAIN_PAGE, i[2:1], w}, above the records (addresses 0 to 239)
+  localparam logic [3:0] GAIN_PAGE = 4'hf;
+  localparam int WORDS = (REGION_COLS + 5) / 6;
 
   // row triggers: row 0 two cycles after the start of frame, row r+1 after the last pixel of row r
   logic [1:0] start_delay_q;
@@ -81,17 +83,11 @@ module catnip_gain_interp #(
   end
 
   // row selects and vertical fraction, static while a row is filled
-  logic [2:0] low_row_q;
-  logic [2:0] high_row_q;
+  logic       odd_row_q;
   logic [7:0] row_fraction_q;
 
   always_ff @(posedge clk) begin
-    low_row_q <= row_index_q;
-    if (row_index_q == 3'd7) begin
-      high_row_q <= 3'd7;
-    end else begin
-      high_row_q <= row_index_q + 3'd1;
-    end
+    odd_row_q <= row_index_q[0];
     if (row_before_q || row_index_q == 3'd7) begin
       row_fraction_q <= '0;
     end else begin
@@ -99,16 +95,22 @@ module catnip_gain_interp #(
     end
   end
 
-  // fill sequencer, one region column a cycle, waiting one cycle for the row selects of the new row
+  // fill sequencer: the first read leaves with the new row index, its data comes back
+  // five cycles later when the fill starts; then one region column a cycle
   logic                    start_fill_q;
+  logic [3:0]              fill_wait_q;
   logic                    fill_active_q;
   logic [COLUMN_WIDTH-1:0] fill_column_q;
+  logic [2:0]              fill_lane_q;
+  logic [1:0]              fill_word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start_fill_q <= 1'b0;
+      fill_wait_q <= '0;
     end else begin
       start_fill_q <= row_init || row_step_q;
+      fill_wait_q <= {fill_wait_q[2:0], start_fill_q};
     end
   end
 
@@ -116,53 +118,81 @@ module catnip_gain_interp #(
     if (rst) begin
       fill_active_q <= 1'b0;
       fill_column_q <= '0;
-    end else if (row_init || row_step_q) begin
-      fill_active_q <= 1'b0;
-      fill_column_q <= '0;
-    end else if (start_fill_q) begin
+      fill_lane_q <= '0;
+      fill_word_q <= '0;
+    end else if (fill_wait_q[3]) begin
       fill_active_q <= 1'b1;
       fill_column_q <= '0;
+      fill_lane_q <= '0;
+      fill_word_q <= '0;
     end else if (fill_active_q) begin
       fill_column_q <= fill_column_q + 1'b1;
+      if (fill_lane_q == 3'd5) begin
+        fill_lane_q <= '0;
+        fill_word_q <= fill_word_q + 2'd1;
+      end else begin
+        fill_lane_q <= fill_lane_q + 3'd1;
+      end
       if (fill_column_q == LAST_COLUMN) begin
         fill_active_q <= 1'b0;
       end
     end
   end
 
-  // column select over all eight region rows
-  logic [9:0]              column_gains_q [8];
-  logic                    column_valid_q;
-  logic [COLUMN_WIDTH-1:0] column_index_q;
+  // gain reads: word w + 1 leaves in lane 1 of word w, so that it returns as lane 0 follows lane 5;
+  // the wrapper holds its read data until the next read
+  logic       read_next;
+  logic [1:0] read_word;
+
+  assign read_next = fill_active_q && fill_lane_q == 3'd1 && fill_word_q != 2'(WORDS - 1);
+  assign read_word = start_fill_q ? 2'd0 : fill_word_q + 2'd1;
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < 8; row++) begin
-      column_gains_q[row] <= gains[row][fill_column_q];
+    if (rst) begin
+      gain_read <= 1'b0;
+    end else begin
+      gain_read <= gains_valid && (start_fill_q || read_next);
     end
-    column_index_q <= fill_column_q;
   end
 
-  // region row select
-  logic [9:0]              low_gain_q;
-  logic [9:0]              high_gain_q;
+  // region rows i and i + 1 sit in different memories; at region row 7 the even address wraps to row 0,
+  // which the fraction 0 of that row cancels
+  always_ff @(posedge clk) begin
+    gain_even_address <= {GAIN_PAGE, row_index_q[2:1] + 2'(row_index_q[0]), read_word};
+    gain_odd_address <= {GAIN_PAGE, row_index_q[2:1], read_word};
+  end
+
+  // lane select; unity gains until a calculator pass has finished
+  logic [9:0]              even_gain_q;
+  logic [9:0]              odd_gain_q;
   logic                    select_valid_q;
   logic [COLUMN_WIDTH-1:0] select_index_q;
 
   always_ff @(posedge clk) begin
-    low_gain_q <= column_gains_q[low_row_q];
-    high_gain_q <= column_gains_q[high_row_q];
-    select_index_q <= column_index_q;
+    if (gains_valid) begin
+      even_gain_q <= gain_even_data[10 * fill_lane_q +: 10];
+      odd_gain_q <= gain_odd_data[10 * fill_lane_q +: 10];
+    end else begin
+      even_gain_q <= 10'd256;
+      odd_gain_q <= 10'd256;
+    end
+    select_index_q <= fill_column_q;
   end
 
-  // vertical difference
+  // vertical difference, region rows i and i + 1 taken from their memories
+  logic [9:0]              low_gain;
+  logic [9:0]              high_gain;
   logic signed [10:0]      vertical_slope_q;
   logic [9:0]              vertical_base_q;
   logic                    slope_valid_q;
   logic [COLUMN_WIDTH-1:0] slope_index_q;
 
+  assign low_gain = odd_row_q ? odd_gain_q : even_gain_q;
+  assign high_gain = odd_row_q ? even_gain_q : odd_gain_q;
+
   always_ff @(posedge clk) begin
-    vertical_slope_q <= $signed({1'b0, high_gain_q}) - $signed({1'b0, low_gain_q});
-    vertical_base_q <= low_gain_q;
+    vertical_slope_q <= $signed({1'b0, high_gain}) - $signed({1'b0, low_gain});
+    vertical_base_q <= low_gain;
     slope_index_q <= select_index_q;
   end
 
@@ -183,13 +213,11 @@ module catnip_gain_interp #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      column_valid_q <= 1'b0;
       select_valid_q <= 1'b0;
       slope_valid_q <= 1'b0;
       product_valid_q <= 1'b0;
     end else begin
-      column_valid_q <= fill_active_q;
-      select_valid_q <= column_valid_q;
+      select_valid_q <= fill_active_q;
       slope_valid_q <= select_valid_q;
       product_valid_q <= slope_valid_q;
     end
@@ -300,7 +328,7 @@ module catnip_gain_interp #(
   // a pixel while a fill is in flight means that horizontal blanking was below its minimum
   logic fill_busy;
 
-  assign fill_busy = start_fill_q || fill_active_q || column_valid_q || select_valid_q || slope_valid_q || product_valid_q;
+  assign fill_busy = start_fill_q || fill_wait_q != '0 || fill_active_q || select_valid_q || slope_valid_q || product_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst) begin

@@ -21,7 +21,14 @@ module catnip_highlight_seg #(
   input  logic        calc_mem_write,
   input  logic        calc_mem_select,
   input  logic [7:0]  calc_mem_address,
-  output logic [63:0] calc_mem_rdata
+  input  logic [63:0] calc_mem_wdata,
+  output logic [63:0] calc_mem_rdata,
+
+  input  logic        gain_read,
+  input  logic [7:0]  gain_even_address,
+  input  logic [7:0]  gain_odd_address,
+  output logic [63:0] gain_even_data,
+  output logic [63:0] gain_odd_data
 );
 
   localparam int ROW_STEP = 3 * REGION_COLS;
@@ -320,9 +327,12 @@ module catnip_highlight_seg #(
     end
   end
 
-  // the calculator reads and clears the set of the frame just finished
-  logic closed_set;
-  logic calc_access;
+  // the calculator reads and clears the set of the frame just finished and writes the gains of
+  // that frame into its words above the records; the expander reads them in the next frame,
+  // while the segmentation accumulates into the other set
+  logic       closed_set;
+  logic       calc_access;
+  logic [7:0] gain_address [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -333,29 +343,37 @@ module catnip_highlight_seg #(
   end
 
   assign calc_access = calc_mem_read || calc_mem_write;
+  assign gain_address[0] = gain_even_address;
+  assign gain_address[1] = gain_odd_address;
 
-  // memory i is memory (i mod 2) of set (i / 2)
+  // memory i is memory (i mod 2) of set (i / 2); the flush, the calculator and the clearing
+  // never write in the same cycle, so all four memories share one write data
   logic        chip_enable [4];
   logic        write_enable [4];
   logic [7:0]  address [4];
-  logic [63:0] write_data [4];
+  logic [63:0] write_data;
+
+  assign write_data = flush_write ? flush_wdata : calc_mem_wdata;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic flush_hit;
       logic calc_hit;
+      logic gain_hit;
       flush_hit = (flush_read || flush_write) && flush_set == i[1] && flush_memory == i[0];
       calc_hit = calc_access && closed_set == i[1] && calc_mem_select == i[0];
-      chip_enable[i] = clearing || flush_hit || calc_hit;
+      gain_hit = gain_read && closed_set == i[1];
+      chip_enable[i] = clearing || flush_hit || calc_hit || gain_hit;
       write_enable[i] = clearing || (flush_hit && flush_write) || (calc_hit && calc_mem_write);
       if (clearing) begin
         address[i] = clear_address;
       end else if (calc_hit) begin
         address[i] = calc_mem_address;
+      end else if (gain_hit) begin
+        address[i] = gain_address[i % 2];
       end else begin
         address[i] = flush_op_address;
       end
-      write_data[i] = flush_hit && !clearing && !calc_hit ? flush_wdata : 64'd0;
     end
   end
 
@@ -364,7 +382,7 @@ module catnip_highlight_seg #(
     .chip_enable(chip_enable[0]),
     .write_enable(write_enable[0]),
     .address(address[0]),
-    .write_data(write_data[0]),
+    .write_data(write_data),
     .read_data(read_data[0])
   );
 
@@ -373,7 +391,7 @@ module catnip_highlight_seg #(
     .chip_enable(chip_enable[1]),
     .write_enable(write_enable[1]),
     .address(address[1]),
-    .write_data(write_data[1]),
+    .write_data(write_data),
     .read_data(read_data[1])
   );
 
@@ -382,7 +400,7 @@ module catnip_highlight_seg #(
     .chip_enable(chip_enable[2]),
     .write_enable(write_enable[2]),
     .address(address[2]),
-    .write_data(write_data[2]),
+    .write_data(write_data),
     .read_data(read_data[2])
   );
 
@@ -391,24 +409,30 @@ module catnip_highlight_seg #(
     .chip_enable(chip_enable[3]),
     .write_enable(write_enable[3]),
     .address(address[3]),
-    .write_data(write_data[3]),
+    .write_data(write_data),
     .read_data(read_data[3])
   );
 
-  // calculator read data, aligned with the wrapper latency
+  // read data of the closed set; the calculator's, aligned with the wrapper latency
   logic [3:0] calc_select_delay;
 
   always_ff @(posedge clk) begin
     calc_select_delay <= {calc_select_delay[2:0], calc_mem_select};
   end
 
-  assign calc_mem_rdata = read_data[{closed_set, calc_select_delay[3]}];
+  assign gain_even_data = closed_set ? read_data[2] : read_data[0];
+  assign gain_odd_data = closed_set ? read_data[3] : read_data[1];
+  assign calc_mem_rdata = calc_select_delay[3] ? gain_odd_data : gain_even_data;
 
   // segments end at least 8 cycles apart (DR-6), so flushes never overlap
   assert property (@(posedge clk) disable iff (rst) !segment_last || phase[6:0] == '0);
 
   // the calculator runs in its window only, when no segment is flushed and the clearing is over
   assert property (@(posedge clk) disable iff (rst) !(calc_access && (flush_read || flush_write)));
-  assert property (@(posedge clk) disable iff (rst) !(clearing && (flush_read || flush_write || calc_access)));
+  assert property (@(posedge clk) disable iff (rst) !(clearing && (flush_read || flush_write || calc_access || gain_read)));
+
+  // the expander reads gains only in frames, when the calculator is idle, and never from the set that accumulates
+  assert property (@(posedge clk) disable iff (rst) !(gain_read && calc_access));
+  assert property (@(posedge clk) disable iff (rst) !(gain_read && (flush_read || flush_write) && flush_set == closed_set));
 
 endmodule

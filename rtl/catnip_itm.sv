@@ -83,10 +83,16 @@ module catnip_itm #(
   logic        calc_mem_write;
   logic        calc_mem_select;
   logic [7:0]  calc_mem_address;
+  logic [63:0] calc_mem_wdata;
   logic [63:0] calc_mem_rdata;
 
-  logic [9*15-1:0]             curve_knots;
-  logic [8*REGION_COLS*10-1:0] region_gains;
+  logic [9*15-1:0] curve_knots;
+  logic            gains_valid;
+  logic            gain_read;
+  logic [7:0]      gain_even_address;
+  logic [7:0]      gain_odd_address;
+  logic [63:0]     gain_even_data;
+  logic [63:0]     gain_odd_data;
 
   // clock and reset
   catnip_clock_mux u_clock_mux (
@@ -203,7 +209,13 @@ module catnip_itm #(
     .calc_mem_write(calc_mem_write),
     .calc_mem_select(calc_mem_select),
     .calc_mem_address(calc_mem_address),
-    .calc_mem_rdata(calc_mem_rdata)
+    .calc_mem_wdata(calc_mem_wdata),
+    .calc_mem_rdata(calc_mem_rdata),
+    .gain_read(gain_read),
+    .gain_even_address(gain_even_address),
+    .gain_odd_address(gain_odd_address),
+    .gain_even_data(gain_even_data),
+    .gain_odd_data(gain_odd_data)
   );
 
   catnip_calculator #(
@@ -223,9 +235,10 @@ module catnip_itm #(
     .calc_mem_write(calc_mem_write),
     .calc_mem_select(calc_mem_select),
     .calc_mem_address(calc_mem_address),
+    .calc_mem_wdata(calc_mem_wdata),
     .calc_mem_rdata(calc_mem_rdata),
     .curve_knots(curve_knots),
-    .region_gains(region_gains)
+    .gains_valid(gains_valid)
   );
 
   catnip_expander #(
@@ -252,7 +265,12 @@ module catnip_itm #(
     .region_width_recip(region_width_recip),
     .region_height_recip(region_height_recip),
     .curve_knots(curve_knots),
-    .region_gains(region_gains),
+    .gains_valid(gains_valid),
+    .gain_read(gain_read),
+    .gain_even_address(gain_even_address),
+    .gain_odd_address(gain_odd_address),
+    .gain_even_data(gain_even_data),
+    .gain_odd_data(gain_odd_data),
     .ack_valid(ack_valid),
     .ack_data(ack_data),
     .ack_last(ack_last),

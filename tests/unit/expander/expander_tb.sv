@@ -5,7 +5,8 @@ module expander_tb;
   parameter int REGION_COLS = 16;
   parameter int OUTPUT_DELAY = 0;
 
-  localparam int GAIN_BITS = 8 * REGION_COLS * 10;
+  // gain words sit at addresses 240 to 255 of the two memories of a statistics set
+  localparam int GAIN_ADDRESS = 240;
 
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
@@ -28,7 +29,12 @@ module expander_tb;
   logic [13:0]          region_width_recip = '0;
   logic [16:0]          region_height_recip = '0;
   logic [134:0]         curve_knots = '0;
-  logic [GAIN_BITS-1:0] region_gains = '0;
+  logic                 gains_valid = 1'b0;
+  logic                 gain_read;
+  logic [7:0]           gain_even_address;
+  logic [7:0]           gain_odd_address;
+  logic [63:0]          gain_even_data;
+  logic [63:0]          gain_odd_data;
   logic                 ack_valid = 1'b0;
   logic [23:0]          ack_data = '0;
   logic                 ack_last = 1'b0;
@@ -62,7 +68,12 @@ module expander_tb;
     .region_width_recip,
     .region_height_recip,
     .curve_knots,
-    .region_gains,
+    .gains_valid,
+    .gain_read,
+    .gain_even_address,
+    .gain_odd_address,
+    .gain_even_data,
+    .gain_odd_data,
     .ack_valid,
     .ack_data,
     .ack_last,
@@ -70,6 +81,25 @@ module expander_tb;
     .m_axis_tvalid,
     .m_axis_tuser,
     .m_axis_tlast
+  );
+
+  // the closed set's two memories, read through the wrapper as in catnip_highlight_seg
+  catnip_sram_256x64 u_even_memory (
+    .clk,
+    .chip_enable(gain_read),
+    .write_enable(1'b0),
+    .address(gain_even_address),
+    .write_data(64'd0),
+    .read_data(gain_even_data)
+  );
+
+  catnip_sram_256x64 u_odd_memory (
+    .clk,
+    .chip_enable(gain_read),
+    .write_enable(1'b0),
+    .address(gain_odd_address),
+    .write_data(64'd0),
+    .read_data(gain_odd_data)
   );
 
   always #5 clk = !clk;
@@ -91,7 +121,8 @@ module expander_tb;
     end
   end
 
-  // stimulus: lines "c ..." drive one cycle, "p", "k" and "g" set parameters and tables, "r" the reset
+  // stimulus: lines "c ..." drive one cycle, "p", "k" and "g" set parameters, knots, the gain valid flag
+  // and the gain words of both memories, "r" the reset
   integer stimulus;
   integer status;
   integer value;
@@ -105,6 +136,7 @@ module expander_tb;
   logic [13:0] sdr_luma;
   logic [9:0]  chroma_value;
   logic [23:0] ack_word;
+  logic [63:0] gain_word;
   string       stimulus_name;
   string       response_name;
 
@@ -139,9 +171,15 @@ module expander_tb;
           curve_knots[15 * index +: 15] = 15'(value);
         end
       end else if (kind == "g") begin
-        for (int index = 0; index < 8 * REGION_COLS; index++) begin
-          status = $fscanf(stimulus, " %d", value);
-          region_gains[10 * index +: 10] = 10'(value);
+        status = $fscanf(stimulus, " %d", value);
+        gains_valid = value[0];
+        for (int index = 0; index < 16; index++) begin
+          status = $fscanf(stimulus, " %h", gain_word);
+          u_even_memory.u_macro.memory[GAIN_ADDRESS + index] = gain_word;
+        end
+        for (int index = 0; index < 16; index++) begin
+          status = $fscanf(stimulus, " %h", gain_word);
+          u_odd_memory.u_macro.memory[GAIN_ADDRESS + index] = gain_word;
         end
       end else if (kind == "r") begin
         status = $fscanf(stimulus, " %d", value);

@@ -16,10 +16,12 @@ from catnip import pixel  # noqa: E402
 
 BUILD = REPOSITORY / "build" / "rtl-exp"
 TESTBENCH = pathlib.Path(__file__).resolve().parent / "expander_tb.sv"
+MODELS = ["fakeram_256x64.sv"]
 RTL_FILES = [
     "catnip_tables_pkg.sv",
     "catnip_array_divider.sv",
     "catnip_delay.sv",
+    "catnip_sram_256x64.sv",
     "catnip_log_table.sv",
     "catnip_curve.sv",
     "catnip_gain_interp.sv",
@@ -106,6 +108,27 @@ def make_gains(kind, region_cols, rng):
     return rng.integers(0, 1024, (pixel.REGION_ROWS, region_cols)).astype(np.int64)
 
 
+def gain_words(kind, gains, region_cols, rng):
+    """Valid flag and the 16 gain words of each memory: region row i in memory i mod 2, word w of
+    the row at 4 * (i >> 1) + w, column 6w + l in bits 10l to 10l + 9; unused bits and words random.
+    Unity gains come from the cleared valid flag, over random words."""
+    words = [[(int(high) << 32) | int(low) for high, low in rng.integers(0, 2**32, (16, 2))]
+             for _ in range(2)]
+    if kind == "unity":
+        return 0, words
+    for memory in range(2):
+        for address in range(16):
+            row = 2 * (address >> 2) + memory
+            word = address & 3
+            for lane in range(6):
+                column = 6 * word + lane
+                if row < pixel.REGION_ROWS and column < region_cols:
+                    mask = 0x3FF << (10 * lane)
+                    value = int(gains[row, column]) << (10 * lane)
+                    words[memory][address] = (words[memory][address] & ~mask) | value
+    return 1, words
+
+
 def make_pixels(kind, height, width, rng):
     shape = (height, width)
     base = rng.integers(0, 16384, shape)
@@ -169,7 +192,8 @@ def build_case(case, self_check):
         stimulus.lines.append(f"p {height} {frame['detail_gain']} {frame['peak_level']} {geometry['RW']} "
                               f"{geometry['RH']} {geometry['RRW']} {geometry['RRH']}")
         stimulus.lines.append("k " + " ".join(str(value) for value in knots))
-        stimulus.lines.append("g " + " ".join(str(int(value)) for value in gains.reshape(-1)))
+        valid, words = gain_words(frame["gains"], gains, region_cols, rng)
+        stimulus.lines.append(f"g {valid} " + " ".join(f"{word:016x}" for word in words[0] + words[1]))
         stimulus.idle(start + FRAME_LEAD - stimulus.cycle)
 
         # rows at the line period, an acknowledge in the output blanking before every third row
@@ -231,7 +255,8 @@ def simulate(name, case, stimulus, simulator):
     stimulus_path = work / "stimulus.txt"
     response_path = work / "response.txt"
     stimulus_path.write_text("\n".join(stimulus.lines) + "\n")
-    sources = [str(REPOSITORY / "rtl" / file) for file in RTL_FILES] + [str(TESTBENCH)]
+    sources = [str(REPOSITORY / "rtl" / file) for file in RTL_FILES]
+    sources += [str(REPOSITORY / "sim" / "models" / file) for file in MODELS] + [str(TESTBENCH)]
     plusargs = [f"+stimulus={stimulus_path}", f"+response={response_path}"]
     if simulator == "verilator":
         build = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-O1", "-Wno-fatal",

@@ -24,9 +24,16 @@ module statistics_tb;
   logic        calc_mem_write;
   logic        calc_mem_select;
   logic [7:0]  calc_mem_address;
+  logic [63:0] calc_mem_wdata;
   logic [63:0] calc_mem_rdata;
   logic [9*15-1:0] curve_knots;
-  logic [REGIONS*10-1:0] region_gains;
+  logic        gains_valid;
+  logic [63:0] gain_even_data;
+  logic [63:0] gain_odd_data;
+
+  // gain words above the records: region row i in memory i mod 2 of the set, six gains a word,
+  // word w of the row at address 240 + 4 * (i / 2) + w
+  localparam int GAIN_ADDRESS = 240;
 
   int errors = 0;
   int checks = 0;
@@ -51,7 +58,13 @@ module statistics_tb;
     .calc_mem_write(calc_mem_write),
     .calc_mem_select(calc_mem_select),
     .calc_mem_address(calc_mem_address),
-    .calc_mem_rdata(calc_mem_rdata)
+    .calc_mem_wdata(calc_mem_wdata),
+    .calc_mem_rdata(calc_mem_rdata),
+    .gain_read(1'b0),
+    .gain_even_address(8'd0),
+    .gain_odd_address(8'd0),
+    .gain_even_data(gain_even_data),
+    .gain_odd_data(gain_odd_data)
   );
 
   catnip_calculator #(
@@ -71,9 +84,10 @@ module statistics_tb;
     .calc_mem_write(calc_mem_write),
     .calc_mem_select(calc_mem_select),
     .calc_mem_address(calc_mem_address),
+    .calc_mem_wdata(calc_mem_wdata),
     .calc_mem_rdata(calc_mem_rdata),
     .curve_knots(curve_knots),
-    .region_gains(region_gains)
+    .gains_valid(gains_valid)
   );
 
   always #5 clk = !clk;
@@ -223,9 +237,9 @@ module statistics_tb;
     end
   endtask
 
-  task automatic check_cleared(input int first_memory, input int last_memory);
+  task automatic check_cleared(input int first_memory, input int last_memory, input int addresses);
     for (int i = first_memory; i <= last_memory; i++) begin
-      for (int a = 0; a < 256; a++) begin
+      for (int a = 0; a < addresses; a++) begin
         checks++;
         if (peek(i, a) !== 64'd0) begin
           fail($sformatf("memory %0d address %0d not cleared: %h", i, a, peek(i, a)));
@@ -243,11 +257,20 @@ module statistics_tb;
         fail($sformatf("knot %0d: %0d, expected %0d", k, curve_knots[15*k +: 15], expected));
       end
     end
+    // gains: 256 until a finished pass becomes active, then the words of the set that the pass read
     for (int r = 0; r < REGIONS; r++) begin
+      int row;
+      int column;
+      int gain;
+      logic [63:0] word;
       void'($fscanf(file, "%d", expected));
+      row = r / REGION_COLS;
+      column = r % REGION_COLS;
+      word = peek(2 * int'(u_highlight_seg.closed_set) + row % 2, GAIN_ADDRESS + 4 * (row / 2) + column / 6);
+      gain = gains_valid ? int'(word[10 * (column % 6) +: 10]) : 256;
       checks++;
-      if (int'(region_gains[10*r +: 10]) !== expected) begin
-        fail($sformatf("gain %0d: %0d, expected %0d", r, region_gains[10*r +: 10], expected));
+      if (gain !== expected) begin
+        fail($sformatf("gain %0d: %0d, expected %0d", r, gain, expected));
       end
     end
   endtask
@@ -311,10 +334,10 @@ module statistics_tb;
         end
         "cleared": begin
           void'($fscanf(file, "%d %d", a, b));
-          check_cleared(a, b);
+          check_cleared(a, b, 256);
         end
         "closed": begin
-          check_cleared(2 * int'(frame_parity), 2 * int'(frame_parity) + 1);
+          check_cleared(2 * int'(frame_parity), 2 * int'(frame_parity) + 1, GAIN_ADDRESS);
         end
         "tables": begin
           check_tables();
