@@ -75,8 +75,12 @@ module catnip_ack_queue #(
   logic                          header_seen;
   logic                          size_seen;
   logic                          second_seen;
-  logic signed [GUARD_WIDTH-1:0] latency_change;
+  logic signed [GUARD_WIDTH-1:0] latency_drop;
   logic                          guard_floor;
+  logic                          header_positive;
+  logic                          adjusted_positive;
+  logic                          count_positive;
+  logic                          decrement_positive;
 
   // time base: in the cycle of a beat, now is its sampling edge
   always_ff @(posedge clk) begin
@@ -220,13 +224,13 @@ module catnip_ack_queue #(
 
   always_ff @(posedge clk) begin
     guard_header <= GUARD_WIDTH'(signed'({1'b0, active_latency})) - GUARD_WIDTH'(signed'({1'b0, pending_latency}));
-    latency_change <= GUARD_WIDTH'(signed'({1'b0, pending_latency})) - GUARD_WIDTH'(signed'({1'b0, new_latency}))
-                      - GUARD_WIDTH'(1);
+    latency_drop <= GUARD_WIDTH'(signed'({1'b0, new_latency})) - GUARD_WIDTH'(signed'({1'b0, pending_latency}))
+                    + GUARD_WIDTH'(1);
   end
 
   assign guard_floor = guard_count[GUARD_WIDTH-1] & !guard_count[GUARD_WIDTH-2];
   assign guard_decrement = guard_floor ? guard_count : guard_count - GUARD_WIDTH'(1);
-  assign guard_adjusted = guard_count + latency_change;
+  assign guard_adjusted = guard_count - latency_drop;
 
   always_comb begin
     if (header_seen) begin
@@ -248,6 +252,23 @@ module catnip_ack_queue #(
     end
   end
 
-  assign sof_blocked = !guard_value[GUARD_WIDTH-1] & (guard_value != '0);
+  // the sign of each candidate from a compare of registers, without forming the sum;
+  // no candidate overflows, since the guard stops at its floor near -2^16
+  assign header_positive = !guard_header[GUARD_WIDTH-1] & (guard_header != '0);
+  assign adjusted_positive = guard_count > latency_drop;
+  assign count_positive = !guard_count[GUARD_WIDTH-1] & (guard_count != '0);
+  assign decrement_positive = !guard_count[GUARD_WIDTH-1] & (guard_count[GUARD_WIDTH-2:1] != '0);
+
+  always_comb begin
+    if (header_seen) begin
+      sof_blocked = header_positive;
+    end else if (size_seen) begin
+      sof_blocked = adjusted_positive;
+    end else if (second_seen) begin
+      sof_blocked = count_positive;
+    end else begin
+      sof_blocked = decrement_positive;
+    end
+  end
 
 endmodule
