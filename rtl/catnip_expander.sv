@@ -4,6 +4,7 @@ module catnip_expander #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_enable,
 
   input  logic                        base_valid,
   input  logic [11:0]                 base_row,
@@ -104,6 +105,7 @@ module catnip_expander #(
   ) u_gain_interp (
     .clk,
     .rst,
+    .test_enable,
     .frame_start,
     .region_width,
     .region_height,

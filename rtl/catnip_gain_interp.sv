@@ -3,6 +3,7 @@ module catnip_gain_interp #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          test_enable,
   input  logic                          frame_start,
   input  logic [8:0]                    region_width,
   input  logic [8:0]                    region_height,
@@ -163,10 +164,9 @@ module catnip_gain_interp #(
   end
 
   // lane select; unity gains until a calculator pass has finished
-  logic [9:0]              even_gain_q;
-  logic [9:0]              odd_gain_q;
-  logic                    select_valid_q;
-  logic [COLUMN_WIDTH-1:0] select_index_q;
+  logic [9:0] even_gain_q;
+  logic [9:0] odd_gain_q;
+  logic       select_valid_q;
 
   always_ff @(posedge clk) begin
     if (gains_valid) begin
@@ -176,16 +176,14 @@ module catnip_gain_interp #(
       even_gain_q <= 10'd256;
       odd_gain_q <= 10'd256;
     end
-    select_index_q <= fill_column_q;
   end
 
   // vertical difference, region rows i and i + 1 taken from their memories
-  logic [9:0]              low_gain;
-  logic [9:0]              high_gain;
-  logic signed [10:0]      vertical_slope_q;
-  logic [9:0]              vertical_base_q;
-  logic                    slope_valid_q;
-  logic [COLUMN_WIDTH-1:0] slope_index_q;
+  logic [9:0]         low_gain;
+  logic [9:0]         high_gain;
+  logic signed [10:0] vertical_slope_q;
+  logic [9:0]         vertical_base_q;
+  logic               slope_valid_q;
 
   assign low_gain = odd_row_q ? odd_gain_q : even_gain_q;
   assign high_gain = odd_row_q ? even_gain_q : odd_gain_q;
@@ -193,22 +191,19 @@ module catnip_gain_interp #(
   always_ff @(posedge clk) begin
     vertical_slope_q <= $signed({1'b0, high_gain}) - $signed({1'b0, low_gain});
     vertical_base_q <= low_gain;
-    slope_index_q <= select_index_q;
   end
 
   // vertical product
-  logic signed [19:0]      vertical_product;
-  logic signed [19:0]      vertical_product_q;
-  logic [9:0]              vertical_product_base_q;
-  logic                    product_valid_q;
-  logic [COLUMN_WIDTH-1:0] product_index_q;
+  logic signed [19:0] vertical_product;
+  logic signed [19:0] vertical_product_q;
+  logic [9:0]         vertical_product_base_q;
+  logic               product_valid_q;
 
   assign vertical_product = vertical_slope_q * $signed({1'b0, row_fraction_q});
 
   always_ff @(posedge clk) begin
     vertical_product_q <= vertical_product + 20'sd128;
     vertical_product_base_q <= vertical_base_q;
-    product_index_q <= slope_index_q;
   end
 
   always_ff @(posedge clk) begin
@@ -223,24 +218,16 @@ module catnip_gain_interp #(
     end
   end
 
-  // vertically interpolated gains gv[j] of the current row
-  logic [9:0] row_gains_q [REGION_COLS];
-  logic [9:0] row_gain;
-
-  assign row_gain = 10'($signed({1'b0, vertical_product_base_q}) + 11'(vertical_product_q >>> 8));
-
-  always_ff @(posedge clk) begin
-    if (product_valid_q) begin
-      row_gains_q[product_index_q] <= row_gain;
-    end
-  end
-
   // horizontal position of the pixel: u = c - (RW >> 1), region column j, remainder u mod RW
   logic                    column_before_q;
   logic [7:0]              column_lead_q;
   logic [COLUMN_WIDTH-1:0] region_column_q;
   logic [8:0]              column_remainder_q;
   logic [15:0]             column_accumulator_q;
+  logic                    column_step;
+
+  assign column_step = in_valid && !in_sol && !column_before_q && column_remainder_q == region_width - 9'd1
+                       && region_column_q != LAST_COLUMN;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -255,7 +242,7 @@ module catnip_gain_interp #(
       end else if (column_before_q) begin
         column_lead_q <= column_lead_q - 8'd1;
         column_before_q <= column_lead_q != 8'd1;
-      end else if (column_remainder_q == region_width - 9'd1 && region_column_q != LAST_COLUMN) begin
+      end else if (column_step) begin
         region_column_q <= region_column_q + 1'b1;
       end
     end
@@ -273,23 +260,56 @@ module catnip_gain_interp #(
     end
   end
 
-  // gains of region columns j and j+1
-  logic [COLUMN_WIDTH-1:0] next_region_column;
-  logic [9:0]              left_gain_q;
-  logic [9:0]              right_gain_q;
-  logic [7:0]              column_fraction_q;
+  // vertically interpolated gains gv[j] of the current row in a shift chain: the fill shifts
+  // gv[0] to gv[REGION_COLS-1] in at the top, and every region column step of the pixels
+  // shifts it down once, a cycle after the step, so that gain_chain[0] holds gv[j] and
+  // gain_chain[1] gv[j+1], or gain_chain[1] and gain_chain[2] in the cycle after a step
+  logic [9:0] row_gain;
+  logic [9:0] gain_chain [REGION_COLS];
+  logic       column_step_q;
+  logic       chain_clk;
 
-  always_comb begin
-    if (region_column_q == LAST_COLUMN) begin
-      next_region_column = region_column_q;
+  assign row_gain = 10'($signed({1'b0, vertical_product_base_q}) + 11'(vertical_product_q >>> 8));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_step_q <= 1'b0;
     end else begin
-      next_region_column = region_column_q + 1'b1;
+      column_step_q <= column_step;
     end
   end
 
+  catnip_clock_gate u_chain_gate (
+    .clk(clk),
+    .enable(product_valid_q || column_step_q || rst),
+    .test_enable(test_enable),
+    .gated_clk(chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+    for (int k = 0; k < REGION_COLS - 1; k++) begin
+      gain_chain[k] <= gain_chain[k + 1];
+    end
+    gain_chain[REGION_COLS - 1] <= row_gain;
+  end
+
+  // gains of region columns j and j+1; the last column takes its own gain, with fraction 0
+  logic [9:0] left_gain;
+  logic [9:0] right_gain;
+  logic [9:0] left_gain_q;
+  logic [9:0] right_gain_q;
+  logic [7:0] column_fraction_q;
+
+  assign left_gain = column_step_q ? gain_chain[1] : gain_chain[0];
+  assign right_gain = column_step_q ? gain_chain[2] : gain_chain[1];
+
   always_ff @(posedge clk) begin
-    left_gain_q <= row_gains_q[region_column_q];
-    right_gain_q <= row_gains_q[next_region_column];
+    left_gain_q <= left_gain;
+    if (region_column_q == LAST_COLUMN) begin
+      right_gain_q <= left_gain;
+    end else begin
+      right_gain_q <= right_gain;
+    end
     if (column_before_q || region_column_q == LAST_COLUMN) begin
       column_fraction_q <= '0;
     end else begin

@@ -247,6 +247,7 @@ module catnip_itm #(
   ) u_expander (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .base_valid(base_valid),
     .base_row(base_row),
     .base_col(base_col),

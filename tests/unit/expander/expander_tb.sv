@@ -50,6 +50,7 @@ module expander_tb;
   ) dut (
     .clk,
     .rst,
+    .test_enable(1'b0),
     .base_valid,
     .base_row,
     .base_col,

@@ -16,9 +16,10 @@ from catnip import pixel  # noqa: E402
 
 BUILD = REPOSITORY / "build" / "rtl-exp"
 TESTBENCH = pathlib.Path(__file__).resolve().parent / "expander_tb.sv"
-MODELS = ["fakeram_256x64.sv"]
+MODELS = ["ICGx1_ASAP7_75t_L.sv", "fakeram_256x64.sv"]
 RTL_FILES = [
     "catnip_tables_pkg.sv",
+    "catnip_clock_gate.sv",
     "catnip_array_divider.sv",
     "catnip_delay.sv",
     "catnip_sram_256x64.sv",
