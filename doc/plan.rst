@@ -252,11 +252,17 @@ copy of the frame timing.
        they leave the output at ``h + k + L``
    * - calculator to segmentation
      - memory access to the closed set: ``calc_mem_read``, ``calc_mem_write``,
-       ``calc_mem_select`` (memory 0 or 1 of the set), ``calc_mem_address[7:0]``; write
-       data is always 0 (clearing); ``calc_mem_rdata[63:0]`` returns 3 cycles after the read
+       ``calc_mem_select`` (memory 0 or 1 of the set), ``calc_mem_address[7:0]``,
+       ``calc_mem_wdata[63:0]`` (a gain word, or 0 for clearing); ``calc_mem_rdata[63:0]``
+       returns 3 cycles after the read
+   * - expander to segmentation
+     - gain reads from the closed set: ``gain_read``, ``gain_even_address[7:0]``,
+       ``gain_odd_address[7:0]``; ``gain_even_data[63:0]`` and ``gain_odd_data[63:0]``
+       return 4 cycles after the read
    * - calculator to expander
-     - active tables ``curve_knots`` (9 x 15 bit) and ``region_gains``
-       (``8 * REGION_COLS`` x 10 bit, index ``row * REGION_COLS + column``)
+     - the active ``curve_knots`` (9 x 15 bit) and ``gains_valid`` (the gains in the closed
+       set belong to the previous frame; while it is 0 every gain is 256)
+
 
 Memories
 --------
