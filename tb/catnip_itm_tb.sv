@@ -107,10 +107,12 @@ module catnip_itm_tb;
     int d;
     int e;
     int f;
+    bit overflow;
     handle = $fopen(path, "r");
     if (handle == 0)
       return 0;
     cycles = 0;
+    overflow = 0;
     while ($fgets(line, handle) != 0) begin
       a = 0;
       b = 0;
@@ -121,9 +123,12 @@ module catnip_itm_tb;
       fields = $sscanf(line, "%s %d %d %d %d %d %d", key, a, b, c, d, e, f);
       if (fields != 7)
         continue;
-      if (key == "cycles")
+      if ((key == "frame" && frame_count == MAX_FRAMES) || (key == "ack" && ack_count + b > 2 * MAX_ACKS)
+          || (key == "reset" && reset_count == MAX_RESETS))
+        overflow = 1;
+      else if (key == "cycles")
         cycles = a;
-      else if (key == "frame" && frame_count < MAX_FRAMES) begin
+      else if (key == "frame") begin
         frame_start[frame_count] = a;
         frame_width[frame_count] = b;
         frame_height[frame_count] = c;
@@ -131,8 +136,8 @@ module catnip_itm_tb;
         frame_last_out[frame_count] = e;
         frame_count++;
       end
-      else if (key == "ack" && ack_count < 2 * MAX_ACKS - 1) begin
-        // ack header beats kind status count period
+      else if (key == "ack") begin
+        // header cycle, beats, type, status, frame count, P at the header
         for (int k = 0; k < b; k++) begin
           ack_cycle[ack_count] = a + k + latency_of(f);
           ack_word[ack_count] = k == 0 ? {4'hA, c[3:0], d[15:0]} : {8'h00, e[15:0]};
@@ -140,14 +145,14 @@ module catnip_itm_tb;
           ack_count++;
         end
       end
-      else if (key == "reset" && reset_count < MAX_RESETS) begin
+      else if (key == "reset") begin
         reset_low[reset_count] = a;
         reset_release[reset_count] = b;
         reset_count++;
       end
     end
     $fclose(handle);
-    return cycles > 0;
+    return cycles > 0 && !overflow;
   endfunction
 
   // acknowledge beats in cycle order
@@ -308,7 +313,7 @@ module catnip_itm_tb;
       return "no +test=NAME given";
     folder = {"tests/cases/", test, "/"};
     if (!read_info({folder, "info.txt"}))
-      return {"cannot read ", folder, "info.txt"};
+      return {"cannot read ", folder, "info.txt, or it holds more records than the bench's arrays"};
     if (cycles > MAX_CYCLES)
       return $sformatf("%0d cycles exceed the bench's %0d", cycles, MAX_CYCLES);
     sort_acks();
