@@ -6,11 +6,11 @@
 
 The run plays tests/cases/fourstate/ (a frame-size packet, a small frame and its
 acknowledges, written by tests/gen_cases.py), with s_axis_tdata unknown in every cycle
-without TVALID. From the third edge of the reset on, every
-output port and every control signal between the units (valid, start and end of line, frame
-start, calculator start, acknowledge, statistics access; the plan's unit interfaces) must be
-known in every cycle. Cycles unlike the model are counted and printed,
-but judged by the testbench, not here. It exits with 1 when the check fails or cannot run.
+without TVALID. From the third edge of the reset on, every output port and every control
+signal between the units (valid, start and end of line, frame start, calculator start,
+acknowledge, statistics access: the plan's unit interfaces) must be known in every cycle.
+Cycles unlike the model are counted and printed, but the testbench judges them, not this
+check. It exits with 1 when the check fails or cannot run.
 """
 
 import argparse
