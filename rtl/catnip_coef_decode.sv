@@ -18,8 +18,16 @@ module catnip_coef_decode (
   assign mantissa = code[7:0];
   assign normal = {6'd0, 1'b1, mantissa} << (exponent - 3'd1);
 
+  catnip_delay #(
+    .WIDTH(8),
+    .DEPTH(1)
+  ) u_a_delay (
+    .clk(clk),
+    .in_data(code[18:11]),
+    .out_data(a)
+  );
+
   always_ff @(posedge clk) begin
-    a <= code[18:11];
     if (exponent == 3'd0) begin
       b <= 15'(mantissa);
     end else begin

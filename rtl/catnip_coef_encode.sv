@@ -16,12 +16,10 @@ module catnip_coef_encode #(
   localparam int STAGES = LATENCY - 1;
 
   logic                      stage_valid [1:STAGES];
-  logic [SIDEBAND_WIDTH-1:0] stage_sideband [1:STAGES];
-  logic [7:0]                stage_a [1:STAGES];
+  logic [7:0]                held_a;
 
   logic [7:0]  product_low;
   logic [14:0] product_high;
-  logic [13:0] mean_held;
   logic [13:0] product_rounded;
   logic [13:0] mean_rounded;
   logic [13:0] b;
@@ -47,27 +45,44 @@ module catnip_coef_encode #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_sideband[1] <= in_sideband;
-    stage_a[1] <= in_a;
-    for (int s = 2; s <= STAGES; s++) begin
-      stage_sideband[s] <= stage_sideband[s-1];
-      stage_a[s] <= stage_a[s-1];
-    end
-  end
+  catnip_delay #(
+    .WIDTH(SIDEBAND_WIDTH),
+    .DEPTH(LATENCY)
+  ) u_sideband_delay (
+    .clk(clk),
+    .in_data(in_sideband),
+    .out_data(out_sideband)
+  );
+
+  catnip_delay #(
+    .WIDTH(8),
+    .DEPTH(STAGES)
+  ) u_a_delay (
+    .clk(clk),
+    .in_data(in_a),
+    .out_data(held_a)
+  );
 
   // stage 1: partial products of a m
   always_ff @(posedge clk) begin
     product_low <= 8'((15'(in_a) * 15'(in_mean[6:0])) >> 7);
     product_high <= in_a * in_mean[13:7];
-    mean_held <= in_mean;
   end
 
   // stage 2: (a m + 128) >> 8, with a m = 128 high + low
   always_ff @(posedge clk) begin
     product_rounded <= 14'((16'(product_high) + 16'(product_low) + 16'd1) >> 1);
-    mean_rounded <= mean_held;
   end
+
+  // m alongside
+  catnip_delay #(
+    .WIDTH(14),
+    .DEPTH(2)
+  ) u_mean_delay (
+    .clk(clk),
+    .in_data(in_mean),
+    .out_data(mean_rounded)
+  );
 
   // stage 3: b = m - ((a m + 128) >> 8), never negative
   always_ff @(posedge clk) begin
@@ -94,9 +109,17 @@ module catnip_coef_encode #(
   end
 
   always_ff @(posedge clk) begin
-    b_held <= b;
     exponent_held <= exponent;
   end
+
+  catnip_delay #(
+    .WIDTH(14),
+    .DEPTH(1)
+  ) u_b_delay (
+    .clk(clk),
+    .in_data(b),
+    .out_data(b_held)
+  );
 
   // stage 5: round at the lowest kept bit, from exponent 2 up
   always_ff @(posedge clk) begin
@@ -129,11 +152,10 @@ module catnip_coef_encode #(
   end
 
   always_ff @(posedge clk) begin
-    out_sideband <= stage_sideband[STAGES];
     if (mantissa_carry) begin
-      out_code <= {stage_a[STAGES], exponent_rounded + 3'd1, 8'd0};
+      out_code <= {held_a, exponent_rounded + 3'd1, 8'd0};
     end else begin
-      out_code <= {stage_a[STAGES], exponent_rounded, mantissa};
+      out_code <= {held_a, exponent_rounded, mantissa};
     end
   end
 

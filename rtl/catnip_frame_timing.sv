@@ -10,10 +10,10 @@ module catnip_frame_timing #(
   input  logic        beat_last,
   input  logic [23:0] beat_data,
 
-  // format of the next frame and the acknowledge queue guard
-  input  logic [11:0] pending_period,
-  input  logic [11:0] pending_width,
-  input  logic [11:0] pending_height,
+  // format of the frame in force and the acknowledge queue guard
+  input  logic [11:0] active_period,
+  input  logic [11:0] active_width,
+  input  logic [11:0] active_height,
   input  logic        sof_blocked,
 
   // beats handed to the packet parser
@@ -32,10 +32,9 @@ module catnip_frame_timing #(
   output logic        frame_start,
   output logic        calc_start,
 
-  // captured pixel, one cycle after the beat
+  // row of the line in progress, and the captured pixel one cycle after the beat
+  output logic [12:0] line_row,
   output logic        pixel_valid,
-  output logic [12:0] pixel_row,
-  output logic [11:0] pixel_col,
   output logic        pixel_sol,
   output logic        pixel_eol,
   output logic [9:0]  pixel_luma,
@@ -49,18 +48,15 @@ module catnip_frame_timing #(
   logic                    sof_candidate;
   logic                    sof_allowed;
 
-  logic [11:0]             period_last;
-  logic [11:0]             width_last;
   logic [12:0]             height_last;
   logic [12:0]             slot_last;
-  logic [12:0]             drain_row_index;
 
   logic                    frame_running;
   logic                    frame_open;
   logic                    frame_ready;
   logic                    window_running;
   logic [WINDOW_WIDTH-1:0] window_count;
-  logic [11:0]             column;
+  logic [11:0]             column_count;
   logic [12:0]             row;
   logic [12:0]             row_next;
   logic                    pixel_column;
@@ -90,36 +86,23 @@ module catnip_frame_timing #(
   assign parse_beat = beat_valid & !frame_open & !beat_user;
   assign packet_cut = sof_candidate;
 
-  // position in the frame
-  assign column_wrap = column == period_last;
-  assign column_is_last = column == width_last;
+  // position in the frame; column_count is the column plus one, so that it meets P and W
+  assign column_wrap = column_count == active_period;
+  assign column_is_last = column_count == active_width;
   assign row_next = row + 13'd1;
   assign pixel_cycle = frame_open & pixel_column;
   assign gap_cycle = frame_open & !pixel_column;
   assign slot_cycle = frame_running & slot_rows & pixel_column;
 
-  // format of the frame, taken from the pending values at its start
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      period_last <= 12'd3999;
-      width_last <= 12'd3839;
-      height_last <= 13'd2159;
-      slot_last <= 13'd2163;
-      drain_row_index <= 13'd2164;
-    end else if (sof_accept) begin
-      period_last <= pending_period - 12'd1;
-      width_last <= pending_width - 12'd1;
-      height_last <= {1'b0, pending_height} - 13'd1;
-      slot_last <= {1'b0, pending_height} + 13'd3;
-      drain_row_index <= {1'b0, pending_height} + 13'd4;
-    end
-  end
+  // last picture row and last phantom row of the frame in force
+  assign height_last = {1'b0, active_height} - 13'd1;
+  assign slot_last = {1'b0, active_height} + 13'd3;
 
   // row and column counters, from the start of frame to the end of the drain row
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_running <= 1'b0;
-      column <= '0;
+      column_count <= 12'd1;
       row <= '0;
       pixel_column <= 1'b0;
       last_picture_row <= 1'b0;
@@ -128,7 +111,7 @@ module catnip_frame_timing #(
       drain_row <= 1'b0;
     end else if (sof_accept) begin
       frame_running <= 1'b1;
-      column <= 12'd1;
+      column_count <= 12'd2;
       row <= '0;
       pixel_column <= 1'b1;
       last_picture_row <= 1'b0;
@@ -137,18 +120,18 @@ module catnip_frame_timing #(
       drain_row <= 1'b0;
     end else if (frame_running) begin
       if (column_wrap) begin
-        column <= '0;
+        column_count <= 12'd1;
         row <= row_next;
         pixel_column <= 1'b1;
         last_picture_row <= row_next == height_last;
         slot_rows <= slot_rows & !last_slot_rows;
         last_slot_rows <= row_next == slot_last;
-        drain_row <= row_next == drain_row_index;
+        drain_row <= last_slot_rows;
         if (drain_row) begin
           frame_running <= 1'b0;
         end
       end else begin
-        column <= column + 12'd1;
+        column_count <= column_count + 12'd1;
         if (column_is_last) begin
           pixel_column <= 1'b0;
         end
@@ -250,7 +233,10 @@ module catnip_frame_timing #(
 
   assign captured_data = beat_valid ? beat_data[19:0] : held_data;
 
-  // captured pixel with its position
+  // the row counter holds for the whole line period, from the pixel of column 0 on
+  assign line_row = row;
+
+  // captured pixel with its line start and end
   always_ff @(posedge clk) begin
     if (rst) begin
       pixel_valid <= 1'b0;
@@ -260,9 +246,7 @@ module catnip_frame_timing #(
   end
 
   always_ff @(posedge clk) begin
-    pixel_row <= sof_accept ? 13'd0 : row;
-    pixel_col <= sof_accept ? 12'd0 : column;
-    pixel_sol <= sof_accept | (column == 12'd0);
+    pixel_sol <= sof_accept | (column_count == 12'd1);
     pixel_eol <= !sof_accept & column_is_last;
     pixel_luma <= captured_data[9:0];
     pixel_chroma <= captured_data[19:10];

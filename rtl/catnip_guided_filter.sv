@@ -40,33 +40,33 @@ module catnip_guided_filter (
 
   // front: vertical clamp, guide q and q squared
   logic        front_valid [1:FRONT_STAGES];
-  logic [12:0] front_row [1:FRONT_STAGES];
-  logic [11:0] front_col [1:FRONT_STAGES];
-  logic        front_sol [1:FRONT_STAGES];
-  logic        front_eol [1:FRONT_STAGES];
+  logic        clamped_sol;
+  logic        clamped_eol;
+  logic        front_sol;
+  logic        front_eol;
+  logic [12:0] line_row;
 
   logic [114:0] guide_taps;
   logic [39:0]  unused_chroma;
+  logic [11:0]  unused_col;
   logic [114:0] guide_clamped;
-  logic [13:0]  luma_square [5];
-  logic [8:0]   guide_square [5];
+  logic [69:0]  clamped_luma;
+  logic [44:0]  clamped_guide;
   logic [13:0]  square_low [5];
   logic [12:0]  square_high [5];
-  logic [69:0] box_luma_samples;
-  logic [44:0] box_guide_samples;
-  logic [89:0] box_square_samples;
+  logic [89:0]  box_square_samples;
 
   // first box and coefficients
   logic        first_valid;
-  logic [12:0] first_row;
   logic        first_sol;
   logic        first_eol;
+  logic [18:0] early_sum_luma;
+  logic [13:0] early_sum_guide;
   logic [18:0] sum_luma;
   logic [13:0] sum_guide;
   logic [22:0] sum_square;
 
   logic        moments_valid;
-  logic [12:0] moments_row;
   logic        moments_sol;
   logic        moments_eol;
   logic [27:0] variance;
@@ -75,53 +75,48 @@ module catnip_guided_filter (
 
   logic        divider_valid;
   logic [7:0]  coefficient_a;
-  logic [28:0] divider_sideband;
+  logic [15:0] divider_sideband;
   logic [13:0] divider_mean;
-  logic [14:0] position;
+  logic [1:0]  position;
 
   logic        code_valid;
   logic [18:0] code;
-  logic [14:0] code_position;
+  logic [1:0]  code_position;
   logic [11:0] code_col;
   logic [11:0] code_next_col;
 
   // line buffer 2 and back clamp
   logic        coef_valid;
   logic [12:0] coef_row;
-  logic [11:0] coef_col;
+  logic [11:0] unused_coef_col;
   logic        coef_sol;
   logic        coef_eol;
   logic [94:0] coef_rows;
   logic [94:0] coef_clamped;
 
   logic        back_valid [1:BACK_STAGES];
-  logic [12:0] back_row [1:BACK_STAGES];
-  logic [11:0] back_col [1:BACK_STAGES];
-  logic        back_sol [1:BACK_STAGES];
-  logic        back_eol [1:BACK_STAGES];
+  logic        back_sol;
+  logic        back_eol;
   logic [39:0] box_a_samples;
   logic [74:0] box_b_samples;
 
   // second box
   logic        second_valid;
-  logic [12:0] second_row;
   logic        second_sol;
   logic        second_eol;
   logic [12:0] sum_a;
   logic [18:0] sum_b;
 
   // carry of row n-4
-  logic [23:0] carry [1:CARRY_STAGES];
+  logic [23:0] carry;
+  logic [23:0] stage_carry;
 
   // base stage
   logic [12:0] height_plus_3;
+  logic        row_in_frame;
   logic        stage_valid [1:BASE_STAGES-1];
-  logic [11:0] stage_row [1:BASE_STAGES-1];
-  logic        stage_sol [1:BASE_STAGES-1];
-  logic        stage_eol [1:BASE_STAGES-1];
-  logic [13:0] stage_luma [1:BASE_STAGES-1];
-  logic [9:0]  stage_chroma [1:BASE_STAGES-1];
-  logic        in_frame;
+  logic        stage_sol;
+  logic        stage_eol;
 
   logic [19:0] product_low;
   logic [19:0] product_high;
@@ -149,16 +144,29 @@ module catnip_guided_filter (
     end
   end
 
+  catnip_delay #(
+    .WIDTH(2),
+    .DEPTH(CLAMP_LATENCY)
+  ) u_clamped_delay (
+    .clk(clk),
+    .in_data({in_sol, in_eol}),
+    .out_data({clamped_sol, clamped_eol})
+  );
+
+  catnip_delay #(
+    .WIDTH(2),
+    .DEPTH(FRONT_STAGES - CLAMP_LATENCY)
+  ) u_front_delay (
+    .clk(clk),
+    .in_data({clamped_sol, clamped_eol}),
+    .out_data({front_sol, front_eol})
+  );
+
+  // the row is constant over a line; taken at the line start, it reaches line buffer 2
+  // with the coefficients of the same line 30 cycles later, within the line period
   always_ff @(posedge clk) begin
-    front_row[1] <= in_row;
-    front_col[1] <= in_col;
-    front_sol[1] <= in_sol;
-    front_eol[1] <= in_eol;
-    for (int s = 2; s <= FRONT_STAGES; s++) begin
-      front_row[s] <= front_row[s-1];
-      front_col[s] <= front_col[s-1];
-      front_sol[s] <= front_sol[s-1];
-      front_eol[s] <= front_eol[s-1];
+    if (in_valid && in_sol) begin
+      line_row <= in_row;
     end
   end
 
@@ -171,7 +179,9 @@ module catnip_guided_filter (
     assign guide_taps[23*k +: 23] = {guide, luma};
   end
 
-  // only the chroma of row n-4 is carried
+  // only the chroma of row n-4 is carried; columns are counted where they are needed
+  assign unused_col = in_col;
+
   for (genvar k = 1; k < 5; k++) begin : chroma_tap
     assign unused_chroma[10*(k-1) +: 10] = in_rows[24*k+14 +: 10];
   end
@@ -189,10 +199,13 @@ module catnip_guided_filter (
   );
 
   // q squared from two partial products
+  for (genvar k = 0; k < 5; k++) begin : clamped_tap
+    assign clamped_luma[14*k +: 14] = guide_clamped[23*k +: 14];
+    assign clamped_guide[9*k +: 9] = guide_clamped[23*k+14 +: 9];
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) begin
-      luma_square[k] <= guide_clamped[23*k +: 14];
-      guide_square[k] <= guide_clamped[23*k+14 +: 9];
       square_low[k] <= guide_clamped[23*k+14 +: 5] * guide_clamped[23*k+14 +: 9];
       square_high[k] <= guide_clamped[23*k+19 +: 4] * guide_clamped[23*k+14 +: 9];
     end
@@ -200,13 +213,12 @@ module catnip_guided_filter (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) begin
-      box_luma_samples[14*k +: 14] <= luma_square[k];
-      box_guide_samples[9*k +: 9] <= guide_square[k];
       box_square_samples[18*k +: 18] <= 18'(square_low[k]) + (18'(square_high[k]) << 5);
     end
   end
 
-  // first box: S_I, S_q and S_qq; the three run in step, so one gives the position
+  // first box: S_I and S_q start as the samples leave the clamp and wait for S_qq as sums,
+  // which are narrower than the samples; the three run in step, so S_qq gives the position
   /* verilator lint_off PINCONNECTEMPTY */
   catnip_box5 #(
     .SAMPLE_WIDTH(14),
@@ -214,18 +226,14 @@ module catnip_guided_filter (
   ) u_box_luma (
     .clk(clk),
     .rst(rst),
-    .in_valid(front_valid[FRONT_STAGES]),
-    .in_row(front_row[FRONT_STAGES]),
-    .in_col(front_col[FRONT_STAGES]),
-    .in_sol(front_sol[FRONT_STAGES]),
-    .in_eol(front_eol[FRONT_STAGES]),
-    .in_samples(box_luma_samples),
-    .out_valid(first_valid),
-    .out_row(first_row),
-    .out_col(),
-    .out_sol(first_sol),
-    .out_eol(first_eol),
-    .out_sum(sum_luma)
+    .in_valid(front_valid[CLAMP_LATENCY]),
+    .in_sol(clamped_sol),
+    .in_eol(clamped_eol),
+    .in_samples(clamped_luma),
+    .out_valid(),
+    .out_sol(),
+    .out_eol(),
+    .out_sum(early_sum_luma)
   );
 
   catnip_box5 #(
@@ -234,18 +242,23 @@ module catnip_guided_filter (
   ) u_box_guide (
     .clk(clk),
     .rst(rst),
-    .in_valid(front_valid[FRONT_STAGES]),
-    .in_row(front_row[FRONT_STAGES]),
-    .in_col(front_col[FRONT_STAGES]),
-    .in_sol(front_sol[FRONT_STAGES]),
-    .in_eol(front_eol[FRONT_STAGES]),
-    .in_samples(box_guide_samples),
+    .in_valid(front_valid[CLAMP_LATENCY]),
+    .in_sol(clamped_sol),
+    .in_eol(clamped_eol),
+    .in_samples(clamped_guide),
     .out_valid(),
-    .out_row(),
-    .out_col(),
     .out_sol(),
     .out_eol(),
-    .out_sum(sum_guide)
+    .out_sum(early_sum_guide)
+  );
+
+  catnip_delay #(
+    .WIDTH(33),
+    .DEPTH(FRONT_STAGES - CLAMP_LATENCY)
+  ) u_sum_delay (
+    .clk(clk),
+    .in_data({early_sum_guide, early_sum_luma}),
+    .out_data({sum_guide, sum_luma})
   );
 
   catnip_box5 #(
@@ -255,16 +268,12 @@ module catnip_guided_filter (
     .clk(clk),
     .rst(rst),
     .in_valid(front_valid[FRONT_STAGES]),
-    .in_row(front_row[FRONT_STAGES]),
-    .in_col(front_col[FRONT_STAGES]),
-    .in_sol(front_sol[FRONT_STAGES]),
-    .in_eol(front_eol[FRONT_STAGES]),
+    .in_sol(front_sol),
+    .in_eol(front_eol),
     .in_samples(box_square_samples),
-    .out_valid(),
-    .out_row(),
-    .out_col(),
-    .out_sol(),
-    .out_eol(),
+    .out_valid(first_valid),
+    .out_sol(first_sol),
+    .out_eol(first_eol),
     .out_sum(sum_square)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -275,14 +284,12 @@ module catnip_guided_filter (
     .rst(rst),
     .epsilon(epsilon),
     .in_valid(first_valid),
-    .in_row(first_row),
     .in_sol(first_sol),
     .in_eol(first_eol),
     .in_sum_luma(sum_luma),
     .in_sum_guide(sum_guide),
     .in_sum_square(sum_square),
     .out_valid(moments_valid),
-    .out_row(moments_row),
     .out_sol(moments_sol),
     .out_eol(moments_eol),
     .out_variance(variance),
@@ -295,25 +302,25 @@ module catnip_guided_filter (
     .DIVIDEND_WIDTH(36),
     .DIVISOR_WIDTH(28),
     .QUOTIENT_WIDTH(8),
-    .SIDEBAND_WIDTH(29)
+    .SIDEBAND_WIDTH(16)
   ) u_divider (
     .clk(clk),
     .rst(rst),
     .in_valid(moments_valid),
     .dividend({variance, 8'd0}),
     .divisor(total),
-    .in_sideband({moments_row, moments_sol, moments_eol, mean}),
+    .in_sideband({moments_sol, moments_eol, mean}),
     .out_valid(divider_valid),
     .quotient(coefficient_a),
     .out_sideband(divider_sideband)
   );
 
-  assign position = divider_sideband[28:14];
+  assign position = divider_sideband[15:14];
   assign divider_mean = divider_sideband[13:0];
 
   // b from the coded a, then the 19-bit code {a, B}
   catnip_coef_encode #(
-    .SIDEBAND_WIDTH(15)
+    .SIDEBAND_WIDTH(2)
   ) u_encode (
     .clk(clk),
     .rst(rst),
@@ -343,14 +350,14 @@ module catnip_guided_filter (
     .clk(clk),
     .rst(rst),
     .in_valid(code_valid),
-    .in_row(code_position[14:2]),
+    .in_row(line_row),
     .in_col(code_col),
     .in_sol(code_position[1]),
     .in_eol(code_position[0]),
     .in_data(code),
     .out_valid(coef_valid),
     .out_row(coef_row),
-    .out_col(coef_col),
+    .out_col(unused_coef_col),
     .out_sol(coef_sol),
     .out_eol(coef_eol),
     .out_rows(coef_rows)
@@ -370,18 +377,14 @@ module catnip_guided_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    back_row[1] <= coef_row;
-    back_col[1] <= coef_col;
-    back_sol[1] <= coef_sol;
-    back_eol[1] <= coef_eol;
-    for (int s = 2; s <= BACK_STAGES; s++) begin
-      back_row[s] <= back_row[s-1];
-      back_col[s] <= back_col[s-1];
-      back_sol[s] <= back_sol[s-1];
-      back_eol[s] <= back_eol[s-1];
-    end
-  end
+  catnip_delay #(
+    .WIDTH(2),
+    .DEPTH(BACK_STAGES)
+  ) u_back_delay (
+    .clk(clk),
+    .in_data({coef_sol, coef_eol}),
+    .out_data({back_sol, back_eol})
+  );
 
   // vertical clamp of coefficient rows n-6 to n-2 around output row n-4, then decoding
   catnip_window_clamp #(
@@ -413,14 +416,10 @@ module catnip_guided_filter (
     .clk(clk),
     .rst(rst),
     .in_valid(back_valid[BACK_STAGES]),
-    .in_row(back_row[BACK_STAGES]),
-    .in_col(back_col[BACK_STAGES]),
-    .in_sol(back_sol[BACK_STAGES]),
-    .in_eol(back_eol[BACK_STAGES]),
+    .in_sol(back_sol),
+    .in_eol(back_eol),
     .in_samples(box_a_samples),
     .out_valid(second_valid),
-    .out_row(second_row),
-    .out_col(),
     .out_sol(second_sol),
     .out_eol(second_eol),
     .out_sum(sum_a)
@@ -433,14 +432,10 @@ module catnip_guided_filter (
     .clk(clk),
     .rst(rst),
     .in_valid(back_valid[BACK_STAGES]),
-    .in_row(back_row[BACK_STAGES]),
-    .in_col(back_col[BACK_STAGES]),
-    .in_sol(back_sol[BACK_STAGES]),
-    .in_eol(back_eol[BACK_STAGES]),
+    .in_sol(back_sol),
+    .in_eol(back_eol),
     .in_samples(box_b_samples),
     .out_valid(),
-    .out_row(),
-    .out_col(),
     .out_sol(),
     .out_eol(),
     .out_sum(sum_b)
@@ -448,55 +443,76 @@ module catnip_guided_filter (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // luma and chroma of row n-4, column c
-  always_ff @(posedge clk) begin
-    carry[1] <= in_rows[23:0];
-    for (int s = 2; s <= CARRY_STAGES; s++) begin
-      carry[s] <= carry[s-1];
-    end
-  end
+  catnip_delay #(
+    .WIDTH(24),
+    .DEPTH(CARRY_STAGES)
+  ) u_carry_delay (
+    .clk(clk),
+    .in_data(in_rows[23:0]),
+    .out_data(carry)
+  );
 
-  // base stage sideband; output rows r = n-4 outside the picture are dropped
+  // output row r = n-4 and whether it is in the picture, taken at the line start of the
+  // coefficient rows; the last base pixel of a line leaves 17 cycles after its line end
+  // there, and the next line starts at least 32 cycles after it
   always_ff @(posedge clk) begin
     height_plus_3 <= 13'(frame_height) + 13'd3;
   end
 
-  assign in_frame = second_row >= 13'd4 && second_row <= height_plus_3;
+  always_ff @(posedge clk) begin
+    if (coef_valid && coef_sol) begin
+      row_in_frame <= coef_row >= 13'd4 && coef_row <= height_plus_3;
+      base_row <= 12'(coef_row - 13'd4);
+    end
+  end
 
+  // base stage sideband; output rows outside the picture are dropped
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 1; s < BASE_STAGES; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
-      stage_valid[1] <= second_valid && in_frame;
+      stage_valid[1] <= second_valid && row_in_frame;
       for (int s = 2; s < BASE_STAGES; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_row[1] <= 12'(second_row - 13'd4);
-    stage_sol[1] <= second_sol;
-    stage_eol[1] <= second_eol;
-    stage_luma[1] <= carry[CARRY_STAGES][13:0];
-    stage_chroma[1] <= carry[CARRY_STAGES][23:14];
-    for (int s = 2; s < BASE_STAGES; s++) begin
-      stage_row[s] <= stage_row[s-1];
-      stage_sol[s] <= stage_sol[s-1];
-      stage_eol[s] <= stage_eol[s-1];
-      stage_luma[s] <= stage_luma[s-1];
-      stage_chroma[s] <= stage_chroma[s-1];
-    end
-  end
+  catnip_delay #(
+    .WIDTH(2),
+    .DEPTH(BASE_STAGES - 1)
+  ) u_stage_delay (
+    .clk(clk),
+    .in_data({second_sol, second_eol}),
+    .out_data({stage_sol, stage_eol})
+  );
+
+  catnip_delay #(
+    .WIDTH(24),
+    .DEPTH(BASE_STAGES - 1)
+  ) u_stage_carry_delay (
+    .clk(clk),
+    .in_data(carry),
+    .out_data(stage_carry)
+  );
 
   // base = clamp(((S_a I + 256 S_b) 5243 + 2^24) >> 25, 0, 16383); the sum is never negative
   // stage 1: partial products of S_a I
   always_ff @(posedge clk) begin
-    product_low <= sum_a * carry[CARRY_STAGES][6:0];
-    product_high <= sum_a * carry[CARRY_STAGES][13:7];
-    sum_b_held <= sum_b;
+    product_low <= sum_a * carry[6:0];
+    product_high <= sum_a * carry[13:7];
   end
+
+  catnip_delay #(
+    .WIDTH(19),
+    .DEPTH(1)
+  ) u_sum_b_delay (
+    .clk(clk),
+    .in_data(sum_b),
+    .out_data(sum_b_held)
+  );
 
   // stage 2: X = S_a I + 256 S_b, below 209,299,225
   always_ff @(posedge clk) begin
@@ -506,13 +522,29 @@ module catnip_guided_filter (
   // stages 3 to 5: 5243 X = 1024 (5 X) + 128 X - 5 X, below 2^40
   always_ff @(posedge clk) begin
     weighted_5 <= (30'(weighted) << 2) + 30'(weighted);
-    weighted_held <= weighted;
   end
 
+  catnip_delay #(
+    .WIDTH(28),
+    .DEPTH(1)
+  ) u_weighted_delay (
+    .clk(clk),
+    .in_data(weighted),
+    .out_data(weighted_held)
+  );
+
   always_ff @(posedge clk) begin
-    scaled_high <= weighted_5;
     scaled_low <= (35'(weighted_held) << 7) - 35'(weighted_5);
   end
+
+  catnip_delay #(
+    .WIDTH(30),
+    .DEPTH(1)
+  ) u_weighted_5_delay (
+    .clk(clk),
+    .in_data(weighted_5),
+    .out_data(scaled_high)
+  );
 
   always_ff @(posedge clk) begin
     scaled <= 16'(((40'(scaled_high) << 10) + 40'(scaled_low)) >> 24);
@@ -536,18 +568,32 @@ module catnip_guided_filter (
 
   always_ff @(posedge clk) begin
     if (stage_valid[BASE_STAGES-1]) begin
-      base_col <= stage_sol[BASE_STAGES-1] ? 12'd0 : base_col + 12'd1;
+      base_col <= stage_sol ? 12'd0 : base_col + 12'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    base_row <= stage_row[BASE_STAGES-1];
-    base_sol <= stage_sol[BASE_STAGES-1];
-    base_eol <= stage_eol[BASE_STAGES-1];
-    base_value <= base_clamped;
-    base_detail <= 15'(stage_luma[BASE_STAGES-1]) - 15'(base_clamped);
-    base_luma <= stage_luma[BASE_STAGES-1];
-    base_chroma <= stage_chroma[BASE_STAGES-1];
+    base_sol <= stage_sol;
+    base_eol <= stage_eol;
+    base_detail <= 15'(stage_carry[13:0]) - 15'(base_clamped);
   end
+
+  catnip_delay #(
+    .WIDTH(14),
+    .DEPTH(1)
+  ) u_value_delay (
+    .clk(clk),
+    .in_data(base_clamped),
+    .out_data(base_value)
+  );
+
+  catnip_delay #(
+    .WIDTH(24),
+    .DEPTH(1)
+  ) u_pixel_delay (
+    .clk(clk),
+    .in_data(stage_carry),
+    .out_data({base_chroma, base_luma})
+  );
 
 endmodule

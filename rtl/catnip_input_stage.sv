@@ -77,20 +77,20 @@ module catnip_input_stage #(
   logic [14:0] new_latency;
   logic [15:0] new_value;
 
-  logic [11:0] pending_period;
-  logic [11:0] pending_width;
-  logic [11:0] pending_height;
   logic [14:0] pending_latency;
   logic [11:0] active_period;
   logic [14:0] active_latency;
 
+  logic [12:0] line_row;
   logic        pixel_valid;
-  logic [12:0] pixel_row;
-  logic [11:0] pixel_col;
   logic        pixel_sol;
   logic        pixel_eol;
   logic [9:0]  pixel_luma;
   logic [9:0]  pixel_chroma;
+
+  logic        slot_stage_valid [2:LATENCY-1];
+  logic        ahead_sol;
+  logic        ahead_eol;
   logic [9:0]  slot_chroma;
   logic [13:0] slot_linear;
 
@@ -118,9 +118,9 @@ module catnip_input_stage #(
     .beat_user(beat_user),
     .beat_last(beat_last),
     .beat_data(beat_data),
-    .pending_period(pending_period),
-    .pending_width(pending_width),
-    .pending_height(pending_height),
+    .active_period(active_period),
+    .active_width(frame_width),
+    .active_height(frame_height),
     .sof_blocked(sof_blocked),
     .parse_beat(parse_beat),
     .packet_cut(packet_cut),
@@ -132,9 +132,8 @@ module catnip_input_stage #(
     .frame_parity(frame_parity),
     .frame_start(frame_accepted),
     .calc_start(calc_start),
+    .line_row(line_row),
     .pixel_valid(pixel_valid),
-    .pixel_row(pixel_row),
-    .pixel_col(pixel_col),
     .pixel_sol(pixel_sol),
     .pixel_eol(pixel_eol),
     .pixel_luma(pixel_luma),
@@ -211,9 +210,6 @@ module catnip_input_stage #(
     .new_latency(new_latency),
     .new_value(new_value),
     .sof_accept(sof_accept),
-    .pending_period(pending_period),
-    .pending_width(pending_width),
-    .pending_height(pending_height),
     .pending_latency(pending_latency),
     .active_period(active_period),
     .active_width(frame_width),
@@ -240,18 +236,58 @@ module catnip_input_stage #(
     .done(frame_start)
   );
 
-  catnip_linearize #(
-    .SIDEBAND_WIDTH(37)
-  ) u_linearize (
+  // luma linearization, with the slot sideband alongside
+  catnip_linearize u_linearize (
     .clk(clk),
-    .rst(rst),
-    .in_valid(pixel_valid),
-    .in_sideband({pixel_row, pixel_col, pixel_sol, pixel_eol, pixel_chroma}),
     .in_luma(pixel_luma),
-    .out_valid(slot_valid),
-    .out_sideband({slot_row, slot_col, slot_sol, slot_eol, slot_chroma}),
     .out_linear(slot_linear)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 2; s < LATENCY; s++) begin
+        slot_stage_valid[s] <= 1'b0;
+      end
+      slot_valid <= 1'b0;
+    end else begin
+      slot_stage_valid[2] <= pixel_valid;
+      for (int s = 3; s < LATENCY; s++) begin
+        slot_stage_valid[s] <= slot_stage_valid[s-1];
+      end
+      slot_valid <= slot_stage_valid[LATENCY-1];
+    end
+  end
+
+  catnip_delay #(
+    .WIDTH(2),
+    .DEPTH(LATENCY - 2)
+  ) u_position_delay (
+    .clk(clk),
+    .in_data({pixel_sol, pixel_eol}),
+    .out_data({ahead_sol, ahead_eol})
+  );
+
+  catnip_delay #(
+    .WIDTH(10),
+    .DEPTH(LATENCY - 1)
+  ) u_chroma_delay (
+    .clk(clk),
+    .in_data(pixel_chroma),
+    .out_data(slot_chroma)
+  );
+
+  // the row is taken from the line's row counter at the line start, the column is
+  // counted from the line start; the row counter holds for the whole line period
+  always_ff @(posedge clk) begin
+    slot_sol <= ahead_sol;
+    slot_eol <= ahead_eol;
+    if (slot_stage_valid[LATENCY-1]) begin
+      slot_col <= ahead_sol ? 12'd0 : slot_col + 12'd1;
+    end
+    if (slot_stage_valid[LATENCY-1] && ahead_sol) begin
+      slot_row <= line_row;
+    end
+  end
 
   assign slot_data = {slot_chroma, slot_linear};
 

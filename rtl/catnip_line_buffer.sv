@@ -30,11 +30,14 @@ module catnip_line_buffer #(
   localparam int STAGES = LATENCY - 1;
 
   logic             stage_valid [1:STAGES];
-  logic [12:0]      stage_row [1:STAGES];
-  logic [11:0]      stage_col [1:STAGES];
-  logic             stage_sol [1:STAGES];
-  logic             stage_eol [1:STAGES];
-  logic [WIDTH-1:0] stage_data [1:STAGES];
+  logic [11:0]      read_col;
+  logic             ahead_sol;
+  logic             ahead_eol;
+  logic             write_sol;
+  logic             write_eol;
+  logic [11:0]      write_col;
+  logic [12:0]      line_row;
+  logic [WIDTH-1:0] write_data;
   logic [WIDTH-1:0] even_data;
 
   logic                  read_request;
@@ -60,33 +63,62 @@ module catnip_line_buffer #(
     end
   end
 
+  catnip_delay #(
+    .WIDTH(2),
+    .DEPTH(STAGES - 1)
+  ) u_position_delay (
+    .clk(clk),
+    .in_data({in_sol, in_eol}),
+    .out_data({ahead_sol, ahead_eol})
+  );
+
+  catnip_delay #(
+    .WIDTH(WIDTH),
+    .DEPTH(STAGES)
+  ) u_data_delay (
+    .clk(clk),
+    .in_data(in_data),
+    .out_data(write_data)
+  );
+
+  // column of the read stage as given, column of the write stage counted from the line start
+  catnip_delay #(
+    .WIDTH(12),
+    .DEPTH(1)
+  ) u_read_col_delay (
+    .clk(clk),
+    .in_data(in_col),
+    .out_data(read_col)
+  );
+
   always_ff @(posedge clk) begin
-    stage_row[1] <= in_row;
-    stage_col[1] <= in_col;
-    stage_sol[1] <= in_sol;
-    stage_eol[1] <= in_eol;
-    stage_data[1] <= in_data;
-    for (int s = 2; s <= STAGES; s++) begin
-      stage_row[s] <= stage_row[s-1];
-      stage_col[s] <= stage_col[s-1];
-      stage_sol[s] <= stage_sol[s-1];
-      stage_eol[s] <= stage_eol[s-1];
-      stage_data[s] <= stage_data[s-1];
+    write_sol <= ahead_sol;
+    write_eol <= ahead_eol;
+    if (stage_valid[STAGES-1]) begin
+      write_col <= ahead_sol ? 12'd0 : write_col + 12'd1;
     end
-    even_data <= stage_data[STAGES];
+    even_data <= write_data;
+  end
+
+  // the row is constant over a line: taken at the input line start, it is read at the
+  // output line start LATENCY cycles later, well within the line period
+  always_ff @(posedge clk) begin
+    if (in_valid && in_sol) begin
+      line_row <= in_row;
+    end
   end
 
   // memory schedule
   // word w is read when column 2w enters and rewritten four cycles later, when column 2w+1
   // meets the read data; reads and writes then fall on alternate cycles of a line
-  assign read_request = stage_valid[1] && !stage_col[1][0];
-  assign write_request = stage_valid[STAGES] && stage_col[STAGES][0];
-  assign address = write_request ? stage_col[STAGES][11:1] : stage_col[1][11:1];
+  assign read_request = stage_valid[1] && !read_col[0];
+  assign write_request = stage_valid[STAGES] && write_col[0];
+  assign address = write_request ? write_col[11:1] : read_col[11:1];
 
   // shift every stored row down by one, new row on top
   assign read_pair = read_word[PAIR_WIDTH-1:0];
   assign unused_spare = read_word[WORD_WIDTH-1:PAIR_WIDTH];
-  assign write_word = WORD_WIDTH'({stage_data[STAGES], read_pair[PAIR_WIDTH-1:HALF_WIDTH+WIDTH],
+  assign write_word = WORD_WIDTH'({write_data, read_pair[PAIR_WIDTH-1:HALF_WIDTH+WIDTH],
                                    even_data, read_pair[HALF_WIDTH-1:WIDTH]});
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
@@ -101,7 +133,7 @@ module catnip_line_buffer #(
   end
 
   // output register
-  assign read_half = stage_col[STAGES][0] ? read_pair[PAIR_WIDTH-1:HALF_WIDTH] : read_pair[HALF_WIDTH-1:0];
+  assign read_half = write_col[0] ? read_pair[PAIR_WIDTH-1:HALF_WIDTH] : read_pair[HALF_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,11 +144,13 @@ module catnip_line_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    out_row <= stage_row[STAGES];
-    out_col <= stage_col[STAGES];
-    out_sol <= stage_sol[STAGES];
-    out_eol <= stage_eol[STAGES];
-    out_rows <= {stage_data[STAGES], read_half};
+    if (stage_valid[STAGES] && write_sol) begin
+      out_row <= line_row;
+    end
+    out_col <= write_col;
+    out_sol <= write_sol;
+    out_eol <= write_eol;
+    out_rows <= {write_data, read_half};
   end
 
 endmodule

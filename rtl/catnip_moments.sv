@@ -3,14 +3,12 @@ module catnip_moments (
   input  logic        rst,
   input  logic [15:0] epsilon,
   input  logic        in_valid,
-  input  logic [12:0] in_row,
   input  logic        in_sol,
   input  logic        in_eol,
   input  logic [18:0] in_sum_luma,
   input  logic [13:0] in_sum_guide,
   input  logic [22:0] in_sum_square,
   output logic        out_valid,
-  output logic [12:0] out_row,
   output logic        out_sol,
   output logic        out_eol,
   output logic [27:0] out_variance,
@@ -22,9 +20,6 @@ module catnip_moments (
   localparam int STAGES = LATENCY - 1;
 
   logic        stage_valid [1:STAGES];
-  logic [12:0] stage_row [1:STAGES];
-  logic        stage_sol [1:STAGES];
-  logic        stage_eol [1:STAGES];
 
   logic [6:0]  guide_high;
   logic [6:0]  guide_low;
@@ -64,16 +59,14 @@ module catnip_moments (
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_row[1] <= in_row;
-    stage_sol[1] <= in_sol;
-    stage_eol[1] <= in_eol;
-    for (int s = 2; s <= STAGES; s++) begin
-      stage_row[s] <= stage_row[s-1];
-      stage_sol[s] <= stage_sol[s-1];
-      stage_eol[s] <= stage_eol[s-1];
-    end
-  end
+  catnip_delay #(
+    .WIDTH(2),
+    .DEPTH(LATENCY)
+  ) u_position_delay (
+    .clk(clk),
+    .in_data({in_sol, in_eol}),
+    .out_data({out_sol, out_eol})
+  );
 
   // regularization 625 epsilon = 640 epsilon - 15 epsilon, static within a frame
   always_ff @(posedge clk) begin
@@ -101,9 +94,17 @@ module catnip_moments (
   always_ff @(posedge clk) begin
     square_25 <= square_24 + 28'(square_held);
     guide_squared <= {guide_high_high, guide_low_low} + (28'(guide_high_low) << 8);
-    luma_high <= luma_5;
     luma_low <= luma_120 + 26'(luma_3);
   end
+
+  catnip_delay #(
+    .WIDTH(21),
+    .DEPTH(1)
+  ) u_luma_5_delay (
+    .clk(clk),
+    .in_data(luma_5),
+    .out_data(luma_high)
+  );
 
   // stage 3: variance, 5243 S_I = 5120 S_I + 123 S_I from bit 16 up
   always_ff @(posedge clk) begin
@@ -121,9 +122,6 @@ module catnip_moments (
   end
 
   always_ff @(posedge clk) begin
-    out_row <= stage_row[STAGES];
-    out_sol <= stage_sol[STAGES];
-    out_eol <= stage_eol[STAGES];
     out_variance <= variance;
     out_total <= variance + 28'(regularization);
     out_mean <= luma_scaled[14:1] + 14'(luma_scaled[0]);

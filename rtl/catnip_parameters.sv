@@ -17,9 +17,6 @@ module catnip_parameters (
 
   input  logic        sof_accept,
 
-  output logic [11:0] pending_period,
-  output logic [11:0] pending_width,
-  output logic [11:0] pending_height,
   output logic [14:0] pending_latency,
 
   output logic [11:0] active_period,
@@ -35,6 +32,9 @@ module catnip_parameters (
   logic        pending_clock;
   logic        active_clock;
   logic        pending_enable;
+  logic [11:0] pending_period;
+  logic [11:0] pending_width;
+  logic [11:0] pending_height;
   logic [15:0] pending_epsilon;
   logic [7:0]  pending_detail_gain;
   logic [13:0] pending_threshold;

@@ -49,8 +49,16 @@ module catnip_window_clamp #(
         end
       end
     end
-    taps_held <= taps;
   end
+
+  catnip_delay #(
+    .WIDTH(5 * WIDTH),
+    .DEPTH(1)
+  ) u_taps_delay (
+    .clk(clk),
+    .in_data(taps),
+    .out_data(taps_held)
+  );
 
   // stage 2: and-or multiplexer
   always_comb begin

@@ -10,6 +10,7 @@ module guided_filter_tb;
   logic [23:0]  slot_data = '0;
   logic [11:0]  frame_height = 12'd8;
   logic [15:0]  epsilon = 16'd64;
+  logic [11:0]  sum_col = 12'd0;
 
   logic         rows_valid;
   logic [12:0]  rows_row;
@@ -117,19 +118,26 @@ module guided_filter_tb;
     cycle <= cycle + 1;
   end
 
-  // outputs and two intermediate streams: first box sums and coefficient codes
+  // outputs and two intermediate streams: first box sums and coefficient codes; their row is
+  // the filter's line row, their column is counted here from the line start
+  always @(posedge clk) begin
+    if (u_guided_filter.first_valid) begin
+      sum_col <= u_guided_filter.first_sol ? 1 : sum_col + 1;
+    end
+  end
+
   always @(negedge clk) begin
     if (base_valid) begin
       $fdisplay(response, "B %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, base_row, base_col,
                 base_sol, base_eol, base_value, $signed(base_detail), base_luma, base_chroma);
     end
     if (u_guided_filter.first_valid) begin
-      $fdisplay(response, "S %0d %0d %0d %0d %0d %0d", cycle, u_guided_filter.first_row,
-                u_guided_filter.u_box_luma.out_col, u_guided_filter.sum_luma, u_guided_filter.sum_guide,
+      $fdisplay(response, "S %0d %0d %0d %0d %0d %0d", cycle, u_guided_filter.line_row,
+                u_guided_filter.first_sol ? 0 : sum_col, u_guided_filter.sum_luma, u_guided_filter.sum_guide,
                 u_guided_filter.sum_square);
     end
     if (u_guided_filter.code_valid) begin
-      $fdisplay(response, "C %0d %0d %0d %0d", cycle, u_guided_filter.code_position[14:2],
+      $fdisplay(response, "C %0d %0d %0d %0d", cycle, u_guided_filter.line_row,
                 u_guided_filter.code_col, u_guided_filter.code);
     end
   end

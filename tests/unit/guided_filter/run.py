@@ -3,6 +3,7 @@
 the model's intermediate arrays (model/catnip/pixel.py, guided_filter)."""
 
 import argparse
+import os
 import pathlib
 import subprocess
 import sys
@@ -14,8 +15,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from catnip import pixel  # noqa: E402
 
-BUILD = ROOT / "build" / "rtl-gf" / "guided_filter"
-SOURCES = ["rtl/catnip_sram_2048x39.sv", "rtl/catnip_line_buffer.sv", "rtl/catnip_window_clamp.sv",
+BUILD = pathlib.Path(os.environ.get("UNIT_BUILD", ROOT / "build" / "rtl-gf")) / "guided_filter"
+SOURCES = ["rtl/catnip_delay.sv", "rtl/catnip_sram_2048x39.sv", "rtl/catnip_line_buffer.sv", "rtl/catnip_window_clamp.sv",
            "rtl/catnip_box5.sv", "rtl/catnip_moments.sv", "rtl/catnip_array_divider.sv",
            "rtl/catnip_coef_encode.sv", "rtl/catnip_coef_decode.sv", "rtl/catnip_guided_filter.sv",
            "sim/models/fakeram7_2048x39.sv", "tests/unit/guided_filter/guided_filter_tb.sv"]

@@ -14,12 +14,13 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from catnip import pixel, stream  # noqa: E402
 from catnip.stimulus import Stimulus  # noqa: E402
 
-BUILD = os.path.join(ROOT, "build", "rtl-top", "unit_input_stage")
+BUILD = os.path.join(os.environ.get("UNIT_BUILD", os.path.join(ROOT, "build", "rtl-top")), "unit_input_stage")
 SLOT_LATENCY = 5
 ACK_LEAD = 2
 FRAME_START_DELAY = 34
 SOURCES = [
     "rtl/catnip_tables_pkg.sv",
+    "rtl/catnip_delay.sv",
     "rtl/catnip_clock_gate.sv",
     "rtl/catnip_reset_sync.sv",
     "rtl/catnip_sequential_divider.sv",

@@ -17,7 +17,7 @@ from catnip.stimulus import Stimulus  # noqa: E402
 import run_input_stage  # noqa: E402
 from run_input_stage import pixel_words, write_stimulus  # noqa: E402
 
-BUILD = os.path.join(ROOT, "build", "rtl-top", "integration")
+BUILD = os.path.join(os.environ.get("UNIT_BUILD", os.path.join(ROOT, "build", "rtl-top")), "integration")
 
 
 def design_files():

@@ -2,17 +2,18 @@
 """Unit test of catnip_line_buffer: rows n-4..n of every column, from random memory contents."""
 
 import argparse
+import os
 import pathlib
 import random
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "rtl-gf" / "line_buffer"
+BUILD = pathlib.Path(os.environ.get("UNIT_BUILD", ROOT / "build" / "rtl-gf")) / "line_buffer"
 LATENCY = 6
 WIDTH = 24
 BANKS = 5
-SOURCES = ["rtl/catnip_sram_2048x39.sv", "rtl/catnip_line_buffer.sv",
+SOURCES = ["rtl/catnip_delay.sv", "rtl/catnip_sram_2048x39.sv", "rtl/catnip_line_buffer.sv",
            "sim/models/fakeram7_2048x39.sv", "tests/unit/line_buffer/line_buffer_tb.sv"]
 
 
