@@ -298,9 +298,9 @@ Each memory has one port, shared in time by four users:
   once, since region rows i and i+1 lie in different memories. Before each output row (and
   for row 0 after the start of frame) the expander reads the words of rows i and i+1, one
   word pair every 6 cycles, and forms ``gv[j]`` one region column a cycle. At 20 region
-  columns the last read leaves 21 cycles and the last ``gv`` is written 30 cycles after the
-  previous row's last pixel at the expander, inside the horizontal blanking of at least
-  32 cycles.
+  columns the last read leaves 21 cycles and the last ``gv`` is stored 31 cycles after the
+  previous row's last pixel at the expander; at the minimum horizontal blanking of 32 cycles
+  the next row's first pixel needs it 34 cycles after.
 
 The users never meet on a port: the flush uses only the accumulating set; the calculator
 uses the closed set only in its window, which opens after the last row of the frame has left

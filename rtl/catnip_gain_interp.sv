@@ -178,43 +178,22 @@ module catnip_gain_interp #(
     end
   end
 
-  // vertical difference, region rows i and i + 1 taken from their memories
-  logic [9:0]         low_gain;
-  logic [9:0]         high_gain;
-  logic signed [10:0] vertical_slope_q;
-  logic [9:0]         vertical_base_q;
-  logic               slope_valid_q;
-
-  assign low_gain = odd_row_q ? odd_gain_q : even_gain_q;
-  assign high_gain = odd_row_q ? even_gain_q : odd_gain_q;
-
-  always_ff @(posedge clk) begin
-    vertical_slope_q <= $signed({1'b0, high_gain}) - $signed({1'b0, low_gain});
-    vertical_base_q <= low_gain;
-  end
-
-  // vertical product
-  logic signed [19:0] vertical_product;
-  logic signed [19:0] vertical_product_q;
-  logic [9:0]         vertical_product_base_q;
-  logic               product_valid_q;
-
-  assign vertical_product = vertical_slope_q * $signed({1'b0, row_fraction_q});
-
-  always_ff @(posedge clk) begin
-    vertical_product_q <= vertical_product + 20'sd128;
-    vertical_product_base_q <= vertical_base_q;
-  end
+  // fill stages after the lane select: difference, product, gain
+  logic slope_valid_q;
+  logic product_valid_q;
+  logic result_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       select_valid_q <= 1'b0;
       slope_valid_q <= 1'b0;
       product_valid_q <= 1'b0;
+      result_valid_q <= 1'b0;
     end else begin
       select_valid_q <= fill_active_q;
       slope_valid_q <= select_valid_q;
       product_valid_q <= slope_valid_q;
+      result_valid_q <= product_valid_q;
     end
   end
 
@@ -264,12 +243,9 @@ module catnip_gain_interp #(
   // gv[0] to gv[REGION_COLS-1] in at the top, and every region column step of the pixels
   // shifts it down once, a cycle after the step, so that gain_chain[0] holds gv[j] and
   // gain_chain[1] gv[j+1], or gain_chain[1] and gain_chain[2] in the cycle after a step
-  logic [9:0] row_gain;
   logic [9:0] gain_chain [REGION_COLS];
   logic       column_step_q;
   logic       chain_clk;
-
-  assign row_gain = 10'($signed({1'b0, vertical_product_base_q}) + 11'(vertical_product_q >>> 8));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -281,7 +257,7 @@ module catnip_gain_interp #(
 
   catnip_clock_gate u_chain_gate (
     .clk(clk),
-    .enable(product_valid_q || column_step_q || rst),
+    .enable(result_valid_q || column_step_q || rst),
     .test_enable(test_enable),
     .gated_clk(chain_clk)
   );
@@ -290,7 +266,7 @@ module catnip_gain_interp #(
     for (int k = 0; k < REGION_COLS - 1; k++) begin
       gain_chain[k] <= gain_chain[k + 1];
     end
-    gain_chain[REGION_COLS - 1] <= row_gain;
+    gain_chain[REGION_COLS - 1] <= out_gain;
   end
 
   // gains of region columns j and j+1; the last column takes its own gain, with fraction 0
@@ -317,38 +293,51 @@ module catnip_gain_interp #(
     end
   end
 
-  // horizontal difference
-  logic signed [10:0] horizontal_slope_q;
-  logic [9:0]         horizontal_base_q;
-  logic [7:0]         horizontal_fraction_q;
+  // one interpolation serves both directions: gv[j] between region rows i and i + 1 while a row
+  // is filled in the horizontal blanking, the pixel's gain between gv[j] and gv[j+1] otherwise
+  logic [9:0]         low_gain;
+  logic [9:0]         high_gain;
+  logic [9:0]         start_gain;
+  logic [9:0]         end_gain;
+  logic [7:0]         fraction;
+  logic signed [10:0] slope_q;
+  logic [9:0]         base_q;
+  logic [7:0]         fraction_q;
+
+  assign low_gain = odd_row_q ? odd_gain_q : even_gain_q;
+  assign high_gain = odd_row_q ? even_gain_q : odd_gain_q;
+  assign start_gain = select_valid_q ? low_gain : left_gain_q;
+  assign end_gain = select_valid_q ? high_gain : right_gain_q;
+  assign fraction = select_valid_q ? row_fraction_q : column_fraction_q;
 
   always_ff @(posedge clk) begin
-    horizontal_slope_q <= $signed({1'b0, right_gain_q}) - $signed({1'b0, left_gain_q});
-    horizontal_base_q <= left_gain_q;
-    horizontal_fraction_q <= column_fraction_q;
+    slope_q <= $signed({1'b0, end_gain}) - $signed({1'b0, start_gain});
+    base_q <= start_gain;
+    fraction_q <= fraction;
   end
 
-  // horizontal product
-  logic signed [19:0] horizontal_product;
-  logic signed [19:0] horizontal_product_q;
-  logic [9:0]         horizontal_product_base_q;
+  // product, rounded
+  logic signed [19:0] product;
+  logic signed [19:0] product_q;
+  logic [9:0]         product_base_q;
 
-  assign horizontal_product = horizontal_slope_q * $signed({1'b0, horizontal_fraction_q});
+  assign product = slope_q * $signed({1'b0, fraction_q});
 
   always_ff @(posedge clk) begin
-    horizontal_product_q <= horizontal_product + 20'sd128;
-    horizontal_product_base_q <= horizontal_base_q;
+    product_q <= product + 20'sd128;
+    product_base_q <= base_q;
   end
 
-  // local gain
+  // gain
   always_ff @(posedge clk) begin
-    out_gain <= 10'($signed({1'b0, horizontal_product_base_q}) + 11'(horizontal_product_q >>> 8));
+    out_gain <= 10'($signed({1'b0, product_base_q}) + 11'(product_q >>> 8));
   end
 
   // a pixel while a fill is in flight means that horizontal blanking was below its minimum
   logic fill_busy;
 
-  assign fill_busy = start_fill_q || fill_wait_q != '0 || fill_active_q || select_valid_q || slope_valid_q || product_valid_q;
+  assign fill_busy = start_fill_q || fill_wait_q != '0 || fill_active_q || select_valid_q || slope_valid_q
+                     || product_valid_q || result_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
