@@ -7,10 +7,6 @@ module catnip_sram_256x64 (
   output logic [63:0] read_data
 );
 
-  logic        enable_in;
-  logic        write_in;
-  logic [7:0]  address_in;
-  logic [63:0] data_in;
   logic        enable_pin;
   logic        write_pin;
   logic [7:0]  address_pin;
@@ -18,17 +14,16 @@ module catnip_sram_256x64 (
   logic        read_pin;
   logic [63:0] macro_data;
 
-  // input registers, then registers at the macro pins
-  always_ff @(posedge clk) begin
-    enable_in <= chip_enable;
-    write_in <= write_enable;
-    address_in <= address;
-    data_in <= write_data;
-    enable_pin <= enable_in;
-    write_pin <= write_in;
-    address_pin <= address_in;
-    data_pin <= data_in;
-  end
+  // input registers, then registers at the macro pins; the pin stage holds the complement,
+  // so that the kit's QN-only flip-flops need no inverter between the stages or at the pins
+  catnip_delay #(
+    .WIDTH(74),
+    .DEPTH(2)
+  ) u_input_delay (
+    .clk(clk),
+    .in_data({chip_enable, write_enable, address, write_data}),
+    .out_data({enable_pin, write_pin, address_pin, data_pin})
+  );
 
   fakeram_256x64 u_macro (
     .clk(clk),

@@ -20,7 +20,7 @@ from catnip import pixel, tables  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "rtl-stat"
-RTL = ["catnip_tables_pkg.sv", "catnip_clock_gate.sv", "catnip_sram_256x64.sv",
+RTL = ["catnip_tables_pkg.sv", "catnip_clock_gate.sv", "catnip_delay.sv", "catnip_sram_256x64.sv",
        "catnip_sequential_divider.sv", "catnip_sequential_multiplier.sv",
        "catnip_highlight_seg.sv", "catnip_calculator.sv"]
 MODELS = ["ICGx1_ASAP7_75t_L.sv", "fakeram_256x64.sv"]
@@ -281,7 +281,7 @@ def main():
     parser.add_argument("--bad", action="store_true", help="corrupt one expected value")
     arguments = parser.parse_args()
     passed = all([run_small("divider", [ROOT / "rtl" / "catnip_sequential_divider.sv"]),
-                  run_small("sram", [ROOT / "rtl" / "catnip_sram_256x64.sv",
+                  run_small("sram", [ROOT / "rtl" / "catnip_delay.sv", ROOT / "rtl" / "catnip_sram_256x64.sv",
                                      ROOT / "sim" / "models" / "fakeram_256x64.sv"])]
                  + [run(cols, arguments.simulator, arguments.seed, arguments.bad)
                     for cols in arguments.region_cols])
