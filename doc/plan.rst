@@ -72,6 +72,9 @@ The 10-bit luma code ``y`` becomes linear luma ``I`` (14 bit, 16383 = SDR white)
 - ``k = y >> 4``, ``f = y & 15``;
 - ``I = LIN[k] + (((LIN[k+1] - LIN[k]) * f + 8) >> 4)``.
 
+Knot 59 (code 944) is the first at white, so code 940 gives I = 16271 and codes 944 and
+above give 16383. The curve and gains of the expander absorb this 0.7% at white.
+
 Chroma codes are carried unchanged to the expander.
 
 Guided filter
@@ -105,6 +108,14 @@ floating-point form that is exact below 256 (DR-4):
 
 The largest b is 16383, which codes as e = 6, u = 256 (rounded) and so e = 7, u = 0, that
 is ``b' = 16384``. Its relative error is at most 1/512.
+
+The fixed-point base layer stays within 72 linear luma codes (0.44% of SDR white) of a
+floating-point guided filter with the same window and epsilon (DR-4). The model's error
+study (doc/model.rst) measured at most 65.2 codes, on sparse white noise on black at
+epsilon 65535, with a mean of 6.5 codes; dark gradients stay below 1 code, so the coded b
+leaves no visible step there. Most of the error comes from flooring a to 8 bits.
+Because b is coded, a flat area above 256 gives ``base = b'``, which differs from I by at
+most I/512.
 
 Second box, for each pixel over the clamped window of coded coefficients:
 
