@@ -31,10 +31,10 @@ module catnip_calculator
   // gain words: region row i in memory i mod 2 of the set, six gains a word, word w of the row
   // at address {GAIN_PAGE, i[2:1], w}, above the records (addresses 0 to 239 at 160 regions)
   localparam logic [3:0] GAIN_PAGE = 4'hf;
-  localparam logic [5:0] GAIN_WRITE_STEP = 6'd7;
+  localparam logic [5:0] GAIN_WRITE_STEP = 6'd9;
 
   // pass length from the calc_start cycle: sizes, five products, regions, histogram, nine knots
-  localparam int REGION_STEPS = 41;
+  localparam int REGION_STEPS = 44;
   localparam int PASS_CYCLES = 1 + (REGION_COLS - 1) + 5 * 17 + REGIONS * REGION_STEPS + 16 + 9 * 18;
   localparam int WINDOW_CYCLES = 48 * REGIONS + 64;
 
@@ -45,12 +45,12 @@ module catnip_calculator
   localparam logic [2:0] HISTOGRAM = 3'd4;
   localparam logic [2:0] CURVE = 3'd5;
 
-  // region steps: reads of words 0 to 2 leave in steps 1 to 3 and return in steps 5 to 7,
-  // clearing writes leave in steps 4 to 6
-  localparam logic [5:0] DIVIDE_STEP = 6'd8;
-  localparam logic [5:0] DIFFERENCE_STEP = 6'd23;
-  localparam logic [5:0] MULTIPLY_STEP = 6'd24;
-  localparam logic [5:0] GAIN_STEP = 6'd40;
+  // region steps: word k is read in step 3k and cleared in step 3k + 1; its data returns in
+  // step 3k + 5 and stays in the wrapper's output register for three steps, one bin a step
+  localparam logic [5:0] DIVIDE_STEP = 6'd11;
+  localparam logic [5:0] DIFFERENCE_STEP = 6'd26;
+  localparam logic [5:0] MULTIPLY_STEP = 6'd27;
+  localparam logic [5:0] GAIN_STEP = 6'd43;
 
   logic [2:0]  state;
   logic [5:0]  step;
@@ -88,7 +88,6 @@ module catnip_calculator
   assign last_region = region_index == 8'(REGIONS - 1);
 
   // one region record
-  logic [17:0] record_bin [7];
   logic [9:0]  sum_low;
   logic [9:0]  sum_middle;
   logic [11:0] sum_high;
@@ -218,9 +217,15 @@ module catnip_calculator
   logic [7:0] gain_address;
 
   always_comb begin
-    access_read = state == REGION && step <= 6'd2;
-    access_write = state == REGION && step >= 6'd3 && step <= 6'd5;
-    word = access_read ? step[1:0] : 2'(step - 6'd3);
+    access_read = state == REGION && (step == 6'd0 || step == 6'd3 || step == 6'd6);
+    access_write = state == REGION && (step == 6'd1 || step == 6'd4 || step == 6'd7);
+    if (step >= 6'd6) begin
+      word = 2'd2;
+    end else if (step >= 6'd3) begin
+      word = 2'd1;
+    end else begin
+      word = 2'd0;
+    end
   end
 
   assign gain_write = gain_write_due && (state == REGION || state == HISTOGRAM) && step == GAIN_WRITE_STEP;
@@ -277,41 +282,40 @@ module catnip_calculator
     end
   end
 
-  // record capture, then the bins shift out to the histogram
+  // record fields: the sums of words 0 and 1 are kept, word 2 is used as it returns
+  assign sum_high = calc_mem_rdata[61:50];
+  assign count = calc_mem_rdata[35:18];
+  assign peak = calc_mem_rdata[49:36];
+
   always_ff @(posedge pass_clk) begin
     if (state == REGION && step == 6'd5) begin
-      record_bin[0] <= calc_mem_rdata[17:0];
-      record_bin[1] <= calc_mem_rdata[35:18];
-      record_bin[2] <= calc_mem_rdata[53:36];
       sum_low <= calc_mem_rdata[63:54];
     end
-    if (state == REGION && step == 6'd6) begin
-      record_bin[3] <= calc_mem_rdata[17:0];
-      record_bin[4] <= calc_mem_rdata[35:18];
-      record_bin[5] <= calc_mem_rdata[53:36];
+    if (state == REGION && step == 6'd8) begin
       sum_middle <= calc_mem_rdata[63:54];
-    end
-    if (state == REGION && step == 6'd7) begin
-      record_bin[6] <= calc_mem_rdata[17:0];
-      count <= calc_mem_rdata[35:18];
-      peak <= calc_mem_rdata[49:36];
-      sum_high <= calc_mem_rdata[61:50];
-    end
-    if (state == REGION && step >= 6'd8 && step <= 6'd14) begin
-      for (int k = 0; k < 6; k++) begin
-        record_bin[k] <= record_bin[k + 1];
-      end
-      record_bin[6] <= '0;
     end
   end
 
-  // histogram: eight rotations per region add bins 0 to 6 (bin 7 is derived at the end);
-  // eight more at the end walk the bins for the occupancy test
-  logic rotate;
+  // histogram: eight rotations per region add bins 0 to 6 from the returning words (bin 7 is
+  // derived at the end); eight more at the end walk the bins for the occupancy test
+  logic        rotate;
+  logic [17:0] bin;
   logic [23:0] occupancy_value;
   logic        occupancy_bit;
 
-  assign rotate = (state == REGION && step >= 6'd8 && step <= 6'd15) || (state == HISTOGRAM && step <= 6'd7);
+  assign rotate = (state == REGION && step >= 6'd5 && step <= 6'd12) || (state == HISTOGRAM && step <= 6'd7);
+
+  always_comb begin
+    bin = '0;
+    if (state == REGION) begin
+      case (step)
+        6'd5, 6'd8, 6'd11: bin = calc_mem_rdata[17:0];
+        6'd6, 6'd9: bin = calc_mem_rdata[35:18];
+        6'd7, 6'd10: bin = calc_mem_rdata[53:36];
+        default: bin = '0;
+      endcase
+    end
+  end
   assign occupancy_value = step == 6'd7 ? histogram_last : histogram[0];
   assign occupancy_bit = occupancy_value > 24'(frame_pixels[23:6]);
 
@@ -324,7 +328,7 @@ module catnip_calculator
       for (int k = 0; k < 7; k++) begin
         histogram[k] <= histogram[k + 1];
       end
-      histogram[7] <= histogram[0] + 24'(record_bin[0]);
+      histogram[7] <= histogram[0] + 24'(bin);
     end
   end
 
