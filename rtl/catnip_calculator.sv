@@ -269,17 +269,33 @@ module catnip_calculator
     end
   end
 
-  // products
-  always_ff @(posedge pass_clk) begin
-    if (state == PRODUCT && multiply_done) begin
-      case (job)
-        3'd0: pixels_inner <= product[17:0];
-        3'd1: pixels_bottom <= product[17:0];
-        3'd2: pixels_right <= product[17:0];
-        3'd3: pixels_corner <= product[17:0];
-        default: frame_pixels <= product[23:0];
-      endcase
-    end
+  // products: the four region counts shift in as jobs 0 to 3 finish, the frame's count is job 4
+  logic count_clk;
+  logic frame_count_clk;
+
+  catnip_clock_gate u_count_gate (
+    .clk(clk),
+    .enable((state == PRODUCT && multiply_done && job != 3'd4) || rst),
+    .test_enable(test_enable),
+    .gated_clk(count_clk)
+  );
+
+  catnip_clock_gate u_frame_count_gate (
+    .clk(clk),
+    .enable((state == PRODUCT && multiply_done && job == 3'd4) || rst),
+    .test_enable(test_enable),
+    .gated_clk(frame_count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    pixels_inner <= pixels_bottom;
+    pixels_bottom <= pixels_right;
+    pixels_right <= pixels_corner;
+    pixels_corner <= product[17:0];
+  end
+
+  always_ff @(posedge frame_count_clk) begin
+    frame_pixels <= product[23:0];
   end
 
   // record fields: the sums of words 0 and 1 are kept, word 2 is used as it returns
@@ -319,17 +335,24 @@ module catnip_calculator
   assign occupancy_value = step == 6'd7 ? histogram_last : histogram[0];
   assign occupancy_bit = occupancy_value > 24'(frame_pixels[23:6]);
 
-  always_ff @(posedge pass_clk) begin
-    if (calc_start) begin
-      for (int k = 0; k < 8; k++) begin
-        histogram[k] <= '0;
-      end
-    end else if (rotate) begin
-      for (int k = 0; k < 7; k++) begin
-        histogram[k] <= histogram[k + 1];
-      end
-      histogram[7] <= histogram[0] + 24'(bin);
+  // the first region's rotations load its bins, so the histogram needs no clearing
+  logic first_region;
+  logic histogram_clk;
+
+  assign first_region = state == REGION && region_index == 8'd0;
+
+  catnip_clock_gate u_histogram_gate (
+    .clk(clk),
+    .enable(rotate || rst),
+    .test_enable(test_enable),
+    .gated_clk(histogram_clk)
+  );
+
+  always_ff @(posedge histogram_clk) begin
+    for (int k = 0; k < 7; k++) begin
+      histogram[k] <= histogram[k + 1];
     end
+    histogram[7] <= (first_region ? 24'd0 : histogram[0]) + 24'(bin);
   end
 
   // bin 7 summed over all regions is the frame's pixel count less bins 0 to 6 (DR-5)

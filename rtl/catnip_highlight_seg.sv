@@ -302,12 +302,15 @@ module catnip_highlight_seg #(
   assign updated_sum_high = flush_rdata[61:50] + 12'(addend_sum[2:0]) + 12'(sum_carry);
   assign updated_peak = addend_peak > flush_rdata[49:36] ? addend_peak : flush_rdata[49:36];
 
+  // the write data is used in the cycle after it is formed, so it needs no hold
   always_ff @(posedge clk) begin
-    if (phase[4] || phase[5]) begin
-      flush_wdata <= {updated_sum_low[9:0], updated_high, updated_middle, updated_low};
-      sum_carry <= updated_sum_low[10];
-    end else if (phase[6]) begin
+    if (phase[6]) begin
       flush_wdata <= {2'b00, updated_sum_high, updated_peak, updated_middle, updated_low};
+    end else begin
+      flush_wdata <= {updated_sum_low[9:0], updated_high, updated_middle, updated_low};
+    end
+    if (phase[4] || phase[5]) begin
+      sum_carry <= updated_sum_low[10];
     end
   end
 
