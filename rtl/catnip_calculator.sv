@@ -312,14 +312,15 @@ module catnip_calculator
     end
   end
 
-  // histogram: eight rotations per region add bins 0 to 6 from the returning words (bin 7 is
-  // derived at the end); eight more at the end walk the bins for the occupancy test
+  // histogram: eight rotations per region add bins 0 to 6, registered as the words return (bin 7
+  // is derived at the end); eight more at the end walk the bins for the occupancy test
   logic        rotate;
   logic [17:0] bin;
+  logic [17:0] bin_q;
   logic [23:0] occupancy_value;
   logic        occupancy_bit;
 
-  assign rotate = (state == REGION && step >= 6'd5 && step <= 6'd12) || (state == HISTOGRAM && step <= 6'd7);
+  assign rotate = (state == REGION && step >= 6'd6 && step <= 6'd13) || (state == HISTOGRAM && step <= 6'd7);
 
   always_comb begin
     bin = '0;
@@ -331,6 +332,10 @@ module catnip_calculator
         default: bin = '0;
       endcase
     end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    bin_q <= bin;
   end
   assign occupancy_value = step == 6'd7 ? histogram_last : histogram[0];
   assign occupancy_bit = occupancy_value > 24'(frame_pixels[23:6]);
@@ -352,7 +357,7 @@ module catnip_calculator
     for (int k = 0; k < 7; k++) begin
       histogram[k] <= histogram[k + 1];
     end
-    histogram[7] <= (first_region ? 24'd0 : histogram[0]) + 24'(bin);
+    histogram[7] <= (first_region ? 24'd0 : histogram[0]) + 24'(bin_q);
   end
 
   // bin 7 summed over all regions is the frame's pixel count less bins 0 to 6 (DR-5)
