@@ -32,6 +32,7 @@ def rtl_files():
 
 def run(region_cols, cases):
     folder = os.path.join(BUILD, "region_cols_%d" % region_cols)
+    os.makedirs(folder, exist_ok=True)
     build = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--top-module", "region_cols_tb", "-GREGION_COLS=%d" % region_cols, "-Mdir", folder,
              "-o", "region_cols_tb", "tests/region_cols/region_cols_tb.sv"] + rtl_files()
