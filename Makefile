@@ -166,5 +166,5 @@ FORCE:
 # product rule report on a routed database (STAGE names it)
 STAGE ?= final
 rules-report: $(BUILD)/rules.json
-	STAGE=$(STAGE) FACTS=$(BUILD)/rules_facts_$(STAGE).json $(OPENROAD) -no_init -exit $(FLOW_DIR)/rules_export.tcl > $(LOGS)/rules_export_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/rules_export_$(STAGE).log; exit 1)
+	STAGE=$(STAGE) CLOCK_PORTS="vclk scan_clk" FACTS=$(BUILD)/rules_facts_$(STAGE).json $(OPENROAD) -no_init -exit $(FLOW_DIR)/rules_export.tcl > $(LOGS)/rules_export_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/rules_export_$(STAGE).log; exit 1)
 	$(PYTHON) $(FLOW_DIR)/rules.py check --rules $(BUILD)/rules.json --facts $(BUILD)/rules_facts_$(STAGE).json | tee $(REPORTS)/rules_$(STAGE).txt

@@ -291,6 +291,8 @@ def check_trunks(rules, facts):
     order = facts["layers"]
     lowest = min(order.index(layer) for layer in allowed)
     failures = []
+    if not facts["clock_nets"]:
+        return ["no clock net found; the facts are incomplete"]
     for net in facts["clock_nets"]:
         if not net["trunk"]:
             continue

@@ -64,20 +64,54 @@ foreach net [$block getNets] {
   }
 }
 
-# clock nets: a trunk drives no register or macro clock pin, only tree cells
+# clock nets, traced from the clock ports through the tree's buffers and inverters, the clock
+# mux and the clock gates. a trunk drives no register or macro clock pin, only tree cells
+proc clock_sink_output {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {[regexp {^(BUF|CKINV|INV|HB)} $master] || [string match AO22* $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        return [$other getNet]
+      }
+    }
+  }
+  return ""
+}
+
 set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+set todo {}
+foreach port [split $::env(CLOCK_PORTS)] {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend todo [$bterm getNet]
+  }
+}
+set visited {}
+while {[llength $todo] > 0} {
+  set net [lindex $todo 0]
+  set todo [lrange $todo 1 end]
+  if {[dict exists $visited [$net getName]]} {
     continue
   }
+  dict set visited [$net getName] 1
   set leaf 0
   set pins {}
   foreach iterm [$net getITerms] {
+    lappend pins [json_rect [$iterm getBBox]]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
       set leaf 1
+    } else {
+      set next [clock_sink_output $iterm]
+      if {$next ne ""} {
+        lappend todo $next
+      }
     }
-    lappend pins [json_rect [$iterm getBBox]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [json_rect [$bterm getBBox]]

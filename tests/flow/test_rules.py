@@ -76,3 +76,9 @@ def test_missing_facts_fail(rule_set, clean, tmp_path, capsys):
     args = type("Args", (), {"rules": str(CASES / "rules.json"), "facts": str(facts), "show": 5})
     assert rules.check(args) == 1
     assert "cannot run" in capsys.readouterr().out
+
+
+def test_no_clock_net_fails(rule_set, clean):
+    bad = copy.deepcopy(clean)
+    bad["clock_nets"] = []
+    assert rules.check_trunks(rule_set, bad)
