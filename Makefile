@@ -45,6 +45,7 @@ export ABC_LOAD_FF := 3.898
 export TIEHI := TIEHIx1_ASAP7_75t_L H
 export TIELO := TIELOx1_ASAP7_75t_L L
 export MIN_BUF := BUFx2_ASAP7_75t_L A Y
+export ABC_SCRIPT ?= $(FLOW_DIR)/abc.script
 SYNTH_SETTINGS := $(DONT_USE) $(DFF_LIB) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(TIEHI) $(TIELO) $(MIN_BUF)
 
 # floorplan settings
@@ -92,7 +93,7 @@ rules: $(BUILD)/rules.json
 
 # synthesis
 $(BUILD)/synth.hash: FORCE $(RTL_FILES)
-	@$(STAMP) $@ --files $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/cell_count.py $(LIBS_SS) $(MACRO_LIBS) --settings $(SYNTH_SETTINGS)
+	@$(STAMP) $@ --files $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(ABC_SCRIPT) $(FLOW_DIR)/cell_count.py $(LIBS_SS) $(MACRO_LIBS) --settings $(SYNTH_SETTINGS)
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(YOSYS) -c $(FLOW_DIR)/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)

@@ -32,6 +32,6 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $::env(ABC_DRIVER)"
 puts $handle "set_load $::env(ABC_LOAD_FF)"
 close $handle
-abc -script $::env(FLOW_DIR)/abc.script {*}$lib_args {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+abc -script $::env(ABC_SCRIPT) {*}$lib_args {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 opt_clean -purge
 tee -o $reports/synth_units.txt stat -top $top {*}$lib_args -liberty [lindex $::env(MACRO_LIBS) 0] -liberty [lindex $::env(MACRO_LIBS) 1]
