@@ -45,7 +45,9 @@ module catnip_ack_queue #(
   logic [14:0]            entry_departure [ENTRIES];
   logic                   entry_two_beats [ENTRIES];
   logic [3:0]             entry_type [ENTRIES];
-  logic [7:0]             entry_status [ENTRIES];
+  logic [1:0]             push_outcome;
+  logic [3:0]             entry_flags [ENTRIES];
+  logic [1:0]             entry_outcome [ENTRIES];
   logic                   entry_frame_parity [ENTRIES];
 
   logic [4:0]             write_pointer;
@@ -58,7 +60,8 @@ module catnip_ack_queue #(
   logic [14:0]            head_departure;
   logic                   head_two_beats;
   logic [3:0]             head_type;
-  logic [7:0]             head_status;
+  logic [3:0]             head_flags;
+  logic [1:0]             head_outcome;
   logic                   head_frame_parity;
   logic [15:0]            head_frame_count;
   logic                   issue_header;
@@ -81,6 +84,7 @@ module catnip_ack_queue #(
   logic                          adjusted_positive;
   logic                          count_positive;
   logic                          decrement_positive;
+  logic                          value_positive;
 
   // time base: in the cycle of a beat, now is its sampling edge
   always_ff @(posedge clk) begin
@@ -121,13 +125,18 @@ module catnip_ack_queue #(
   assign push = ack_create & !(packet_overdue & !header_event);
   assign push_departure = header_event ? departure_clock : packet_departure;
 
-  // entries
+  // entries; the outcome is one-hot, so its bit number is kept
+  assign push_outcome = {ack_status[3] | ack_status[2], ack_status[3] | ack_status[1]};
+
+  assert property (@(posedge clk) disable iff (rst) !push || ack_status[3:0] == 4'b0001 << push_outcome);
+
   always_ff @(posedge clk) begin
     if (push) begin
       entry_departure[write_pointer[3:0]] <= push_departure;
       entry_two_beats[write_pointer[3:0]] <= ack_two_beats;
       entry_type[write_pointer[3:0]] <= ack_type;
-      entry_status[write_pointer[3:0]] <= ack_status;
+      entry_flags[write_pointer[3:0]] <= ack_status[7:4];
+      entry_outcome[write_pointer[3:0]] <= push_outcome;
       entry_frame_parity[write_pointer[3:0]] <= frame_count[0];
     end
   end
@@ -177,7 +186,8 @@ module catnip_ack_queue #(
       head_departure <= entry_departure[read_pointer[3:0]];
       head_two_beats <= entry_two_beats[read_pointer[3:0]];
       head_type <= entry_type[read_pointer[3:0]];
-      head_status <= entry_status[read_pointer[3:0]];
+      head_flags <= entry_flags[read_pointer[3:0]];
+      head_outcome <= entry_outcome[read_pointer[3:0]];
       head_frame_parity <= entry_frame_parity[read_pointer[3:0]];
     end
   end
@@ -196,7 +206,7 @@ module catnip_ack_queue #(
       ack_valid <= issue_header | issue_payload;
       ack_last <= issue_payload | (issue_header & !head_two_beats);
       if (issue_header) begin
-        ack_data <= {4'hA, head_type, 8'h00, head_status};
+        ack_data <= {4'hA, head_type, 8'h00, head_flags, 4'b0001 << head_outcome};
       end else if (issue_payload) begin
         ack_data <= {8'h00, head_frame_count};
       end else begin
@@ -252,12 +262,28 @@ module catnip_ack_queue #(
     end
   end
 
-  // the sign of each candidate from a compare of registers, without forming the sum;
-  // no candidate overflows, since the guard stops at its floor near -2^16
-  assign header_positive = !guard_header[GUARD_WIDTH-1] & (guard_header != '0);
-  assign adjusted_positive = guard_count > latency_drop;
-  assign count_positive = !guard_count[GUARD_WIDTH-1] & (guard_count != '0);
-  assign decrement_positive = !guard_count[GUARD_WIDTH-1] & (guard_count[GUARD_WIDTH-2:1] != '0);
+  // the sign of each candidate for the next cycle, registered, so that the start-of-frame
+  // block is a selection of registers. A size packet's last beat comes at least two cycles
+  // after its header and one after its second beat, so in the cycle before size_seen the
+  // guard either holds or steps down by one, and latency_drop holds.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_positive <= 1'b0;
+      decrement_positive <= 1'b0;
+    end else begin
+      count_positive <= !guard_value[GUARD_WIDTH-1] & (guard_value != '0);
+      decrement_positive <= !guard_value[GUARD_WIDTH-1] & (guard_value[GUARD_WIDTH-2:1] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_positive <= active_latency > pending_latency;
+    if (second_seen | guard_floor) begin
+      adjusted_positive <= !guard_adjusted[GUARD_WIDTH-1] & (guard_adjusted != '0);
+    end else begin
+      adjusted_positive <= !guard_adjusted[GUARD_WIDTH-1] & (guard_adjusted[GUARD_WIDTH-2:1] != '0);
+    end
+  end
 
   always_comb begin
     if (header_seen) begin
@@ -270,5 +296,10 @@ module catnip_ack_queue #(
       sof_blocked = decrement_positive;
     end
   end
+
+  // the registered selection equals the sign of the guard value it stands for
+  assign value_positive = !guard_value[GUARD_WIDTH-1] & (guard_value != '0);
+
+  assert property (@(posedge clk) disable iff (rst) sof_blocked == value_positive);
 
 endmodule

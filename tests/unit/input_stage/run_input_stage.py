@@ -186,7 +186,7 @@ def simulate(stim, length):
     os.makedirs(BUILD, exist_ok=True)
     stimulus_path = os.path.join(BUILD, "stimulus.hex")
     write_stimulus(stim, length, stimulus_path)
-    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", "input_stage_tb", "-Mdir", os.path.join(BUILD, "obj")]
     command += [os.path.join(ROOT, source) for source in SOURCES]
     subprocess.run(command, check=True, cwd=BUILD, stdout=subprocess.DEVNULL)

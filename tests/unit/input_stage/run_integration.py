@@ -71,7 +71,7 @@ def simulate(stim, length, region_cols, name):
     os.makedirs(build, exist_ok=True)
     stimulus_path = os.path.join(build, f"{name}.hex")
     write_stimulus(stim, length, stimulus_path)
-    command = ["verilator", "--binary", "--timing", "-j", "2", "--threads", "2", "-Wno-fatal",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "--threads", "2", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", "--top-module", "itm_tb", f"-GREGION_COLS={region_cols}",
                "-Mdir", os.path.join(build, "obj")]
     command += design_files() + [os.path.join(os.path.dirname(__file__), "itm_tb.sv")]
