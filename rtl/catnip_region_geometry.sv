@@ -26,8 +26,8 @@ module catnip_region_geometry #(
   logic                     multiply_busy;
   logic [STEP_WIDTH-1:0]    multiply_step;
   logic [PRODUCT_WIDTH-1:0] product;
-  logic [11:0]              width_held;
-  logic [8:0]               height_held;
+  logic [8:0]               height_divisor;
+  logic [5:0]               unused_bits;
   logic                     divide_start;
   logic [8:0]               width_result;
   logic                     width_busy;
@@ -58,16 +58,19 @@ module catnip_region_geometry #(
     end
   end
 
+  // the active format holds from one start of frame to the next, long after the results,
+  // so it is used as it stands
   always_ff @(posedge clk) begin
     if (start) begin
       product <= '0;
-      width_held <= frame_width;
-      height_held <= frame_height[11:3];
     end else if (multiply_busy) begin
       product <= {product[PRODUCT_WIDTH-2:0], 1'b0}
-                 + (SCALE_BITS[multiply_step] ? PRODUCT_WIDTH'(width_held) : '0);
+                 + (SCALE_BITS[multiply_step] ? PRODUCT_WIDTH'(frame_width) : '0);
     end
   end
+
+  assign height_divisor = frame_height[11:3];
+  assign unused_bits = {width_busy, width_done, height_busy, frame_height[2:0]};
 
   assign width_result = 9'(product >> 16);
 
@@ -96,7 +99,7 @@ module catnip_region_geometry #(
     .rst(rst),
     .start(divide_start),
     .dividend(17'd65536),
-    .divisor(height_held),
+    .divisor(height_divisor),
     .busy(height_busy),
     .done(height_done),
     .quotient(height_quotient)
@@ -119,7 +122,7 @@ module catnip_region_geometry #(
       region_height_recip <= 17'(65536 / DEFAULT_HEIGHT);
     end else if (height_done) begin
       region_width <= width_result;
-      region_height <= height_held;
+      region_height <= height_divisor;
       region_width_recip <= width_quotient;
       region_height_recip <= height_quotient;
     end
