@@ -22,18 +22,20 @@ module catnip_guided_filter (
 
   // depths of the parts, in the order of the data flow
   localparam int CLAMP_LATENCY = 2;
+  localparam int COEF_CLAMP_LATENCY = 1;
   localparam int FRONT_STAGES = CLAMP_LATENCY + 2;
   localparam int BOX_LATENCY = 7;
   localparam int MOMENTS_LATENCY = 4;
   localparam int DIVIDER_LATENCY = 9;
   localparam int ENCODE_LATENCY = 6;
+  localparam int CODE_STAGES = CLAMP_LATENCY - COEF_CLAMP_LATENCY;
   localparam int BUFFER_LATENCY = 6;
-  localparam int BACK_STAGES = CLAMP_LATENCY + 1;
+  localparam int BACK_STAGES = COEF_CLAMP_LATENCY + 1;
   localparam int BASE_STAGES = 7;
 
   // pixel (n-4, c) waits in the carry registers until the second box has its window sums
   localparam int CARRY_STAGES = FRONT_STAGES + BOX_LATENCY + MOMENTS_LATENCY + DIVIDER_LATENCY
-                              + ENCODE_LATENCY + BUFFER_LATENCY + BACK_STAGES + BOX_LATENCY;
+                              + ENCODE_LATENCY + CODE_STAGES + BUFFER_LATENCY + BACK_STAGES + BOX_LATENCY;
   /* verilator lint_off UNUSEDPARAM */
   localparam int LATENCY = CARRY_STAGES + BASE_STAGES;
   /* verilator lint_on UNUSEDPARAM */
@@ -82,12 +84,17 @@ module catnip_guided_filter (
   logic        code_valid;
   logic [18:0] code;
   logic [1:0]  code_position;
-  logic [11:0] code_col;
-  logic [11:0] code_next_col;
+  logic        code_stage_valid [1:CODE_STAGES];
+  logic        buffer_sol;
+  logic        buffer_eol;
+  logic [18:0] buffer_code;
+  logic [11:0] buffer_col;
+  logic [11:0] buffer_next_col;
+  logic [12:0] coef_line_row;
 
   // line buffer 2 and back clamp
   logic        coef_valid;
-  logic [12:0] coef_row;
+  logic [12:0] unused_coef_row;
   logic [11:0] unused_coef_col;
   logic        coef_sol;
   logic        coef_eol;
@@ -163,7 +170,7 @@ module catnip_guided_filter (
   );
 
   // the row is constant over a line; taken at the line start, it reaches line buffer 2
-  // with the coefficients of the same line 30 cycles later, within the line period
+  // with the coefficients of the same line 31 cycles later, within the line period
   always_ff @(posedge clk) begin
     if (in_valid && in_sol) begin
       line_row <= in_row;
@@ -333,12 +340,44 @@ module catnip_guided_filter (
     .out_sideband(code_position)
   );
 
+  // the coefficient stream waits where it is narrowest, for the single-stage back clamp
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 1; s <= CODE_STAGES; s++) begin
+        code_stage_valid[s] <= 1'b0;
+      end
+    end else begin
+      code_stage_valid[1] <= code_valid;
+      for (int s = 2; s <= CODE_STAGES; s++) begin
+        code_stage_valid[s] <= code_stage_valid[s-1];
+      end
+    end
+  end
+
+  catnip_delay #(
+    .WIDTH(21),
+    .DEPTH(CODE_STAGES)
+  ) u_code_delay (
+    .clk(clk),
+    .in_data({code_position, code}),
+    .out_data({buffer_sol, buffer_eol, buffer_code})
+  );
+
   // column of the coefficient stream, counted from the line start
-  assign code_col = code_position[1] ? 12'd0 : code_next_col;
+  assign buffer_col = buffer_sol ? 12'd0 : buffer_next_col;
 
   always_ff @(posedge clk) begin
-    if (code_valid) begin
-      code_next_col <= code_col + 12'd1;
+    if (code_stage_valid[CODE_STAGES]) begin
+      buffer_next_col <= buffer_col + 12'd1;
+    end
+  end
+
+  // row of the coefficient rows, taken as they enter line buffer 2; it holds from 6 cycles
+  // before their line leaves the buffer until the next line enters, at least 32 cycles
+  // after the line's last coefficient has left
+  always_ff @(posedge clk) begin
+    if (code_stage_valid[CODE_STAGES] && buffer_sol) begin
+      coef_line_row <= line_row;
     end
   end
 
@@ -349,14 +388,14 @@ module catnip_guided_filter (
   ) u_coef_buffer (
     .clk(clk),
     .rst(rst),
-    .in_valid(code_valid),
+    .in_valid(code_stage_valid[CODE_STAGES]),
     .in_row(line_row),
-    .in_col(code_col),
-    .in_sol(code_position[1]),
-    .in_eol(code_position[0]),
-    .in_data(code),
+    .in_col(buffer_col),
+    .in_sol(buffer_sol),
+    .in_eol(buffer_eol),
+    .in_data(buffer_code),
     .out_valid(coef_valid),
-    .out_row(coef_row),
+    .out_row(unused_coef_row),
     .out_col(unused_coef_col),
     .out_sol(coef_sol),
     .out_eol(coef_eol),
@@ -389,11 +428,12 @@ module catnip_guided_filter (
   // vertical clamp of coefficient rows n-6 to n-2 around output row n-4, then decoding
   catnip_window_clamp #(
     .WIDTH(19),
-    .OFFSET(6)
+    .OFFSET(6),
+    .ROW_AHEAD(1'b1)
   ) u_coef_clamp (
     .clk(clk),
     .frame_height(frame_height),
-    .row(coef_row),
+    .row(coef_line_row),
     .taps(coef_rows),
     .clamped(coef_clamped)
   );
@@ -453,7 +493,7 @@ module catnip_guided_filter (
   );
 
   // output row r = n-4 and whether it is in the picture, taken at the line start of the
-  // coefficient rows; the last base pixel of a line leaves 17 cycles after its line end
+  // coefficient rows; the last base pixel of a line leaves 16 cycles after its line end
   // there, and the next line starts at least 32 cycles after it
   always_ff @(posedge clk) begin
     height_plus_3 <= 13'(frame_height) + 13'd3;
@@ -461,8 +501,8 @@ module catnip_guided_filter (
 
   always_ff @(posedge clk) begin
     if (coef_valid && coef_sol) begin
-      row_in_frame <= coef_row >= 13'd4 && coef_row <= height_plus_3;
-      base_row <= 12'(coef_row - 13'd4);
+      row_in_frame <= coef_line_row >= 13'd4 && coef_line_row <= height_plus_3;
+      base_row <= 12'(coef_line_row - 13'd4);
     end
   end
 

@@ -1,6 +1,7 @@
 module catnip_window_clamp #(
   parameter int WIDTH = 14,
-  parameter int OFFSET = 4
+  parameter int OFFSET = 4,
+  parameter bit ROW_AHEAD = 1'b0
 ) (
   input  logic               clk,
   input  logic [11:0]        frame_height,
@@ -10,9 +11,10 @@ module catnip_window_clamp #(
 );
 
   // tap k holds row n - OFFSET + k; rows above the picture take row 0 and rows below it take
-  // row H-1, both of which are taps of the same window
+  // row H-1, both of which are taps of the same window. With ROW_AHEAD the row is given from
+  // at least one cycle before the line's first taps, and the taps need not wait for the select.
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 2;
+  localparam int LATENCY = ROW_AHEAD ? 1 : 2;
   /* verilator lint_on UNUSEDPARAM */
 
   logic [12:0]        last_tap_row;
@@ -36,7 +38,7 @@ module catnip_window_clamp #(
     assign above[k] = (OFFSET > k) && (row < 13'(OFFSET - k));
   end
 
-  // stage 1: one-hot source of each tap
+  // one-hot source of each tap
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) begin
       for (int j = 0; j < 5; j++) begin
@@ -51,16 +53,20 @@ module catnip_window_clamp #(
     end
   end
 
-  catnip_delay #(
-    .WIDTH(5 * WIDTH),
-    .DEPTH(1)
-  ) u_taps_delay (
-    .clk(clk),
-    .in_data(taps),
-    .out_data(taps_held)
-  );
+  if (ROW_AHEAD) begin : taps_direct
+    assign taps_held = taps;
+  end else begin : taps_wait
+    catnip_delay #(
+      .WIDTH(5 * WIDTH),
+      .DEPTH(1)
+    ) u_taps_delay (
+      .clk(clk),
+      .in_data(taps),
+      .out_data(taps_held)
+    );
+  end
 
-  // stage 2: and-or multiplexer
+  // and-or multiplexer
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       selected[k] = '0;

@@ -136,9 +136,9 @@ module guided_filter_tb;
                 u_guided_filter.first_sol ? 0 : sum_col, u_guided_filter.sum_luma, u_guided_filter.sum_guide,
                 u_guided_filter.sum_square);
     end
-    if (u_guided_filter.code_valid) begin
+    if (u_guided_filter.code_stage_valid[1]) begin
       $fdisplay(response, "C %0d %0d %0d %0d", cycle, u_guided_filter.line_row,
-                u_guided_filter.code_col, u_guided_filter.code);
+                u_guided_filter.buffer_col, u_guided_filter.buffer_code);
     end
   end
 

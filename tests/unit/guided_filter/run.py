@@ -24,7 +24,7 @@ SOURCES = ["rtl/catnip_delay.sv", "rtl/catnip_sram_2048x39.sv", "rtl/catnip_line
 # cycles from a slot at the line buffer input to the sampled output of the same column
 BUFFER_LATENCY = 6
 SUMS_DELAY = 1 + BUFFER_LATENCY + 11
-CODE_DELAY = 1 + BUFFER_LATENCY + 30
+CODE_DELAY = 1 + BUFFER_LATENCY + 31
 BASE_DELAY = 1 + BUFFER_LATENCY + 53
 
 
