@@ -169,16 +169,20 @@ Then the curve, by thresholded histogram projection (reference, section II):
 - ``s = min(16383, floor((16383 << 12) / max(peak, 4096)))``;
 - knots ``K[k] = min(16384, (proj[k] * s + 2048) >> 12)`` for k = 0 to 8.
 
-The calculator writes the knots into shadow registers and clears the record words it read.
-It writes the gains of frame f into the statistics set that it reads (set ``f mod 2``),
-above the records (section "Memories"): the gains of region row i in memory ``i mod 2`` of
-the set, six to a 64-bit word, gain j of the row in bits ``[10 (j mod 6) + 9 : 10 (j mod 6)]``
-of the word at address ``240 + 4 (i >> 1) + floor(j / 6)``. The gains thus need no shadow and
-no active table; one valid flag stands for them. The shadow becomes active at the next
-accepted start of frame if the pass finished: the knots load from the shadow registers and
-the valid flag is set. During frame f+1 the expander reads the gains of frame f from set
-``f mod 2``, which no other unit uses in that frame. After reset ``K[k] = 2048 k`` and the
-valid flag is clear, so every ``g_r = 256`` until a finished pass becomes active.
+The calculator clears the record words it read and writes the gains of frame f into the
+statistics set that it reads (set ``f mod 2``), above the records (section "Memories"): the
+gains of region row i in memory ``i mod 2`` of the set, six to a 64-bit word, gain j of the
+row in bits ``[10 (j mod 6) + 9 : 10 (j mod 6)]`` of the word at address
+``240 + 4 (i >> 1) + floor(j / 6)``. The gains thus need no shadow and no active table; one
+valid flag stands for them. The results of a pass become active at the next accepted start
+of frame if the pass finished: the valid flag is set then, and during frame f+1 the expander
+reads the gains of frame f from set ``f mod 2``, which no other unit uses in that frame. The
+knots need no shadow either: the calculator shifts them into the active knot registers at
+the end of its pass, which has the same effect, since no pixel is in the expander from the
+opening of the calculator window to the next accepted start of frame (the last base pixel
+of a frame reaches the expander ``2P - W - 63`` cycles, at least 97, before the window
+opens). After reset ``K[k] = 2048 k`` and the valid flag is clear, so every ``g_r = 256``
+until a finished pass becomes active.
 
 Expander
 ~~~~~~~~

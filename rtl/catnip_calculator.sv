@@ -594,28 +594,34 @@ module catnip_calculator
   // write data is 0 for the clearing writes
   assign calc_mem_wdata = gain_writing ? {4'd0, gain_slots} : 64'd0;
 
-  // knot shadow fills in index order
-  logic            knot_shift;
-  logic            knot_shadow_clk;
-  logic [9*15-1:0] knot_shadow;
+  // knots shift into the active registers in index order at the end of the pass: no pixel is
+  // in the expander from the calculator window to the next start of frame, so this has the
+  // effect of a shadow that becomes active at the next start of frame; after reset, identity
+  logic knot_shift;
+  logic knot_clk;
 
   assign knot_shift = state == CURVE && step == 6'd17;
 
-  catnip_clock_gate u_knot_shadow_gate (
+  catnip_clock_gate u_knot_gate (
     .clk(clk),
     .enable(knot_shift || rst),
     .test_enable(test_enable),
-    .gated_clk(knot_shadow_clk)
+    .gated_clk(knot_clk)
   );
 
-  always_ff @(posedge knot_shadow_clk) begin
-    knot_shadow <= {knot, knot_shadow[9*15-1:15]};
+  always_ff @(posedge knot_clk) begin
+    if (rst) begin
+      for (int k = 0; k < 9; k++) begin
+        curve_knots[15*k +: 15] <= 15'(2048 * k);
+      end
+    end else begin
+      curve_knots <= {knot, curve_knots[9*15-1:15]};
+    end
   end
 
-  // a finished pass becomes active at the next start of frame: the knots load from the shadow and
-  // the gains, kept in the set that the pass read, become valid; after reset both are unity
+  // the gains, kept in the set that the pass read, become valid at the next start of frame
+  // if the pass finished; after reset they are unity
   logic finished;
-  logic table_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -627,21 +633,10 @@ module catnip_calculator
     end
   end
 
-  catnip_clock_gate u_table_gate (
-    .clk(clk),
-    .enable((frame_start && finished) || rst),
-    .test_enable(test_enable),
-    .gated_clk(table_clk)
-  );
-
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 9; k++) begin
-        curve_knots[15*k +: 15] <= 15'(2048 * k);
-      end
       gains_valid <= 1'b0;
-    end else begin
-      curve_knots <= knot_shadow;
+    end else if (frame_start && finished) begin
       gains_valid <= 1'b1;
     end
   end

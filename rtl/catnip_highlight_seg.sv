@@ -448,6 +448,9 @@ module catnip_highlight_seg #(
   assert property (@(posedge clk) disable iff (rst) !(calc_access && (flush_read || flush_write)));
   assert property (@(posedge clk) disable iff (rst) !(clearing && (flush_read || flush_write || calc_access || gain_read)));
 
+  // no base pixel while the calculator reads or writes, since its pass also changes the knots
+  assert property (@(posedge clk) disable iff (rst) !(base_valid && calc_access));
+
   // the expander reads gains only in frames, when the calculator is idle, and never from the set that accumulates
   assert property (@(posedge clk) disable iff (rst) !(gain_read && calc_access));
   assert property (@(posedge clk) disable iff (rst) !(gain_read && (flush_read || flush_write) && flush_set == closed_set));
