@@ -46,6 +46,8 @@ export TIEHI := TIEHIx1_ASAP7_75t_L H
 export TIELO := TIELOx1_ASAP7_75t_L L
 export MIN_BUF := BUFx2_ASAP7_75t_L A Y
 export ABC_SCRIPT ?= $(FLOW_DIR)/abc.script
+# libraries that logic maps to: lvt; slvt may be added for speed (at most 32% of cells)
+export SYNTH_LIBS ?= $(LIBS_SS)
 SYNTH_SETTINGS := $(DONT_USE) $(DFF_LIB) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(TIEHI) $(TIELO) $(MIN_BUF)
 
 # floorplan settings
@@ -93,7 +95,7 @@ rules: $(BUILD)/rules.json
 
 # synthesis
 $(BUILD)/synth.hash: FORCE $(RTL_FILES)
-	@$(STAMP) $@ --files $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(ABC_SCRIPT) $(FLOW_DIR)/cell_count.py $(LIBS_SS) $(MACRO_LIBS) --settings $(SYNTH_SETTINGS)
+	@$(STAMP) $@ --files $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(ABC_SCRIPT) $(FLOW_DIR)/cell_count.py $(SYNTH_LIBS) $(MACRO_LIBS) --settings $(SYNTH_SETTINGS)
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(YOSYS) -c $(FLOW_DIR)/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)

@@ -6,7 +6,7 @@ set reports $build/reports
 file mkdir $reports
 
 # kit cells and macros as black boxes
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
@@ -38,7 +38,7 @@ setundef -zero
 
 # logic mapped for delay at the clock period
 set lib_args {}
-foreach lib $::env(LIBS_SS) {
+foreach lib $::env(SYNTH_LIBS) {
   lappend lib_args -liberty $lib
 }
 set constraints $build/abc.constr

@@ -5,7 +5,7 @@ set top $::env(TOP)
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 read_slang -D SYNTHESIS --top $top --compat=vcs --ignore-assertions --keep-hierarchy {*}$::env(RTL_FILES)
@@ -24,7 +24,7 @@ foreach pattern $::env(DONT_USE) {
 }
 dfflibmap -liberty $::env(DFF_LIB) {*}$dont_use
 set lib_args {}
-foreach lib $::env(LIBS_SS) {
+foreach lib $::env(SYNTH_LIBS) {
   lappend lib_args -liberty $lib
 }
 set constraints $::env(BUILD)/abc_units.constr
