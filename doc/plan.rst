@@ -306,16 +306,21 @@ Each memory has one port, shared in time by four users:
   the gains are unity, so the expander does not read);
 - segmentation flush: read-modify-write of the three record words of a region segment,
   in the set that accumulates the current frame, at most once in 8 cycles;
-- calculator pass: in the calculator window, in the closed set: three record reads and
-  three clearing writes per region, and one gain word write after every sixth region and
-  at the end of each region row, in a step of the region schedule without a record access;
+- calculator pass: in the calculator window, in the closed set: each of the three record
+  words of a region read in three consecutive cycles, one bin a cycle, then cleared, and one
+  gain word write after every sixth region and at the end of each region row, in a step of
+  the region schedule without a record access;
 - expander gain reads: in the frame after the pass, in the closed set, both memories at
   once, since region rows i and i+1 lie in different memories. Before each output row (and
-  for row 0 after the start of frame) the expander reads the words of rows i and i+1, one
-  word pair every 6 cycles, and forms ``gv[j]`` one region column a cycle. At 20 region
-  columns the last read leaves 21 cycles and the last ``gv`` is stored 31 cycles after the
-  previous row's last pixel at the expander; at the minimum horizontal blanking of 32 cycles
-  the next row's first pixel needs it 34 cycles after.
+  for row 0 after the start of frame) the expander reads the word pair of rows i and i+1
+  that holds region column j, one read a region column, and forms ``gv[j]`` from it four
+  cycles later. At 20 region columns the last read leaves 22 cycles and the last ``gv`` is
+  stored 31 cycles after the previous row's last pixel at the expander; at the minimum
+  horizontal blanking of 32 cycles the next row's first pixel needs it 34 cycles after.
+
+A memory's read data is valid only in the cycle after the read returns (the macro's output
+is undefined in other cycles, and the wrapper does not hold it), so every user reads a word
+in the cycle that places its data where it is needed.
 
 The users never meet on a port: the flush uses only the accumulating set; the calculator
 uses the closed set only in its window, which opens after the last row of the frame has left

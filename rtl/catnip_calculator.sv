@@ -31,7 +31,7 @@ module catnip_calculator
   // gain words: region row i in memory i mod 2 of the set, six gains a word, word w of the row
   // at address {GAIN_PAGE, i[2:1], w}, above the records (addresses 0 to 239 at 160 regions)
   localparam logic [3:0] GAIN_PAGE = 4'hf;
-  localparam logic [5:0] GAIN_WRITE_STEP = 6'd9;
+  localparam logic [5:0] GAIN_WRITE_STEP = 6'd12;
 
   // pass length from the calc_start cycle: sizes, five products, regions, histogram, nine knots
   localparam int REGION_STEPS = 44;
@@ -45,8 +45,9 @@ module catnip_calculator
   localparam logic [2:0] HISTOGRAM = 3'd4;
   localparam logic [2:0] CURVE = 3'd5;
 
-  // region steps: word k is read in step 3k and cleared in step 3k + 1; its data returns in
-  // step 3k + 5 and stays in the wrapper's output register for three steps, one bin a step
+  // region steps: word k is read in steps 3k to 3k + 2 and returns in steps 3k + 5 to 3k + 7,
+  // one bin a step, since the wrapper's read data is valid for one cycle; the clearing writes
+  // follow in steps 9 to 11
   localparam logic [5:0] DIVIDE_STEP = 6'd11;
   localparam logic [5:0] DIFFERENCE_STEP = 6'd26;
   localparam logic [5:0] MULTIPLY_STEP = 6'd27;
@@ -217,9 +218,11 @@ module catnip_calculator
   logic [7:0] gain_address;
 
   always_comb begin
-    access_read = state == REGION && (step == 6'd0 || step == 6'd3 || step == 6'd6);
-    access_write = state == REGION && (step == 6'd1 || step == 6'd4 || step == 6'd7);
-    if (step >= 6'd6) begin
+    access_read = state == REGION && step <= 6'd8;
+    access_write = state == REGION && step >= 6'd9 && step <= 6'd11;
+    if (access_write) begin
+      word = 2'(step - 6'd9);
+    end else if (step >= 6'd6) begin
       word = 2'd2;
     end else if (step >= 6'd3) begin
       word = 2'd1;

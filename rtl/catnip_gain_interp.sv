@@ -27,7 +27,6 @@ module catnip_gain_interp #(
   // gain words of the closed statistics set: region row i in memory i mod 2, six gains a word,
   // word w of the row at address {GAIN_PAGE, i[2:1], w}, above the records (addresses 0 to 239)
   localparam logic [3:0] GAIN_PAGE = 4'hf;
-  localparam int WORDS = (REGION_COLS + 5) / 6;
 
   // row triggers: row 0 two cycles after the start of frame, row r+1 after the last pixel of row r
   logic [1:0] start_delay_q;
@@ -103,7 +102,6 @@ module catnip_gain_interp #(
   logic                    fill_active_q;
   logic [COLUMN_WIDTH-1:0] fill_column_q;
   logic [2:0]              fill_lane_q;
-  logic [1:0]              fill_word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,17 +118,14 @@ module catnip_gain_interp #(
       fill_active_q <= 1'b0;
       fill_column_q <= '0;
       fill_lane_q <= '0;
-      fill_word_q <= '0;
     end else if (fill_wait_q[3]) begin
       fill_active_q <= 1'b1;
       fill_column_q <= '0;
       fill_lane_q <= '0;
-      fill_word_q <= '0;
     end else if (fill_active_q) begin
       fill_column_q <= fill_column_q + 1'b1;
       if (fill_lane_q == 3'd5) begin
         fill_lane_q <= '0;
-        fill_word_q <= fill_word_q + 2'd1;
       end else begin
         fill_lane_q <= fill_lane_q + 3'd1;
       end
@@ -140,28 +135,43 @@ module catnip_gain_interp #(
     end
   end
 
-  // gain reads: word w + 1 leaves in lane 1 of word w, so that it returns as lane 0 follows lane 5;
-  // the wrapper holds its read data until the next read
-  logic       read_next;
-  logic [1:0] read_word;
-
-  assign read_next = fill_active_q && fill_lane_q == 3'd1 && fill_word_q != 2'(WORDS - 1);
-  assign read_word = start_fill_q ? 2'd0 : fill_word_q + 2'd1;
+  // gain reads: the word pair of each region column is read four cycles ahead of its fill
+  // cycle, since the wrapper's read data is valid only in the cycle after it returns
+  logic                    read_active_q;
+  logic [COLUMN_WIDTH-1:0] read_column_q;
+  logic [2:0]              read_lane_q;
+  logic [1:0]              read_word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gain_read <= 1'b0;
-    end else begin
-      gain_read <= gains_valid && (start_fill_q || read_next);
+      read_active_q <= 1'b0;
+      read_column_q <= '0;
+      read_lane_q <= '0;
+      read_word_q <= '0;
+    end else if (start_fill_q) begin
+      read_active_q <= 1'b1;
+      read_column_q <= '0;
+      read_lane_q <= '0;
+      read_word_q <= '0;
+    end else if (read_active_q) begin
+      read_column_q <= read_column_q + 1'b1;
+      if (read_lane_q == 3'd5) begin
+        read_lane_q <= '0;
+        read_word_q <= read_word_q + 2'd1;
+      end else begin
+        read_lane_q <= read_lane_q + 3'd1;
+      end
+      if (read_column_q == LAST_COLUMN) begin
+        read_active_q <= 1'b0;
+      end
     end
   end
 
   // region rows i and i + 1 sit in different memories; at region row 7 the even address wraps to row 0,
   // which the fraction 0 of that row cancels
-  always_ff @(posedge clk) begin
-    gain_even_address <= {GAIN_PAGE, row_index_q[2:1] + 2'(row_index_q[0]), read_word};
-    gain_odd_address <= {GAIN_PAGE, row_index_q[2:1], read_word};
-  end
+  assign gain_read = gains_valid && read_active_q;
+  assign gain_even_address = {GAIN_PAGE, row_index_q[2:1] + 2'(row_index_q[0]), read_word_q};
+  assign gain_odd_address = {GAIN_PAGE, row_index_q[2:1], read_word_q};
 
   // lane select; unity gains until a calculator pass has finished
   logic [9:0] even_gain_q;

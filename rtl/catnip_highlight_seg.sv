@@ -416,30 +416,16 @@ module catnip_highlight_seg #(
     .read_data(read_data[3])
   );
 
-  // read data of the closed set; the calculator's memory select follows the wrapper latency and
-  // holds, like the wrapper's read data, until the next read returns
-  logic [2:0] calc_read_delay;
-  logic [2:0] calc_select_delay;
-  logic       calc_rdata_select;
+  // read data of the closed set; the calculator's, aligned with the wrapper latency
+  logic [3:0] calc_select_delay;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      calc_read_delay <= '0;
-    end else begin
-      calc_read_delay <= {calc_read_delay[1:0], calc_mem_read};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    calc_select_delay <= {calc_select_delay[1:0], calc_mem_select};
-    if (calc_read_delay[2]) begin
-      calc_rdata_select <= calc_select_delay[2];
-    end
+    calc_select_delay <= {calc_select_delay[2:0], calc_mem_select};
   end
 
   assign gain_even_data = closed_set ? read_data[2] : read_data[0];
   assign gain_odd_data = closed_set ? read_data[3] : read_data[1];
-  assign calc_mem_rdata = calc_rdata_select ? gain_odd_data : gain_even_data;
+  assign calc_mem_rdata = calc_select_delay[3] ? gain_odd_data : gain_even_data;
 
   // segments end at least 8 cycles apart (DR-6), so flushes never overlap
   assert property (@(posedge clk) disable iff (rst) !segment_last || phase[6:0] == '0);

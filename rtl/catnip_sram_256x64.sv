@@ -11,7 +11,6 @@ module catnip_sram_256x64 (
   logic        write_pin;
   logic [7:0]  address_pin;
   logic [63:0] data_pin;
-  logic        read_pin;
   logic [63:0] macro_data;
 
   // input registers, then registers at the macro pins; the pin stage holds the complement,
@@ -34,15 +33,10 @@ module catnip_sram_256x64 (
     .rd_out(macro_data)
   );
 
-  // output register, loaded only one cycle after a read because rd_out is undefined otherwise
+  // output register; rd_out is undefined except in the cycle after a read, so read_data is
+  // valid only in the cycle after the read returns, when its users take it
   always_ff @(posedge clk) begin
-    read_pin <= enable_pin && !write_pin;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_pin) begin
-      read_data <= macro_data;
-    end
+    read_data <= macro_data;
   end
 
 endmodule
