@@ -46,8 +46,9 @@ export TIEHI := TIEHIx1_ASAP7_75t_L H
 export TIELO := TIELOx1_ASAP7_75t_L L
 export MIN_BUF := BUFx2_ASAP7_75t_L A Y
 export ABC_SCRIPT ?= $(FLOW_DIR)/abc.script
-# libraries that logic maps to: lvt; slvt may be added for speed (at most 32% of cells)
-export SYNTH_LIBS ?= $(LIBS_SS)
+# logic maps to lvt and slvt (at most 32% of cells may be slvt); flops stay lvt by DFF_LIB.
+# on one rtl, adding slvt took placement from -19.6 to +45.6 ps with 9.8% slvt cells
+export SYNTH_LIBS ?= $(LIBS_SS) $(LIBS_SS_SLVT)
 SYNTH_SETTINGS := $(DONT_USE) $(DFF_LIB) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(TIEHI) $(TIELO) $(MIN_BUF)
 
 # floorplan settings

@@ -103,6 +103,7 @@ proc report_area {file} {
   set cell_area 0.0
   set macro_area 0.0
   set taps 0
+  set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -114,6 +115,9 @@ proc report_area {file} {
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
     }
   }
   lassign [core_box] x0 y0 x1 y1
@@ -124,6 +128,7 @@ proc report_area {file} {
   puts $handle [format "core_um %.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
   puts $handle "cells $cells"
   puts $handle "taps $taps"
+  puts $handle [format "slvt_pct %.1f" [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
   puts $handle [format "cell_area_um2 %.1f" $cell_area]
   puts $handle [format "macro_area_um2 %.1f" $macro_area]
   puts $handle [format "core_area_um2 %.1f" $core_area]
