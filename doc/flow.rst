@@ -47,9 +47,25 @@ and flip-flops keep the names of their registers: nets are split to single bits 
 each flop is renamed after its output before ``dfflibmap``, which helps the
 equivalence check. Adders are left to the Kogge-Stone carry map and to ABC, because
 the kit's full adder is slow at the slow corner. ABC maps for delay at the vclk
-period with LVT cells. Flops map to ``DFFHQNx*``, since ``DFFHQx4`` is barred for
+period (``flow/abc.script``) to LVT and SLVT cells, while flops stay LVT. Flops map to ``DFFHQNx*``, since ``DFFHQx4`` is barred for
 having no scan twin. The platform's list of cells not to use applies, and the hold
 buffers ``HB1xp67`` to ``HB4xp67`` are freed only for hold repair.
+
+The choices rest on trial placements of one RTL snapshot, each from
+``make place`` with one setting changed (worst setup slack in the func mode at SS,
+ideal clocks):
+
+=============================================  ======  =========  ==========  ======
+synthesis                                      placed  WNS (ps)   TNS (ps)    SLVT
+=============================================  ======  =========  ==========  ======
+``flow/abc.script``, LVT                       51,928  -19.6      -171.9      0%
+ORFS ``abc_speed.script``, LVT                 51,239  -134.2     -16,287     0%
+``flow/abc.script``, LVT and SLVT              51,875  +45.6      0           9.8%
+=============================================  ======  =========  ==========  ======
+
+Removing the synthesis buffers before placement (``REMOVE_SYNTH_BUFFERS=1``) saved
+no cells on an earlier snapshot (69,880 against 69,868) and took the worst slack
+from +38.8 to -95.7 ps, so the buffers stay.
 
 Scan
 ----
