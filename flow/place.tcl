@@ -29,8 +29,19 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# supplies of the cells that repair added
+# supplies of the cells that repair added; any supply pin left open fails the stage
 global_connect
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "place: $open_supplies supply pins are unconnected"
+}
 
 # reports
 estimate_parasitics -placement
