@@ -84,7 +84,7 @@ MODES := func shift capture
 STAMP = $(PYTHON) $(FLOW_DIR)/stamp.py
 LIBRARY := $(FLOW_DIR)/common.tcl
 
-.PHONY: all rules synth synth-units floorplan pins pdn place place-timing bumps gate print-settings rules-report test FORCE
+.PHONY: all rules synth synth-units floorplan pins pdn place place-timing bumps gate early print-settings rules-report test FORCE
 all: place
 
 # product rule set, from the installed kit
@@ -160,6 +160,10 @@ print-settings:
 	@echo CORE_UTILIZATION=$(CORE_UTILIZATION)
 	@echo SOUTH_BAND_UM=$(SOUTH_BAND_UM)
 	@echo CHANNEL_UM=$(CHANNEL_UM)
+
+# sign-off's early checks (constraints and taps in every mode) on the placed block
+early: $(BUILD)/place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place.odb --out $(BUILD)/signoff_early -j $(THREADS)
 
 # tests of the flow's own scripts
 test:
