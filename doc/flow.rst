@@ -34,6 +34,7 @@ command                     result
 ``make place``              every stage, timing of each mode and a picture of the placed block
 ``make synth-units``        cell counts by unit from a synthesis that keeps the units apart
 ``make gate``               the placed block held to the floorplan and scan targets
+``make early``              sign-off's constraint and tap checks on the placed block
 ``make bumps``              bump sources of the IR analysis from the die size
 ``make rules-report``       the product rule report on a routed database (``STAGE=final``)
 ``make test``               tests of the rule and gate scripts
@@ -177,3 +178,30 @@ halos and the south band, macro orientation and channels, port edges, scan chain
 traced from port to port through buffers, and routing layers with every reserved
 band blocked. ``signoff run signoff/catnip_itm.toml --early build/catnip_itm/place.odb``
 judges the constraints and the taps in all three modes.
+
+Results at placement
+--------------------
+
+From ``make place`` on the RTL of commit 116fdfd, at SS with 5% derates, 30 ps
+setup uncertainty and ideal clocks. They are estimates until the clock tree is
+built and the block is routed.
+
+==============================  ============================
+figure                          value
+==============================  ============================
+synthesized cells               51,421 (12,957 flops, 8,601 buffers and inverters)
+placed cells                    51,063 and 9,183 taps
+SLVT share                      6.6%
+cell area                       8,909 um2
+macro area                      33,292 um2
+die                             349.9 x 235.4 um
+utilization                     52.8%
+scan chains                     8 of 1,619 or 1,620 flops
+worst setup slack, func         +6.4 ps (TNS 0)
+worst setup slack, capture      +6.4 ps (TNS 0)
+worst setup slack, shift        +338.2 ps (TNS 0)
+==============================  ============================
+
+``make gate`` and ``make rules-report STAGE=place`` pass on this database, and the
+early sign-off run passes lock, sdc, constrained, exceptions and taps in all three
+modes.
