@@ -303,10 +303,10 @@ Latency
 
 Every output beat leaves exactly L cycles after the input beat that caused it, where
 
-``L = 4*P + D``, ``D = 143`` cycles
+``L = 4*P + D``, ``D = 112`` cycles
 
 with P the line period in force when the input beat arrived. Output pixel (r, c) leaves at
-``t0 + r*P + c + L``. For P = 4000, L = 16,143 cycles, within the specification's bound of
+``t0 + r*P + c + L``. For P = 4000, L = 16,112 cycles, within the specification's bound of
 16,160. "Leaves at cycle t" means that the bench samples the output beat at the rising edge
 ``t``, counting edges as for the inputs. L is identical in every frame of a format.
 

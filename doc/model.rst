@@ -41,7 +41,7 @@ frame and returns a dictionary of every intermediate array under the plan's name
 ``base``, ``detail``, ``v_c``, ``gain``, ``Y``, ``Yh``, ``R``, ``C_out``, ``tdata``), the
 region statistics and the tables that they give to the next frame.
 
-``stream.run(rst_n, valid, user, last, data, region_cols=16, depth=143)`` takes equal-length
+``stream.run(rst_n, valid, user, last, data, region_cols=16, depth=112)`` takes equal-length
 integer arrays indexed by cycle, where cycle t holds the values sampled at rising edge t of
 ``vclk``, and returns the output beats as a list of ``(cycle, tuser, tlast, tdata)``, each
 with the edge at which the output is sampled. Only beats due before the end of the arrays

@@ -229,7 +229,7 @@ Timing and pipeline
 -------------------
 
 Output pixel (r, c) needs input rows up to r+4 (two 5x5 boxes in cascade), so the
-latency is ``L = 4P + D`` with ``D = 143`` cycles, within the specification's 160. The
+latency is ``L = 4P + D`` with ``D = 112`` cycles, within the specification's 160. The
 depths of the units add up to D; the expander's output formatter holds the balance.
 
 Unit interfaces

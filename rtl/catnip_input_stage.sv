@@ -1,5 +1,6 @@
 module catnip_input_stage #(
   parameter int REGION_COLS = 16,
+  parameter int DEPTH = 112,
   parameter int ACK_LEAD = 3
 ) (
   input  logic        clk,
@@ -141,7 +142,8 @@ module catnip_input_stage #(
   );
 
   catnip_packet_parser #(
-    .REGION_COLS(REGION_COLS)
+    .REGION_COLS(REGION_COLS),
+    .DEPTH(DEPTH)
   ) u_packet_parser (
     .clk(clk),
     .rst(rst),
@@ -195,7 +197,9 @@ module catnip_input_stage #(
     .ack_last(ack_last)
   );
 
-  catnip_parameters u_parameters (
+  catnip_parameters #(
+    .DEPTH(DEPTH)
+  ) u_parameters (
     .clk(clk),
     .rst(rst),
     .test_enable(test_enable),

@@ -20,9 +20,9 @@ module catnip_itm #(
   output logic        m_axis_tlast
 );
 
-  // depth D = 143 from the input port to the output port, less the four line
+  // depth D = 112 from the input port to the output port, less the four line
   // periods that the line buffers add; each figure is the LATENCY of the unit
-  localparam int DEPTH = 143;
+  localparam int DEPTH = 112;
   localparam int INPUT_LATENCY = 5;
   localparam int LINE_BUFFER_LATENCY = 6;
   localparam int FILTER_LATENCY = 53;
@@ -114,6 +114,7 @@ module catnip_itm #(
 
   catnip_input_stage #(
     .REGION_COLS(REGION_COLS),
+    .DEPTH(DEPTH),
     .ACK_LEAD(ACK_LEAD)
   ) u_input_stage (
     .clk(clk),

@@ -1,5 +1,6 @@
 module catnip_packet_parser #(
-  parameter int REGION_COLS = 16
+  parameter int REGION_COLS = 16,
+  parameter int DEPTH = 112
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -39,7 +40,6 @@ module catnip_packet_parser #(
 );
 
   localparam int MIN_WIDTH = 8 * REGION_COLS;
-  localparam int DEPTH = 143;
 
   logic        header_code;
   logic        header_start;

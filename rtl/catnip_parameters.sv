@@ -1,4 +1,6 @@
-module catnip_parameters (
+module catnip_parameters #(
+  parameter int DEPTH = 112
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_enable,
@@ -63,7 +65,7 @@ module catnip_parameters (
       pending_period <= 12'd4000;
       pending_width <= 12'd3840;
       pending_height <= 12'd2160;
-      pending_latency <= 15'd16143;
+      pending_latency <= 15'(4 * 4000 + DEPTH);
       pending_epsilon <= 16'd64;
       pending_detail_gain <= 8'd24;
       pending_threshold <= 14'd12288;
@@ -96,7 +98,7 @@ module catnip_parameters (
       active_period <= 12'd4000;
       active_width <= 12'd3840;
       active_height <= 12'd2160;
-      active_latency <= 15'd16143;
+      active_latency <= 15'(4 * 4000 + DEPTH);
       active_epsilon <= 16'd64;
       active_detail_gain <= 8'd24;
       active_threshold <= 14'd12288;

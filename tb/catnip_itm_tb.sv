@@ -2,7 +2,7 @@
 
 module catnip_itm_tb;
 
-  localparam int DEPTH = 143;
+  localparam int DEPTH = 112;
   localparam int MAX_CYCLES = 262144;
   localparam int MAX_BEATS = 131072;
   localparam int MAX_FRAMES = 16;

@@ -11,7 +11,7 @@ import numpy as np
 
 from . import pixel
 
-DEPTH = 143
+DEPTH = 112
 QUEUE_ENTRIES = 16
 HEADER_CODE = 0xA
 PACKET_BEATS = {1: 3, 2: 2, 3: 2, 4: 2, 5: 2}

@@ -5,7 +5,7 @@ import pytest
 
 from catnip import pixel, stimulus, stream
 
-DEPTH = 143
+DEPTH = 112
 DEFAULT_LATENCY = 4 * 4000 + DEPTH
 PERIOD, WIDTH, HEIGHT = 160, 128, 8
 LATENCY = 4 * PERIOD + DEPTH

@@ -54,7 +54,7 @@ def build_stimulus(region_cols):
     stim.parameter(30, 3, 32)
     stim.parameter(40, 4, 8000)
     stim.parameter(50, 5, 6000)
-    start = 51 + 16143 - (4 * period + 143) + 2
+    start = 51 + 16112 - (4 * period + 112) + 2
     kinds = ["random", "gradient", "blocks", "random"]
     for index, kind in enumerate(kinds):
         stim.frame(start, frame_content(rng, kind, height, width), period)
