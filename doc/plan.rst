@@ -230,7 +230,37 @@ Timing and pipeline
 
 Output pixel (r, c) needs input rows up to r+4 (two 5x5 boxes in cascade), so the
 latency is ``L = 4P + D`` with ``D = 112`` cycles, within the specification's 160. The
-depths of the units add up to D; the expander's output formatter holds the balance.
+depths of the units add up to D; the expander's output formatter holds the balance, 12
+stages, which leaves room for pipeline stages that timing closure may still add.
+
+.. list-table:: Depth from an input beat at the port to its output beat, same column
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input stage: port registers, frame timing, linearization
+     - 5
+   * - line buffer 1 (SRAM wrapper read latency 3)
+     - 6
+   * - guided filter: clamp and guide 4, first box 7, moments 4, divider 9, coefficient
+       code 6, line buffer 2 6, clamp and decode 3, second box 7, base 7
+     - 53
+   * - expander: curve, gain, detail, peak scaling, HLG, ratio divider, chroma
+     - 35
+   * - output formatter delay
+     - 12
+   * - output register
+     - 1
+   * - D
+     - 112
+
+The four line periods come from the line buffers: the output of row r is formed while
+input row r+4 arrives. Each box adds two columns of look-ahead, which the same-column
+count above already includes.
+
+The calculator has the window of ``C_calc = 48 N + 64`` cycles after the drain row. Its
+pass takes 44 cycles a region plus the histogram, projection and knots: 5,911 cycles of
+the 6,208 at 128 regions (statistics unit test).
 
 Unit interfaces
 ---------------
@@ -344,7 +374,8 @@ Clocks, reset and test
 ``test_mode & scan_en``. ``rst_n`` passes ``catnip_reset_sync`` (two flip-flops); every
 control register uses the synchronous internal reset. In test mode (``test_mode`` = 1)
 the pin drives the internal reset directly. Clock gates (``catnip_clock_gate``, the kit's
-ICG with test enable ``scan_en``) serve the parameter registers, the calculator, the
-shadow and active tables and the statistics accumulators. The internal reset opens every
+ICG with test enable ``scan_en``) serve the pending and active parameter registers, the
+calculator's pass registers, histogram and knots, the statistics accumulators and flush
+buffer, and the expander's row of interpolated gains. The internal reset opens every
 gate, so a synchronous reset always reaches the registers behind it (DR-3). Every flip-flop
 is a scan flip-flop, in 8 chains balanced by length, stitched by location after placement.
