@@ -176,3 +176,9 @@ STAGE ?= final
 rules-report: $(BUILD)/rules.json
 	STAGE=$(STAGE) CLOCK_PORTS="vclk scan_clk" FACTS=$(BUILD)/rules_facts_$(STAGE).json $(OPENROAD) -no_init -exit $(FLOW_DIR)/rules_export.tcl > $(LOGS)/rules_export_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/rules_export_$(STAGE).log; exit 1)
 	$(PYTHON) $(FLOW_DIR)/rules.py check --rules $(BUILD)/rules.json --facts $(BUILD)/rules_facts_$(STAGE).json | tee $(REPORTS)/rules_$(STAGE).txt
+
+# scan flush: patterns shifted through every chain of the placed netlist; reads the database, never rebuilds it
+.PHONY: scan-flush
+SCAN_FLUSH_FLAGS ?=
+scan-flush:
+	$(PYTHON) tests/scan/scan_flush.py --odb $(BUILD)/place.odb --build build/scan --threads $(THREADS) $(SCAN_FLUSH_FLAGS)
