@@ -42,6 +42,14 @@ module catnip_ack_queue #(
   logic                   push;
   logic [14:0]            push_departure;
 
+  logic                   store;
+  logic [14:0]            store_departure;
+  logic                   store_two_beats;
+  logic [3:0]             store_type;
+  logic [3:0]             store_flags;
+  logic [1:0]             store_outcome;
+  logic                   store_frame_parity;
+
   logic [14:0]            entry_departure [ENTRIES];
   logic                   entry_two_beats [ENTRIES];
   logic [3:0]             entry_type [ENTRIES];
@@ -130,14 +138,33 @@ module catnip_ack_queue #(
 
   assert property (@(posedge clk) disable iff (rst) !push || ack_status[3:0] == 4'b0001 << push_outcome);
 
+  // entries are written one cycle after the packet's last beat, to keep the packet
+  // decode off the entry write enables; the count of waiting entries still uses push
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_departure[write_pointer[3:0]] <= push_departure;
-      entry_two_beats[write_pointer[3:0]] <= ack_two_beats;
-      entry_type[write_pointer[3:0]] <= ack_type;
-      entry_flags[write_pointer[3:0]] <= ack_status[7:4];
-      entry_outcome[write_pointer[3:0]] <= push_outcome;
-      entry_frame_parity[write_pointer[3:0]] <= frame_count[0];
+    if (rst) begin
+      store <= 1'b0;
+    end else begin
+      store <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_departure <= push_departure;
+    store_two_beats <= ack_two_beats;
+    store_type <= ack_type;
+    store_flags <= ack_status[7:4];
+    store_outcome <= push_outcome;
+    store_frame_parity <= frame_count[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      entry_departure[write_pointer[3:0]] <= store_departure;
+      entry_two_beats[write_pointer[3:0]] <= store_two_beats;
+      entry_type[write_pointer[3:0]] <= store_type;
+      entry_flags[write_pointer[3:0]] <= store_flags;
+      entry_outcome[write_pointer[3:0]] <= store_outcome;
+      entry_frame_parity[write_pointer[3:0]] <= store_frame_parity;
     end
   end
 
@@ -147,7 +174,7 @@ module catnip_ack_queue #(
       write_pointer <= '0;
       occupancy <= '0;
     end else begin
-      if (push) begin
+      if (store) begin
         write_pointer <= write_pointer + 5'd1;
       end
       occupancy <= occupancy + {4'd0, push} - {4'd0, departed[ACK_LEAD-1]};
