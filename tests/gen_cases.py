@@ -30,7 +30,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 CASES = os.path.join(ROOT, "tests", "cases")
-DEPTH = 143
+DEPTH = 112
 REGION_ROWS = 8
 HEADER = 0xA
 DEFAULTS = {"W": 3840, "H": 2160, "P": 4000, "epsilon": 64, "detail_gain": 24,
@@ -542,6 +542,26 @@ def run_reset_frame():
     stream.reset(3)
     junk_beats(stream, 2)
     t0 = stream.frame(textured(3840, 6, 34), 4000)
+
+    # reset at row 2, column 3000; the rest of the old frame keeps arriving, and its line
+    # ends and first pixels read as packets (regularization 1, detail gain 255) if the
+    # header code were not checked: no acknowledge, and the next frame keeps the defaults
+    stream.truncate(t0 + 2 * 4000 + 3000)
+    release = stream.reset(3)
+    stream.until(release + 2)
+    stream.beat(2 << 16)
+    stream.beat(1, last=1)
+    stream.until(t0 + 3 * 4000)
+    line = textured(3840, 1, 35)[0]
+    for column in range(3840):
+        word = int(line[column])
+        if column == 0:
+            word = 3 << 16
+        if column == 1:
+            word = 255
+        stream.beat(word, last=int(column == 3839))
+    stream.idle(160)
+    t0 = stream.frame(textured(3840, 6, 36), 4000)
     stream.until(t0 + latency(4000) + 4000 + 3840 + 8)
     return stream
 
