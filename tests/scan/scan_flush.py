@@ -24,12 +24,13 @@ initial states, so a bit that the shift does not set fails one of them. Icarus
 With --swap-chains, the scan inputs of flop 400 of chain 2 and flop 1200 of chain 5 trade
 their nets in a copy of the netlist (build/scan/place_swapped.v). The bench keeps the
 chains of the unchanged netlist as its expectation, so both the trace and the simulation
-must fail. The summary goes to build/scan/result.txt. The script exits with 1 when the
-check fails or cannot run.
+must fail. The summary goes to build/scan/result.txt (result_swapped.txt for the bad
+input). The script exits with 1 when the check fails or cannot run.
 """
 
 import argparse
 import glob
+import gzip
 import os
 import re
 import shutil
@@ -72,11 +73,12 @@ class CheckError(Exception):
     pass
 
 
-def run(command, log, timeout=600):
+def run(command, log, timeout=600, environment=None):
     started = time.time()
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+            result = subprocess.run(command, cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
     except subprocess.TimeoutExpired:
         raise CheckError(f"{command[0]} timed out after {timeout} s (log {log})")
     except OSError as error:
@@ -105,12 +107,10 @@ def write_netlist(odb, build):
     netlist = os.path.join(build, "place.v")
     environment = dict(os.environ, NETLIST_ODB=copy, NETLIST_VERILOG=netlist)
     command = ["openroad", "-no_init", "-exit", os.path.join(os.environ.get("FLOW_DIR", "flow"), "write_netlist.tcl")]
-    started = time.time()
-    with open(os.path.join(build, "write_netlist.log"), "w") as handle:
-        result = subprocess.run(command, cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
-    if result.returncode != 0 or not os.path.exists(netlist):
-        raise CheckError("openroad cannot write the netlist (log build/scan/write_netlist.log)")
-    return netlist, time.time() - started
+    seconds = run(command, os.path.join(build, "write_netlist.log"), environment=environment)
+    if not os.path.exists(netlist):
+        raise CheckError("openroad wrote no netlist")
+    return netlist, seconds
 
 
 def write_cell_models(build, libraries):
@@ -123,7 +123,7 @@ def write_cell_models(build, libraries):
         modelled = set(re.findall(r"^module (\S+)\(", handle.read(), re.M))
     clock_gates = set()
     for name in libraries:
-        opener = __import__("gzip").open if name.endswith(".gz") else open
+        opener = gzip.open if name.endswith(".gz") else open
         with opener(name, "rt") as handle:
             clock_gates.update(re.findall(r"cell \((ICG\w+)\)", handle.read()))
     models = os.path.join(build, "clock_gates.sv")
@@ -280,7 +280,7 @@ def main():
     arguments = parser.parse_args()
     build = os.path.join(ROOT, arguments.build)
     os.makedirs(build, exist_ok=True)
-    result_file = os.path.join(build, "result.txt")
+    result_file = os.path.join(build, "result_swapped.txt" if arguments.swap_chains else "result.txt")
     started = time.time()
     report = []
     try:
@@ -309,6 +309,9 @@ def main():
         if lengths != expected:
             trace_fails.append(f"chain lengths {lengths} differ from the split {expected} of {len(flops)} flops")
         report.append(f"netlist: {len(instances)} cells, {len(flops)} scan flops, {len(lengths)} chains")
+        for chain, (order, inversions) in enumerate(chains):
+            report.append(f"trace: chain {chain}, {len(order)} flops, {inversions} inversions "
+                          f"({len(order)} QN stages, {inversions - len(order)} inverters)")
         report.extend(f"trace: {fault}" for fault in trace_fails)
 
         write_header(build, chains)
