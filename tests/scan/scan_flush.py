@@ -209,6 +209,9 @@ def swap_chain_connections(text, instances, chains, build):
     second = chains[5][0][1200]
     nets = {first: instances[second][1]["SI"], second: instances[first][1]["SI"]}
     for name, net in nets.items():
+        # an escaped identifier ends at a space
+        if net.startswith("\\"):
+            net += " "
         escaped = re.escape(name if name.startswith("\\") else " " + name)
         pattern = re.compile(r"(" + escaped + r"\s*\((?:[^;]*?))\.SI\([^)]*\)", re.S)
         text, count = pattern.subn(lambda match: match.group(1) + f".SI({net})", text, count=1)
