@@ -1,0 +1,90 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Timing is at SS (0.63 V,
+100 C) with 5% derates and 30 ps setup uncertainty, ideal clocks until a clock tree
+exists. WNS and TNS are for mode func; shift has over 160 ps of slack in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - placed cells
+     - cell area (um2)
+     - die (um)
+   * - place-0
+     - before 024e183
+     - placement
+     - -51.8
+     - -410.5
+     - not run
+     - not run
+     - not run
+     - 68,314
+     - 11,588
+     - 361.6 x 242.5
+   * - synth-trials
+     - between 09ec71b and 116fdfd
+     - placement
+     - +45.6 (adopted setting)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+   * - place-1
+     - 116fdfd
+     - placement
+     - +6.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 51,063
+     - 8,909
+     - 349.9 x 235.4
+   * - place-2
+     - 4f8d843
+     - placement
+     - -44.3
+     - -1,754.9
+     - not run
+     - not run
+     - not run
+     - 50,111
+     - 8,578
+     - 347.1 x 235.4
+   * - place-3
+     - 711ace6
+     - placement
+     - -15.6
+     - -123.8
+     - not run
+     - not run
+     - not run
+     - 49,858
+     - 8,556
+     - 346.9 x 235.4
+
+Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.rst,
+place-1.rst, place-2.rst, place-3.rst. The layout picture place.png is from place-3.
+
+Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
+lock,design,bench,coverage,mutants,goals``), last on commit 4f8d843 and later:
+
+=========  =====================================================================
+check      result
+=========  =====================================================================
+bench      10 runs pass; latency 16,112 cycles at P = 4000; throughput 100%
+coverage   passes (90% of lines and branches)
+mutants    passes: 27 of 30 and 16 of 20 in control logic caught
+=========  =====================================================================
