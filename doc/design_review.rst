@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any RTL by reading the requirements and the plan side by side
 and working concrete cases through them. Each row below is a case that failed on the plan,
 its severity, the fix that the specification now carries, and the test or run that covers
-it. The result column says what that test or run has shown so far. "Open" means that the
-covering test or run has not been run on the design yet.
+it. The result column says what that test or run has shown so far, with the commit or run
+that showed it. "Open" means that the covering test or run has not been run yet.
 
 Findings on the first plan
 --------------------------
@@ -29,7 +29,7 @@ Findings on the first plan
        padded with its last pixel, so every line is W pixels long.
      - bench runs ``reset_frame`` and ``cadence`` (short line, reset mid-line); gate
        simulation from random and all-ones starts
-     - open
+     - bench part passes (711ace6); gate simulation open
    * - DR-2
      - Acknowledges collide with pixels when P changes between frames.
      - high
@@ -38,14 +38,14 @@ Findings on the first plan
        the last header, else it is ignored and flagged.
      - bench runs ``formats`` (P up and down, several packets in one blanking) and
        ``packets`` (format change too soon)
-     - open
+     - passes (711ace6)
    * - DR-3
      - Clock-gated registers miss the synchronous reset, so frame 1 uses power-up values.
      - high
      - The internal reset opens every clock gate.
      - bench run ``reset_frame`` (reset defaults on the first frame); gate simulation from
        all-ones and random starts
-     - open
+     - bench part passes (711ace6); gate simulation open
    * - DR-4
      - (a, b) does not fit 8 + 11 plain bits: b spans 14 bits and a = 1.0 wraps.
      - high
@@ -53,42 +53,42 @@ Findings on the first plan
        from the coded a and stored as an 11-bit float, exact below 256, relative error at
        most 1/512.
      - model error study (doc/model.rst); bench run ``dr4``
-     - open
+     - passes: worst 65.2 codes against a bound of 72; dr4 run passes
    * - DR-5
      - Three 64-bit words do not hold a region record below 128 regions.
      - high
      - Bin 7 is derived from the region's pixel count; fields are 18 bit and none
        saturates for any accepted frame size.
      - bench run ``uniform``; project test tests/region_cols at 12 and 20 region columns
-     - open
+     - passes at 12, 16 and 20 region columns
    * - DR-6
      - Narrow regions need more SRAM port cycles than two single-port macros give.
      - high
      - Minimum region width of 8 pixels; a frame-size packet below it is rejected and
        flagged, and the old size stays.
      - bench run ``region_min``
-     - open
+     - passes (711ace6)
    * - DR-7
      - Hold repair and the clock tree do not fit in 3k cells.
      - medium
      - About 7k cells of tree and hold buffers are planned; the kit's hold buffers are
        freed for hold repair; SRAM clock pins hang on the register tree.
      - cell counts at synthesis and placement (runs/)
-     - open
+     - 49,858 placed and 9,183 taps at placement (place-3); tree and hold cells open
    * - DR-8
      - The IR plan left no margin and fed each bump at one point.
      - medium
      - Bumps 50 um apart per rail, arrays offset by 25 um, 16 um pads, source points along
        the M9 straps under each pad; the block aims at 2% of the 3% limit.
      - signoff ir check with those sources
-     - open
+     - open: no routed block
    * - DR-9
      - The outline arithmetic did not give 53%.
      - low
      - The outline is derived at RTL freeze from the area after scan insertion, padding
        included, with a south band of at least 60 um.
      - outline calculation in doc/plan.rst from the run that measured the area
-     - open
+     - 52.9% at placement, 346.9 x 235.4 um (place-3); outline not yet frozen
 
 Cases from the second review
 ----------------------------
@@ -112,32 +112,34 @@ Cases from the second review
        a packet.
      - bench run ``reset_frame`` (lines whose first pixel equals a packet type follow the
        reset)
-     - open
+     - passes; fails on a parser that also takes code 0 as a header
    * - SR-2
      - Chroma scaled by a ratio of linear luma is too saturated in the square-root part of
        HLG (41% at twice the light).
      - high
      - The ratio is that of the HLG luma code to the BT.709 luma code recovered from the
        linear luma (both gamma coded), so chroma grows as luma does in the coded domain.
-     - model tests of the ratio; bench run ``random``
-     - open
+     - model test test_review_cases (chroma follows the coded luma ratio, not the linear
+       one); bench run ``random``
+     - model tests and random run pass
    * - SR-3
      - Cb and Cr of one 4:2:2 sample can be scaled by different ratios.
      - medium
      - The ratio of the even column scales both Cb and Cr of the pair.
-     - model test with neighbouring columns of different ratio; bench run ``random``
-     - open
+     - model test test_review_cases (a pair with different ratios takes the even one);
+       expander unit test; bench run ``random``
+     - model tests and random run pass
    * - SR-4
      - Region boundaries are undefined when W does not divide, and bin 7 can underflow.
      - high
      - One definition for all units: the last region column and row take the remainder,
        and bin 7 uses the region's actual pixel count.
      - model tests at 12, 14, 16 and 20 region columns; tests/region_cols
-     - open
+     - passes
    * - SR-5
      - The acknowledge queue has no stated capacity, and packets cannot be stalled.
      - medium
      - The queue holds 16 acknowledges; a packet that finds it full is dropped and
        reported in the next acknowledge.
      - bench run ``packets`` (17 packets in flight)
-     - open
+     - passes (711ace6)
