@@ -79,12 +79,13 @@ Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.r
 place-1.rst, place-2.rst, place-3.rst. The layout picture place.png is from place-3.
 
 Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
-lock,design,bench,coverage,mutants,goals``), last on commit 4f8d843 and later:
+coverage,mutants``) on commit 4f8d843 (out folder build/lead/cm3):
 
 =========  =====================================================================
 check      result
 =========  =====================================================================
-bench      10 runs pass; latency 16,112 cycles at P = 4000; throughput 100%
-coverage   passes (90% of lines and branches)
-mutants    passes: 27 of 30 and 16 of 20 in control logic caught
+bench      10 runs pass (commit 711ace6 and later); latency 16,112 cycles at P = 4000;
+           throughput 100%
+coverage   passes: 99.7% of lines, 99.5% of branches
+mutants    passes: 28 of 30 caught, 15 of 20 in control logic (bars 85% and 70%)
 =========  =====================================================================

@@ -39,6 +39,7 @@ step fourstate python3 tests/fourstate/run.py
 signoff_step function signoff/catnip_itm.toml --only lock,design,bench,coverage,mutants,goals --out build/check/signoff-function
 step place make place THREADS="$THREADS"
 signoff_step early signoff/catnip_itm.toml --early build/catnip_itm/place.odb --out build/check/signoff-early
+step scan_flush make scan-flush THREADS="$THREADS"
 step gate make gate
 
 echo
