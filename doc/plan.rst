@@ -374,9 +374,8 @@ The outline follows from the area after scan insertion at 53% starting utilizati
 counting standard cells, one site of padding each side of every padded cell, and the
 macros over the core, with the long side west to east at 1.5:1 (DR-9). In run place-3
 (commit 711ace6) the cells after the scan swap take 8,168 um2, their padding 403 um2 and
-the 13 macros 33,292 um2, so 41,863 um2 / 0.53 gives a core of 342.6 x 231.1 um. Snapped
-to the row and site grid and to the macros' height above the south band, the core is
-344.7 x 233.3 um and the die 346.9 x 235.4 um (81,670 um2), with a core margin of 2.16 um.
+the 13 macros 33,292 um2, so 41,863 um2 / 0.53 gives a core of 342.6 x 231.1 um (79,176 um2) and, with a core
+margin of 2.16 um, a die of 346.9 x 235.4 um (81,660 um2).
 The outline is fixed at RTL freeze; until then the flow derives it from each synthesis.
 
 The nine ``fakeram7_2048x39`` (20.3 x 166.6 um) stand upright, flush with the north core
@@ -384,7 +383,7 @@ edge: line buffer 1 from the west core edge, line buffer 2 ending one channel sh
 east edge, in data-flow order. Their pins lie on one long edge, so pairs stand back to back
 and every pin edge faces a channel of 22 um or the middle of the core, where the first box,
 moments and divider are placed (71.5 um between the banks). The south band below the
-macros, about 67 um tall, carries the west-to-east spine: input stage, carry registers,
+macros, 64.5 um tall (macros from y = 66.7 um), carries the west-to-east spine: input stage, carry registers,
 second box, base stage, segmentation and calculator beside the four ``fakeram_256x64``
 (flush with the south edge in the east half), and the expander and output registers at
 the east pins. The video inputs sit on the west edge and the outputs on the east edge at
