@@ -79,7 +79,7 @@ Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.r
 place-1.rst, place-2.rst, place-3.rst. The layout picture place.png is from place-3.
 
 Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
-coverage,mutants``) on commit 4f8d843 (out folder build/lead/cm3):
+coverage,mutants``) on commit 4f8d843 (out folder build/trial/cm3):
 
 =========  =====================================================================
 check      result

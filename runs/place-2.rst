@@ -1,7 +1,7 @@
 place-2: placement at D = 112
 =============================
 
-Run: ``make place BUILD=build/lead/pl`` (THREADS 4) on the RTL of commit 4f8d843, the
+Run: ``make place BUILD=build/trial/pl`` (THREADS 4) on the RTL of commit 4f8d843, the
 first with D = 112. Placement only, ideal clocks, SS corner, 5% derates, 30 ps setup
 uncertainty.
 

@@ -1,7 +1,7 @@
 place-3: placement of the trial netlist
 =======================================
 
-Run: ``make place BUILD=build/lead/pl`` (THREADS 4) on the RTL of commit 711ace6 (D = 112,
+Run: ``make place BUILD=build/trial/pl`` (THREADS 4) on the RTL of commit 711ace6 (D = 112,
 acknowledge entries written from registers). Placement only, ideal clocks, SS corner
 (0.63 V, 100 C), 5% derates, 30 ps setup uncertainty. This is the trial netlist's result
 and the source of the README's placement figures.
@@ -40,7 +40,7 @@ registered load needs a bypass at a start of frame that follows the packet's las
 directly, and the format-change guard of the acknowledge queue relies on the pending
 latency's timing, so the change was left for the next round rather than made blind.
 
-``make gate BUILD=build/lead/pl`` passes (utilization, outline, keep-outs, macros, pins,
+``make gate BUILD=build/trial/pl`` passes (utilization, outline, keep-outs, macros, pins,
 scan, layers). ``make scan-flush`` shifted a walking one and an alternating pattern
 through all eight chains of the same netlist without a mismatch (Verilator from two
 random starts, and Icarus with no unknown).
