@@ -217,6 +217,8 @@ Pixels and payload beats carry 0 in [23:20], so only a header beat has the heade
      - 0 to 65535
      - 4096
 
+Since P is at most 4095 and at least W + 32, an accepted W is at most 4062.
+
 Header field F0 is ignored for types 2 to 5. Payload bits not named above are ignored. A
 packet of an accepted type whose fields are in range is *accepted*: its value is stored as
 pending and becomes active at the next accepted start of frame. When two packets of one
