@@ -75,7 +75,7 @@ exists. WNS and TNS are for mode func; shift has over 160 ps of slack in every r
      - 8,556
      - 346.9 x 235.4
 
-Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.rst,
+Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.rst, synth-size.rst,
 place-1.rst, place-2.rst, place-3.rst. The layout picture place.png is from place-3.
 
 Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
