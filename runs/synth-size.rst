@@ -5,8 +5,10 @@ Counts from the project's synthesis (``flow/synth.tcl``, flat) and from
 ``flow/synth_units.tcl``, which keeps the units apart, so its total is higher than the
 flat one. The plan counts about 43k logic cells at synthesis and about 50k placed.
 
-First synthesis of the whole block (RTL of commit c5de369, D = 143)
---------------------------------------------------------------------
+First synthesis of the whole block (D = 143)
+--------------------------------------------
+
+The run's RTL was the working tree near commit c5de369; its exact commit was not recorded.
 
 Flat: 69,671 cells, of which 17,780 flip-flops, 13,949 ``INVx1`` and 3,234 ``BUFx2``.
 By unit, kept apart: guided filter 24.3k (its coefficient buffer 2.1k included),
