@@ -177,6 +177,52 @@ rules-report: $(BUILD)/rules.json
 	STAGE=$(STAGE) CLOCK_PORTS="vclk scan_clk" FACTS=$(BUILD)/rules_facts_$(STAGE).json $(OPENROAD) -no_init -exit $(FLOW_DIR)/rules_export.tcl > $(LOGS)/rules_export_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/rules_export_$(STAGE).log; exit 1)
 	$(PYTHON) $(FLOW_DIR)/rules.py check --rules $(BUILD)/rules.json --facts $(BUILD)/rules_facts_$(STAGE).json | tee $(REPORTS)/rules_$(STAGE).txt
 
+# clock tree, repair and routing: each stage reads the previous database, at both corners
+# (slow for setup and hold, fast for hold), with their own thread count so that the stages
+# before them keep their settings
+POST_PLACE_THREADS ?= 8
+CORNER_VIEWS := $(LIBS_FF) $(FLOW_DIR)/corners.tcl
+
+# clock tree settings: lvt buffers, the largest at the root
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# each memory clock pin gets a buffer of its own, fed from this many levels above the leaves
+export CTS_MEMORY_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_MEMORY_TAP_LEVELS := 2
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER_UM := 40
+export SETUP_MARGIN_PS := 5
+export HOLD_MARGIN_PS := 5
+CTS_SETTINGS := $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MEMORY_BUFFER) $(CTS_MEMORY_TAP_LEVELS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
+
+define late_stage
+$(BUILD)/$(1).hash: FORCE $(2)
+	@$$(STAMP) $$@ --files $(2) $(FLOW_DIR)/$(1).tcl $(LIBRARY) $(CORNER_VIEWS) $(SDC_FILES) $(KIT_VIEWS) --settings $(3)
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+endef
+
+$(eval $(call late_stage,cts,$(BUILD)/place.odb $(BUILD)/rules.json,$(CTS_SETTINGS)))
+
+.PHONY: cts
+cts: $(BUILD)/cts.odb
+
+# timing, clock skew and insertion delay of a stage in every mode at both corners, one
+# session each, and the stage's summary against the skew and slvt targets
+define stage_timing
+$(REPORTS)/$(1)_summary.txt: $(BUILD)/$(1).odb $(FLOW_DIR)/stage_timing.tcl $(FLOW_DIR)/stage_summary.py $(foreach mode,$(MODES),constraints/$(TOP).$(mode).sdc)
+	for mode in $(MODES); do for corner in ss ff; do \
+	  MODE=$$$$mode CORNER=$$$$corner STAGE=$(1) THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/stage_timing.tcl > $(LOGS)/$(1)_timing_$$$${mode}_$$$$corner.log 2>&1 || (tail -20 $(LOGS)/$(1)_timing_$$$${mode}_$$$$corner.log; exit 1) || exit 1; \
+	  if grep -E "STA-[0-9]+.* not found" $(LOGS)/$(1)_timing_$$$${mode}_$$$$corner.log; then echo "constraints of mode $$$$mode name objects that do not exist"; exit 1; fi; \
+	done; done
+	$(PYTHON) $(FLOW_DIR)/stage_summary.py --stage $(1) --reports $(REPORTS) > $$@.tmp; status=$$$$?; cat $$@.tmp; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.tmp $$@; else mv $$@.tmp $$@.failed; exit 1; fi
+endef
+
+$(eval $(call stage_timing,cts))
+cts: $(REPORTS)/cts_summary.txt
+
 # scan flush: patterns shifted through every chain of the placed netlist; reads the database, never rebuilds it
 .PHONY: scan-flush
 SCAN_FLUSH_FLAGS ?=
