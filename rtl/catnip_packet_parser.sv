@@ -68,6 +68,9 @@ module catnip_packet_parser #(
   logic        fields_in_range;
   logic [3:0]  outcome;
   logic        accepted;
+  logic        accept_known;
+  logic        accept_length;
+  logic        accept_fields;
 
   assign header_code = beat_data[23:20] == 4'hA;
 
@@ -149,7 +152,22 @@ module catnip_packet_parser #(
     end
   end
 
-  assign accepted = packet_end & outcome[0];
+  // acceptance needs a payload beat, so the type is the registered one; this keeps the
+  // header decode of the current beat off the load enables of the pending registers
+  assign accept_known = packet_type >= 4'd1 && packet_type <= 4'd5;
+  assign accept_length = (packet_type == 4'd1) ? (beat_count == 3'd2) : (beat_count == 3'd1);
+
+  always_comb begin
+    case (packet_type)
+      4'd1: accept_fields = width_in_range & period_in_range & (beat_data[11:3] != 9'd0);
+      4'd2: accept_fields = beat_data[15:0] != 16'd0;
+      default: accept_fields = 1'b1;
+    endcase
+  end
+
+  assign accepted = payload_beat & beat_last & !end_by_cut & accept_known & accept_length & accept_fields;
+
+  assert property (@(posedge clk) disable iff (rst) accepted == (packet_end & outcome[0]));
 
   // acknowledge, with the sticky flags copied and cleared at its creation
   assign ack_create = packet_end;
@@ -167,11 +185,11 @@ module catnip_packet_parser #(
   end
 
   // pending values
-  assign load_size = accepted & (end_type == 4'd1);
-  assign load_epsilon = accepted & (end_type == 4'd2);
-  assign load_detail_gain = accepted & (end_type == 4'd3);
-  assign load_threshold = accepted & (end_type == 4'd4);
-  assign load_peak_level = accepted & (end_type == 4'd5);
+  assign load_size = accepted & (packet_type == 4'd1);
+  assign load_epsilon = accepted & (packet_type == 4'd2);
+  assign load_detail_gain = accepted & (packet_type == 4'd3);
+  assign load_threshold = accepted & (packet_type == 4'd4);
+  assign load_peak_level = accepted & (packet_type == 4'd5);
   assign new_period = period_field;
   assign new_width = width_field;
   assign new_height = beat_data[11:0];
