@@ -74,7 +74,7 @@ Findings on the first plan
      - About 7k cells of tree and hold buffers are planned; the kit's hold buffers are
        freed for hold repair; SRAM clock pins hang on the register tree.
      - cell counts at synthesis and placement (runs/)
-     - 49,858 placed and 9,183 taps at placement (place-3); tree and hold cells open
+     - 49,958 placed and 9,183 taps at placement (place-4); tree and hold cells open
    * - DR-8
      - The IR plan left no margin and fed each bump at one point.
      - medium
@@ -88,7 +88,7 @@ Findings on the first plan
      - The outline is derived at RTL freeze from the area after scan insertion, padding
        included, with a south band of at least 60 um.
      - outline calculation in doc/plan.rst from the run that measured the area
-     - 52.9% at placement, 346.9 x 235.4 um (place-3); outline not yet frozen
+     - 52.9% at placement, 347.0 x 235.4 um (place-4); outline not yet frozen
 
 Cases from the second review
 ----------------------------

@@ -372,17 +372,17 @@ Floorplan
 
 The outline follows from the area after scan insertion at 53% starting utilization,
 counting standard cells, one site of padding each side of every padded cell, and the
-macros over the core, with the long side west to east at 1.5:1 (DR-9). In run place-3
-(commit 711ace6) the cells after the scan swap take 8,168 um2, their padding 403 um2 and
-the 13 macros 33,292 um2, so 41,863 um2 / 0.53 gives a core of 342.6 x 231.1 um (79,176 um2) and, with a core
-margin of 2.16 um, a die of 346.9 x 235.4 um (81,660 um2).
+macros over the core, with the long side west to east at 1.5:1 (DR-9). In run place-4
+(commit a2048e6) the cells after the scan swap take 8,184 um2, their padding 406 um2 and
+the 13 macros 33,292 um2, so 41,881 um2 / 0.53 gives a core of 342.7 x 231.1 um
+(79,201 um2) and, with a core margin of 2.16 um, a die of 347.0 x 235.4 um (81,687 um2).
 The outline is fixed at RTL freeze; until then the flow derives it from each synthesis.
 
 The nine ``fakeram7_2048x39`` (20.3 x 166.6 um) stand upright, flush with the north core
 edge: line buffer 1 from the west core edge, line buffer 2 ending one channel short of the
 east edge, in data-flow order. Their pins lie on one long edge, so pairs stand back to back
 and every pin edge faces a channel of 22 um or the middle of the core, where the first box,
-moments and divider are placed (71.5 um between the banks). The south band below the
+moments and divider are placed (71.7 um between the banks). The south band below the
 macros, 64.5 um tall (macros from y = 66.7 um), carries the west-to-east spine: input stage, carry registers,
 second box, base stage, segmentation and calculator beside the four ``fakeram_256x64``
 (flush with the south edge in the east half), and the expander and output registers at

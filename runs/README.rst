@@ -74,9 +74,21 @@ exists. WNS and TNS are for mode func; shift has over 160 ps of slack in every r
      - 49,858
      - 8,556
      - 346.9 x 235.4
+   * - place-4
+     - a2048e6
+     - placement
+     - +71.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 49,958
+     - 8,574
+     - 347.0 x 235.4
 
 Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.rst, synth-size.rst,
-place-1.rst, place-2.rst, place-3.rst. The layout picture place.png is from place-3.
+place-1.rst, place-2.rst, place-3.rst, place-4.rst. The layout picture place.png is from
+place-4.
 
 Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
 coverage,mutants``) on commit 4f8d843 (out folder build/trial/cm3):
