@@ -7,6 +7,7 @@ every bench reports PASS. --bad corrupts one expected gain to show that the chec
 """
 
 import argparse
+import os
 import pathlib
 import subprocess
 import sys
@@ -19,7 +20,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from catnip import pixel, tables  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "rtl-stat"
+BUILD = pathlib.Path(os.environ.get("UNIT_BUILD", ROOT / "build")) / "rtl-stat"
 RTL = ["catnip_tables_pkg.sv", "catnip_clock_gate.sv", "catnip_delay.sv", "catnip_sram_256x64.sv",
        "catnip_sequential_divider.sv", "catnip_sequential_multiplier.sv",
        "catnip_highlight_seg.sv", "catnip_calculator.sv"]
@@ -262,6 +263,7 @@ def run(region_cols, simulator, seed, bad):
 def run_small(name, sources):
     # self-checking benches of the divider and the SRAM wrapper
     build = BUILD / name
+    build.mkdir(parents=True, exist_ok=True)
     subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
                     "-Wno-style", "--top-module", f"{name}_tb", "-Mdir", str(build), "-o", name,
                     *[str(source) for source in sources], str(HERE / f"{name}_tb.sv")],
