@@ -61,8 +61,10 @@ help says how.
 Results and open items
 ----------------------
 
-On commit 4f8d843 the sign-off function checks give: bench 10 of 10 runs, coverage 99.7%
-of lines and 99.5% of branches, mutants 28 of 30 caught and 15 of 20 in control logic.
+On commit 8fcc7d4 (the test command in a fresh checkout) the sign-off function checks give:
+bench 10 of 10 runs, coverage 99.7% of lines and 99.5% of branches, mutants 28 of 30
+caught and 15 of 20 in control logic, and both locked goals (throughput 100%, latency
+16,112 cycles).
 These mutants survived, and no run yet catches them:
 
 .. list-table::
@@ -84,7 +86,7 @@ These mutants survived, and no run yet catches them:
    * - catnip_frame_timing.sv:154
      - calculator window counter bit 5 inverted
      - simulating the counter gives the same count; not proved
-   * - catnip_ack_queue.sv:281 and 284
+   * - catnip_ack_queue.sv:308 and 311
      - format-change guard floor and sign
      - reached only after more than 70,000 cycles without a packet header, or at the
        guard's exact boundary

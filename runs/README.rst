@@ -91,13 +91,12 @@ place-1.rst, place-2.rst, place-3.rst, place-4.rst. The layout picture place.png
 place-4.
 
 Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
-coverage,mutants``) on commit 4f8d843 (out folder build/trial/cm3):
+coverage,mutants,goals``) on commit 8fcc7d4, in the test command's run in a fresh checkout:
 
 =========  =====================================================================
 check      result
 =========  =====================================================================
-bench      10 runs pass (commit 711ace6 and later); latency 16,112 cycles at P = 4000;
-           throughput 100%
+bench      10 runs pass; latency 16,112 cycles at P = 4000; throughput 100%
 coverage   passes: 99.7% of lines, 99.5% of branches
 mutants    passes: 28 of 30 caught, 15 of 20 in control logic (bars 85% and 70%)
 =========  =====================================================================
