@@ -2,6 +2,7 @@ TOP := catnip_itm
 BUILD ?= build/$(TOP)
 THREADS ?= 4
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 export PYTHON
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -200,13 +201,33 @@ $(BUILD)/$(1).hash: FORCE $(2)
 	@$$(STAMP) $$@ --files $(2) $(FLOW_DIR)/$(1).tcl $(LIBRARY) $(CORNER_VIEWS) $(SDC_FILES) $(KIT_VIEWS) --settings $(3)
 $(BUILD)/$(1).odb: $(BUILD)/$(1).hash
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+	THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
 endef
 
 $(eval $(call late_stage,cts,$(BUILD)/place.odb $(BUILD)/rules.json,$(CTS_SETTINGS)))
 
 .PHONY: cts
 cts: $(BUILD)/cts.odb
+
+# routing settings: capacity kept back on each layer at global route, the detailed router's
+# iterations, and fill cells of the primary vt
+export GRT_ADJUSTMENTS := M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+export DETAILED_ROUTE_ITERATIONS := 64
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+ROUTE_SETTINGS := $(GRT_ADJUSTMENTS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
+
+$(eval $(call late_stage,route,$(BUILD)/cts.odb $(BUILD)/rules.json,$(ROUTE_SETTINGS)))
+
+# gds of the routed block: the kit's cell layouts as instances, the memories as black boxes
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(BUILD)/$(TOP).gds: $(BUILD)/route.odb $(FLOW_DIR)/stream_gds.py
+	$(PYTHON_EXE) $(FLOW_DIR)/stream_gds.py --def $(BUILD)/route.def --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lefs $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --gds $(CELL_GDS) --empty $(MACROS) --out $@ > $(LOGS)/stream_gds.log 2>&1 || (tail $(LOGS)/stream_gds.log; exit 1)
+	tail -1 $(LOGS)/stream_gds.log
+
+.PHONY: route gds
+route: $(BUILD)/route.odb
+gds: $(BUILD)/$(TOP).gds
 
 # timing, clock skew and insertion delay of a stage in every mode at both corners, one
 # session each, and the stage's summary against the skew and slvt targets
@@ -221,7 +242,9 @@ $(REPORTS)/$(1)_summary.txt: $(BUILD)/$(1).odb $(FLOW_DIR)/stage_timing.tcl $(FL
 endef
 
 $(eval $(call stage_timing,cts))
+$(eval $(call stage_timing,route))
 cts: $(REPORTS)/cts_summary.txt
+route: $(REPORTS)/route_summary.txt $(BUILD)/$(TOP).gds
 
 # scan flush: patterns shifted through every chain of the placed netlist; reads the database, never rebuilds it
 .PHONY: scan-flush

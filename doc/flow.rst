@@ -22,6 +22,9 @@ floorplan      ``flow/floorplan.tcl``  ``floorplan.odb``                  scan f
 pins           ``flow/pins.tcl``       ``pins.odb``                       port placement by edge and band
 power grid     ``flow/pdn.tcl``        ``pdn.odb``                        M1 to M9 grid, macro grids, reserved M7 bands
 placement      ``flow/place.tcl``      ``place.odb``, ``place.def``       global placement, scan chains, repair, legal placement
+clock tree     ``flow/cts.tcl``        ``cts.odb``                        clock tree, memory clock buffers, setup and hold repair
+routing        ``flow/route.tcl``      ``route.odb``, ``route.def``       global route, detailed route, fill
+GDS            ``flow/stream_gds.py``  ``catnip_itm.gds``                 the routed DEF streamed with the kit's cell layouts
 =============  ======================  =================================  =============================================
 
 ``flow/common.tcl`` holds the procedures that the OpenROAD stages share, and
@@ -32,6 +35,8 @@ placement      ``flow/place.tcl``      ``place.odb``, ``place.def``       global
 command                     result
 ==========================  ====================================================================
 ``make place``              every stage, timing of each mode and a picture of the placed block
+``make cts``                the clock tree and repair, and the stage's timing and clock summary
+``make route``              routing, fill, GDS, and the routed block's timing and clock summary
 ``make synth-units``        cell counts by unit from a synthesis that keeps the units apart
 ``make gate``               the placed block held to the floorplan and scan targets
 ``make early``              sign-off's constraint and tap checks on the placed block
@@ -178,6 +183,103 @@ halos and the south band, macro orientation and channels, port edges, scan chain
 traced from port to port through buffers, and routing layers with every reserved
 band blocked. ``signoff run signoff/catnip_itm.toml --early build/catnip_itm/place.odb``
 judges the constraints and the taps in all three modes.
+
+Clock tree and repair
+---------------------
+
+The clock stages load the slow corner (LVT and SLVT, SS) and the fast corner (FF) in one
+session, so that hold is repaired at both. They run with their own thread count
+(``POST_PLACE_THREADS``, 8). Trunks are routed on M5 and M6 by the product rule, and
+clock wires are estimated with the M5 values of the kit's extraction rules.
+
+``vclk`` and ``scan_clk`` meet in ``u_clock_mux.u_mux``, so one tree is built from the
+mux output for both. The 16 clock gates' branches are built first and enter the main
+tree as sinks with their own insertion delay, which balances them against the free
+branches. The memory clock pins are taken off the net before the tree is built, since
+the builder would give the memories a tree of their own clocked ahead of the registers.
+Afterwards each memory gets a ``BUFx12`` beside its clock pin, fed from the net two
+levels above the register leaf buffer nearest to the pin. The pins of the line-buffer
+and coefficient memories lie near the north edge of the core, 66 to 93 um from the
+nearest register leaf, too far for a leaf net. On the leaf net itself they were
+clocked up to 200 ps after the registers (skew 221 ps at SS), and through their own
+buffer two levels up about 90 ps after them (skew 133 ps). The skew target is not met
+yet. A buffer whose feed is chosen by its estimated arrival is the next step.
+
+The flow's constraints are then read again with ``::clock_tree_built`` set, so that
+the port delays count from the mean clock arrival of the built tree. Setup is repaired
+first. Hold is repaired with the HB delay cells alone: the other buffers and inverters
+are barred during that step.
+
+``flow/stage_timing.tcl`` times a stage in one session for each mode and corner, with
+propagated clocks. It also measures the clock arrival at every register and memory
+clock pin (clock gates are no sinks), and gives the skew over all of them and the mean,
+least and greatest insertion delay. ``flow/stage_summary.py`` gathers the six reports
+and the SLVT share. It fails when a report or a figure is missing, and when the skew is
+over 80 ps or the SLVT share over 32%.
+
+Routing
+-------
+
+Global routing keeps back 40% of M2, 30% of M3 and 20% of M4 to M7 for pin access and
+vias, and fails the stage on any overflow, leaving the congestion map in
+``reports/route_congestion.rpt``. The reserved M7 bands are routing obstructions from
+the power grid stage. Where the global route parasitics show a setup or hold miss at
+either corner, the stage repairs it and routes the changed nets again. Detailed routing
+uses M1 to M7. The kit's technology LEF has no antenna rules, so the antenna check has
+nothing to repair and stands to show any that a later kit adds. Every free site is then
+filled with ``FILLER`` cells, whose supplies are connected. The routed block is timed on
+parasitics extracted with the platform's OpenRCX rules.
+
+The GDS is streamed by ``flow/stream_gds.py`` with KLayout, using the layer map of the
+platform's ``asap7.lyt``. The LEF files are given by absolute path, because the
+``.lyt`` names them relative to the DEF's folder and a DEF read from elsewhere would
+lose its vias with a warning only. Cells are kept as instances of the kit's L and SL
+layouts. The memories have no layout in the kit and stay black boxes. Pins keep the
+map's datatype 251, which sign-off reads as metal, so they are not copied to another
+datatype.
+
+Results after the clock tree
+----------------------------
+
+From ``make route THREADS=8`` on the RTL of commit a2048e6. Slack is from the flow's
+constraints (all modes at once) with both corners loaded and placement parasitics.
+
+==============================  ============================
+figure                          value
+==============================  ============================
+placed cells                    49,958 and 9,183 taps
+worst setup slack at placement  +71.7 ps (ideal clocks)
+tree cells                      751 (buffers and dummy loads)
+hold buffers                    1,782 (HB cells)
+other added cells               150
+cells after repair              52,641 (SLVT 7.3%)
+utilization                     53.3%
+setup, SS, before repair        +26.5 ps
+hold, SS and FF, before repair  -57.3 ps and -94.3 ps
+setup, SS, after repair         +27.1 ps (TNS 0)
+hold, SS and FF, after repair   +7.9 ps and +3.6 ps
+==============================  ============================
+
+Each mode alone, one corner a session (``flow/stage_summary.py``):
+
+=======  ======  ========  ========  ==============  ===============  ========
+mode     corner  setup ps  hold ps   insertion mean  insertion range  skew ps
+=======  ======  ========  ========  ==============  ===============  ========
+func     SS      +27.1     +7.0      478.9 ps        440.1 to 577.8   137.8
+func     FF      +232.6    +1.4      284.0 ps        249.3 to 378.4   129.1
+shift    SS      +270.5    +5.9      477.7 ps        438.8 to 576.6   137.8
+shift    FF      +534.7    +3.6      281.8 ps        247.1 to 376.2   129.1
+capture  SS      +27.1     +7.0      478.9 ps        440.1 to 577.8   137.8
+capture  FF      +232.6    +1.4      284.0 ps        249.3 to 378.4   129.1
+=======  ======  ========  ========  ==============  ===============  ========
+
+The latest sinks are the memory clock pins farthest from the register tree, so the
+summary fails on the 80 ps skew target.
+
+Global route on this database had no overflow (usage 15.5% of M2, 10.6% of M3,
+4.7% of M6, 0.01% of M7) and 364,142 um of wire. Its parasitics gave -4.7 ps of
+setup at SS on one endpoint and -1.4 ps of hold at FF on one, which the stage's
+repair closed (one buffer and one hold buffer).
 
 Results at placement
 --------------------
