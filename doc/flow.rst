@@ -278,8 +278,9 @@ summary fails on the 80 ps skew target.
 
 Global route on this database had no overflow (usage 15.5% of M2, 10.6% of M3,
 4.7% of M6, 0.01% of M7) and 364,142 um of wire. Its parasitics gave -4.7 ps of
-setup at SS on one endpoint and -1.4 ps of hold at FF on one, which the stage's
-repair closed (one buffer and one hold buffer).
+setup at SS on one endpoint and -1.4 ps of hold at FF on one. The stage's repair added
+one buffer and one hold buffer; after the changed nets were routed again, setup at SS
+read -3.5 ps (TNS -3.5 ps) and hold at FF +0.3 ps.
 
 Results at placement
 --------------------
