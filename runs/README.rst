@@ -85,9 +85,20 @@ exists. WNS and TNS are for mode func; shift has over 160 ps of slack in every r
      - 49,958
      - 8,574
      - 347.0 x 235.4
+   * - cts-1
+     - a2048e6
+     - clock tree
+     - +27.1
+     - 0
+     - +7.9 SS, +3.6 FF
+     - not run
+     - not run
+     - 52,641
+     - 8,931
+     - 347.0 x 235.4
 
 Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.rst, synth-size.rst,
-place-1.rst, place-2.rst, place-3.rst, place-4.rst. The layout picture place.png is from
+place-1.rst, place-2.rst, place-3.rst, place-4.rst, cts-1.rst. The layout picture place.png is from
 place-4.
 
 Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
