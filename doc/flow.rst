@@ -120,17 +120,17 @@ scan ports sit in the middle of the south edge (M5).
 Power grid
 ----------
 
-=====  ==========  ===========  ========  ================================================
-layer  direction   width (um)   pitch     placement
-=====  ==========  ===========  ========  ================================================
-M1     horizontal  0.018        0.54 um   cell rails
-M2     horizontal  0.018        0.54 um   cell rails
-M5     vertical    0.12         5.4 um    core straps; 2.7 um over the macros' M4 pins
-M6     horizontal  0.288        5.4 um    core straps
-M7     vertical    0.544        16.384 um outside the reserved bands
-M8     horizontal  1.6          25 um     a VDD and a VSS strap under every bump row
-M9     vertical    1.6          25 um     a VDD and a VSS strap under every bump column
-=====  ==========  ===========  ========  ================================================
+=====  ==========  ==========  =========  ================================================
+layer  direction   width (um)  pitch      placement
+=====  ==========  ==========  =========  ================================================
+M1     horizontal  0.018       0.54 um    cell rails
+M2     horizontal  0.018       0.54 um    cell rails
+M5     vertical    0.12        5.4 um     core straps; 2.7 um over the macros' M4 pins
+M6     horizontal  0.288       5.4 um     core straps
+M7     vertical    0.544       16.384 um  outside the reserved bands
+M8     horizontal  1.6         25 um      a VDD and a VSS strap under every bump row
+M9     vertical    1.6         25 um      a VDD and a VSS strap under every bump column
+=====  ==========  ==========  =========  ================================================
 
 The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8
 and M9 one of 0.114 um, as the kit's deck requires. The platform gives M8 and M9 no
