@@ -210,10 +210,10 @@ $(eval $(call late_stage,cts,$(BUILD)/place.odb $(BUILD)/rules.json,$(CTS_SETTIN
 cts: $(BUILD)/cts.odb
 
 # routing settings: capacity kept back on each layer at global route, the detailed router's
-# iterations, and fill cells of the primary vt
+# iterations, and fill cells of both vts
 export GRT_ADJUSTMENTS := M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 export DETAILED_ROUTE_ITERATIONS := 64
-export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 ROUTE_SETTINGS := $(GRT_ADJUSTMENTS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
 
 $(eval $(call late_stage,route,$(BUILD)/cts.odb $(BUILD)/rules.json,$(ROUTE_SETTINGS)))

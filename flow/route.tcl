@@ -53,7 +53,11 @@ detailed_route \
 # antennas on the routed wires
 check_antennas -report_file $reports/route_antenna.txt
 
-# fill every free site, then the supplies of the fill
+# the routed block is kept before fill, so that a failure after a long route loses nothing
+write_db $build/route_unfilled.odb
+
+# fill every free site, then the supplies of the fill. the placer fills each gap with the
+# flavour of its neighbours' implant, so both vts need fillers
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 connect_supplies route
