@@ -226,8 +226,10 @@ vias, and fails the stage on any overflow, leaving the congestion map in
 the power grid stage. Where the global route parasitics show a setup or hold miss at
 either corner, the stage repairs it and routes the changed nets again. Detailed routing
 uses M1 to M7. The kit's technology LEF has no antenna rules, so the antenna check has
-nothing to repair and stands to show any that a later kit adds. Every free site is then
-filled with ``FILLER`` cells, whose supplies are connected. The routed block is timed on
+nothing to repair and stands to show any that a later kit adds. The routed block is written
+as ``route_unfilled.odb``, and every free site is then filled with ``FILLER`` cells of
+the neighbours' Vt (the filler placer stops with DPL-0050 when a Vt has none), whose
+supplies are connected. The routed block is timed on
 parasitics extracted with the platform's OpenRCX rules.
 
 The GDS is streamed by ``flow/stream_gds.py`` with KLayout, using the layer map of the
@@ -280,7 +282,11 @@ Global route on this database had no overflow (usage 15.5% of M2, 10.6% of M3,
 4.7% of M6, 0.01% of M7) and 364,142 um of wire. Its parasitics gave -4.7 ps of
 setup at SS on one endpoint and -1.4 ps of hold at FF on one. The stage's repair added
 one buffer and one hold buffer; after the changed nets were routed again, setup at SS
-read -3.5 ps (TNS -3.5 ps) and hold at FF +0.3 ps.
+read -3.5 ps (TNS -3.5 ps) and hold at FF +0.3 ps. Detailed routing on 8 threads took
+42 minutes and 25 GB at its peak: 12,906 router markers after the first pass, 1,220
+after the second, 676 after the third and none after the sixth. That run stopped at
+fill, before the routed block was written, so the routed timing, the GDS and the rule
+report are not yet measured.
 
 Results at placement
 --------------------
