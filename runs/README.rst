@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this file. Timing is at SS (0.63 V,
 100 C) with 5% derates and 30 ps setup uncertainty, ideal clocks until a clock tree
-exists. WNS and TNS are for mode func; shift has over 160 ps of slack in every run.
+exists. WNS and TNS are for mode func; shift has over 160 ps of slack in every run. From the clock
+tree on, hold is given at SS and FF and the cell count includes tree and hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +97,20 @@ exists. WNS and TNS are for mode func; shift has over 160 ps of slack in every r
      - 52,641
      - 8,931
      - 347.0 x 235.4
+   * - route-1
+     - a2048e6
+     - detailed route, stopped at fill
+     - -3.5 (global route)
+     - not recorded
+     - +5.1 SS, +0.3 FF (global route)
+     - 0
+     - 0 router markers
+     - 52,643
+     - not recorded
+     - 347.0 x 235.4
 
 Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.rst, synth-size.rst,
-place-1.rst, place-2.rst, place-3.rst, place-4.rst, cts-1.rst. The layout picture place.png is from
+place-1.rst, place-2.rst, place-3.rst, place-4.rst, cts-1.rst, route-1.rst. The layout picture place.png is from
 place-4.
 
 Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
