@@ -19,16 +19,16 @@ Global route::
     M2 15.45%  M3 10.61%  M4 5.75%  M5 1.12%  M6 4.73%  M7 0.01%   overflow 0 / 0 / 0
     [INFO GRT-0018] Total wirelength: 364142 um
 
-==================================  ==============  ==============  ===============
-figure                              placement       clock tree      global route
-==================================  ==============  ==============  ===============
-setup, SS (flow constraints)        +71.7 (ideal)   +27.1           -3.5 (1 endpoint)
-hold, SS / FF                       n/a             +7.9 / +3.6     +5.1 / +0.3
-skew, SS / FF (all sinks)           n/a             137.8 / 129.1   n/a
-insertion mean, SS / FF             n/a             478.9 / 284.0   n/a
-cells (tree / hold buffers)         49,958          52,641 (751 / 1,782)  52,643
-SLVT share                          7.6%            7.3%            7.3%
-==================================  ==============  ==============  ===============
+==================================  ==============  =====================  ===============
+figure                              placement       clock tree             global route
+==================================  ==============  =====================  ===============
+setup, SS (flow constraints)        +71.7 (ideal)   +27.1                  -3.5 (1 endpoint)
+hold, SS / FF                       n/a             +7.9 / +3.6            +5.1 / +0.3
+skew, SS / FF (all sinks)           n/a             137.8 / 129.1          n/a
+insertion mean, SS / FF             n/a             478.9 / 284.0          n/a
+cells (tree / hold buffers)         49,958          52,641 (751 / 1,782)   52,643
+SLVT share                          7.6%            7.3%                   7.3%
+==================================  ==============  =====================  ===============
 
 Skew misses the 80 ps target. The latest sinks are the line-buffer and coefficient
 memories, whose clock pins stand near the north core edge 66 to 93 um from the nearest
