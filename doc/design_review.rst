@@ -74,7 +74,7 @@ Findings on the first plan
      - About 7k cells of tree and hold buffers are planned; the kit's hold buffers are
        freed for hold repair; SRAM clock pins hang on the register tree.
      - cell counts at synthesis and placement (runs/)
-     - 49,958 placed and 9,183 taps at placement (place-4); tree and hold cells open
+     - 49,958 placed and 9,183 taps (place-4); 751 tree cells and 1,782 hold buffers after the tree (cts-1), within the 7k planned
    * - DR-8
      - The IR plan left no margin and fed each bump at one point.
      - medium
