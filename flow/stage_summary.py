@@ -1,12 +1,15 @@
-"""Timing, clock skew, insertion delay and SLVT share of a stage, from its reports.
+"""Timing, clock skew, insertion delay, SLVT share and utilization of a stage, from its reports.
 
 Reads STAGE_timing_MODE_CORNER.txt for every mode at both corners and STAGE_area.txt.
-A missing report or figure fails, as does a skew or an SLVT share over its target.
+A missing report, a missing or unreadable figure, and a figure outside its target fail.
 """
 
 import argparse
+import math
 import pathlib
 import sys
+
+from gate import UTILIZATION_PCT
 
 MODES = ("func", "shift", "capture")
 CORNERS = ("ss", "ff")
@@ -23,6 +26,8 @@ TIMING_KEYS = (
     "skew_late_ps",
     "skew_early_ps",
 )
+SLVT_KEYS = ("cells", "slvt_pct")
+AREA_KEYS = ("cell_area_um2", "fill_area_um2", "macro_area_um2", "core_area_um2")
 SKEW_LIMIT_PS = 80.0
 SLVT_LIMIT_PCT = 32.0
 
@@ -36,6 +41,41 @@ def read_figures(path):
     return figures
 
 
+def read_numbers(path, figures, keys, problems):
+    # nan and inf parse as floats but compare false with every limit, so they count as unreadable
+    values = {}
+    for key in keys:
+        if key not in figures:
+            problems.append(f"missing: {path.name} lacks {key}")
+            continue
+        try:
+            value = float(figures[key])
+        except ValueError:
+            value = math.nan
+        if not math.isfinite(value):
+            problems.append(f"unreadable: {path.name} gives {key} as '{figures[key]}'")
+            continue
+        values[key] = value
+    return values
+
+
+def utilization_pct(area, path, problems):
+    # standard cells and macros over the core, as the starting utilization counts them. the
+    # routed block is filled before its area report, and fill carries no logic, so it is
+    # taken out of the cell area
+    if area["core_area_um2"] <= 0:
+        problems.append(f"unreadable: {path.name} gives a core area of {area['core_area_um2']} um2")
+        return None
+    placed = area["cell_area_um2"] - area["fill_area_um2"] + area["macro_area_um2"]
+    return 100.0 * placed / area["core_area_um2"]
+
+
+def cell(values, key, width, digits=1):
+    if key not in values:
+        return f"{'-':>{width}}"
+    return f"{values[key]:{width}.{digits}f}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", required=True)
@@ -43,55 +83,67 @@ def main():
     args = parser.parse_args()
     reports = pathlib.Path(args.reports)
 
-    missing = []
+    problems = []
     failures = []
     rows = []
     for mode in MODES:
         for corner in CORNERS:
             path = reports / f"{args.stage}_timing_{mode}_{corner}.txt"
             if not path.is_file():
-                missing.append(f"{path.name} does not exist")
+                problems.append(f"missing: {path.name} does not exist")
                 continue
-            figures = read_figures(path)
-            absent = [key for key in TIMING_KEYS if key not in figures]
-            if absent:
-                missing.append(f"{path.name} lacks {', '.join(absent)}")
+            figures = read_numbers(path, read_figures(path), TIMING_KEYS, problems)
+            if len(figures) < len(TIMING_KEYS):
                 continue
             rows.append((mode, corner, figures))
-            skew = max(float(figures["skew_late_ps"]), float(figures["skew_early_ps"]))
+            skew = max(figures["skew_late_ps"], figures["skew_early_ps"])
             if skew > SKEW_LIMIT_PS:
-                failures.append(f"skew {skew:.1f} ps in {mode} at {corner} is over {SKEW_LIMIT_PS:.0f} ps")
+                failures.append(f"over target: skew {skew:.1f} ps in {mode} at {corner} is over {SKEW_LIMIT_PS:.0f} ps")
 
     area_path = reports / f"{args.stage}_area.txt"
-    slvt = None
+    slvt = {}
+    area = {}
+    utilization = None
     if area_path.is_file():
-        area = read_figures(area_path)
-        if "slvt_pct" in area and "cells" in area:
-            slvt = float(area["slvt_pct"])
-            if slvt > SLVT_LIMIT_PCT:
-                failures.append(f"SLVT share {slvt:.1f}% is over {SLVT_LIMIT_PCT:.0f}%")
-        else:
-            missing.append(f"{area_path.name} lacks slvt_pct or cells")
+        figures = read_figures(area_path)
+        slvt = read_numbers(area_path, figures, SLVT_KEYS, problems)
+        if len(slvt) == len(SLVT_KEYS) and slvt["slvt_pct"] > SLVT_LIMIT_PCT:
+            failures.append(f"over target: SLVT share {slvt['slvt_pct']:.1f}% is over {SLVT_LIMIT_PCT:.0f}%")
+
+        # the requirements (Floorplan and rules) give only the 53% starting utilization, fixed
+        # with the outline at RTL freeze. later stages add tree, hold and repair cells into that
+        # outline, so the placed and routed block is held to the floorplan gate's range
+        area = read_numbers(area_path, figures, AREA_KEYS, problems)
+        if len(area) == len(AREA_KEYS):
+            utilization = utilization_pct(area, area_path, problems)
+        low, high = UTILIZATION_PCT
+        if utilization is not None and not low <= utilization <= high:
+            failures.append(f"outside target: utilization {utilization:.1f}% is outside {low:.0f} to {high:.0f}%")
     else:
-        missing.append(f"{area_path.name} does not exist")
+        problems.append(f"missing: {area_path.name} does not exist")
 
     print(f"stage {args.stage}")
     print(f"{'mode':8} {'corner':6} {'WNS ps':>8} {'TNS ps':>10} {'hold ps':>8} {'hold TNS':>10} "
           f"{'sinks':>6} {'ins mean':>9} {'ins min':>8} {'ins max':>8} {'skew ps':>8}")
     for mode, corner, figures in rows:
-        skew = max(float(figures["skew_late_ps"]), float(figures["skew_early_ps"]))
-        print(f"{mode:8} {corner:6} {float(figures['worst_setup_slack_ps']):8.1f} "
-              f"{float(figures['total_negative_setup_slack_ps']):10.1f} {float(figures['worst_hold_slack_ps']):8.1f} "
-              f"{float(figures['total_negative_hold_slack_ps']):10.1f} {figures['clock_sinks']:>6} "
-              f"{float(figures['insertion_delay_mean_ps']):9.1f} {float(figures['insertion_delay_min_ps']):8.1f} "
-              f"{float(figures['insertion_delay_max_ps']):8.1f} {skew:8.1f}")
-    if slvt is not None:
-        print(f"slvt_pct {slvt:.1f}")
-    for line in missing:
-        print(f"missing: {line}")
-    for line in failures:
-        print(f"over target: {line}")
-    verdict = "FAIL" if missing or failures else "PASS"
+        skew = max(figures["skew_late_ps"], figures["skew_early_ps"])
+        print(f"{mode:8} {corner:6} {figures['worst_setup_slack_ps']:8.1f} "
+              f"{figures['total_negative_setup_slack_ps']:10.1f} {figures['worst_hold_slack_ps']:8.1f} "
+              f"{figures['total_negative_hold_slack_ps']:10.1f} {int(figures['clock_sinks']):6d} "
+              f"{figures['insertion_delay_mean_ps']:9.1f} {figures['insertion_delay_min_ps']:8.1f} "
+              f"{figures['insertion_delay_max_ps']:8.1f} {skew:8.1f}")
+
+    print()
+    print(f"{'cells':>8} {'SLVT %':>7} {'cell um2':>10} {'fill um2':>10} {'macro um2':>10} {'core um2':>10} "
+          f"{'utilization %':>14}")
+    utilization_text = "-" if utilization is None else f"{utilization:.1f}"
+    print(f"{cell(slvt, 'cells', 8, 0)} {cell(slvt, 'slvt_pct', 7)} {cell(area, 'cell_area_um2', 10)} "
+          f"{cell(area, 'fill_area_um2', 10)} {cell(area, 'macro_area_um2', 10)} {cell(area, 'core_area_um2', 10)} "
+          f"{utilization_text:>14}")
+
+    for line in problems + failures:
+        print(line)
+    verdict = "FAIL" if problems or failures else "PASS"
     print(f"{args.stage} summary: {verdict}")
     return 1 if verdict == "FAIL" else 0
 
