@@ -27,7 +27,7 @@ TIMING_KEYS = (
     "skew_early_ps",
 )
 SLVT_KEYS = ("cells", "slvt_pct")
-AREA_KEYS = ("cell_area_um2", "fill_area_um2", "macro_area_um2", "core_area_um2")
+AREA_KEYS = ("cell_area_um2", "macro_area_um2", "core_area_um2", "utilization_pct")
 SKEW_LIMIT_PS = 80.0
 SLVT_LIMIT_PCT = 32.0
 
@@ -60,14 +60,20 @@ def read_numbers(path, figures, keys, problems):
 
 
 def utilization_pct(area, path, problems):
-    # standard cells and macros over the core, as the starting utilization counts them. the
-    # routed block is filled before its area report, and fill carries no logic, so it is
-    # taken out of the cell area
+    # standard cells and macros over the core, as the starting utilization counts them. fill
+    # takes every free site of the routed block and is no part of it; a report that counts
+    # fill reads far above the range and fails
     if area["core_area_um2"] <= 0:
         problems.append(f"unreadable: {path.name} gives a core area of {area['core_area_um2']} um2")
         return None
-    placed = area["cell_area_um2"] - area["fill_area_um2"] + area["macro_area_um2"]
-    return 100.0 * placed / area["core_area_um2"]
+    value = 100.0 * (area["cell_area_um2"] + area["macro_area_um2"]) / area["core_area_um2"]
+
+    # the printed figure is rounded to 0.1 points
+    if abs(value - area["utilization_pct"]) > 0.1:
+        problems.append(f"unreadable: {path.name} gives utilization_pct {area['utilization_pct']:.1f}, "
+                        f"its areas give {value:.1f}")
+        return None
+    return area["utilization_pct"]
 
 
 def cell(values, key, width, digits=1):
@@ -134,12 +140,10 @@ def main():
               f"{figures['insertion_delay_max_ps']:8.1f} {skew:8.1f}")
 
     print()
-    print(f"{'cells':>8} {'SLVT %':>7} {'cell um2':>10} {'fill um2':>10} {'macro um2':>10} {'core um2':>10} "
-          f"{'utilization %':>14}")
+    print(f"{'cells':>8} {'SLVT %':>7} {'cell um2':>10} {'macro um2':>10} {'core um2':>10} {'utilization %':>14}")
     utilization_text = "-" if utilization is None else f"{utilization:.1f}"
     print(f"{cell(slvt, 'cells', 8, 0)} {cell(slvt, 'slvt_pct', 7)} {cell(area, 'cell_area_um2', 10)} "
-          f"{cell(area, 'fill_area_um2', 10)} {cell(area, 'macro_area_um2', 10)} {cell(area, 'core_area_um2', 10)} "
-          f"{utilization_text:>14}")
+          f"{cell(area, 'macro_area_um2', 10)} {cell(area, 'core_area_um2', 10)} {utilization_text:>14}")
 
     for line in problems + failures:
         print(line)

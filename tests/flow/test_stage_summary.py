@@ -9,7 +9,7 @@ SCRIPT = ROOT / "flow" / "stage_summary.py"
 MODES = ("func", "shift", "capture")
 CORNERS = ("ss", "ff")
 
-# figures of cts_area.txt after the first clock tree, with no fill
+# figures of cts_area.txt after the first clock tree
 AREA = {
     "die_um": "347.004 235.440",
     "core_um": "2.160 2.160 344.844 233.280",
@@ -17,7 +17,6 @@ AREA = {
     "taps": "9183",
     "slvt_pct": "7.3",
     "cell_area_um2": "8931.3",
-    "fill_area_um2": "0.0",
     "macro_area_um2": "33291.8",
     "core_area_um2": "79201.1",
     "utilization_pct": "53.3",
@@ -101,13 +100,20 @@ def test_clean_set_passes(reports):
     assert values[-1] == "53.3"
 
 
+def set_cell_area(reports, cell_area):
+    # utilization_pct as report_area prints it
+    utilization = 100 * (float(cell_area) + float(AREA["macro_area_um2"])) / float(AREA["core_area_um2"])
+    edit(area_path(reports), "cell_area_um2", cell_area)
+    edit(area_path(reports), "utilization_pct", f"{utilization:.1f}")
+
+
 def test_limits_themselves_pass(reports):
     for mode in MODES:
         for corner in CORNERS:
             edit(timing_path(reports, mode, corner), "skew_late_ps", "80.0")
     edit(area_path(reports), "slvt_pct", "32.0")
-    # 50% of the core: 39600.6 um2 of cells and macros
-    edit(area_path(reports), "cell_area_um2", "6308.8")
+    # 50.0% of the core
+    set_cell_area(reports, "6308.8")
     code, out, err = summary(reports)
     assert code == 0, out + err
 
@@ -125,18 +131,19 @@ def test_slvt_share_over_32_pct_fails(reports):
 
 @pytest.mark.parametrize("cell_area, shown", [("6000.0", "49.6"), ("23000.0", "71.1")])
 def test_utilization_out_of_range_fails(reports, cell_area, shown):
-    edit(area_path(reports), "cell_area_um2", cell_area)
+    set_cell_area(reports, cell_area)
     assert_fails(reports, f"utilization {shown}% is outside 50 to 70%")
 
 
-def test_fill_is_not_counted(reports):
-    # a filled block: 92.5% of the core with fill, 53.3% without
-    edit(area_path(reports), "cell_area_um2", "40000.0")
-    edit(area_path(reports), "fill_area_um2", "31068.7")
-    code, out, err = summary(reports)
-    assert code == 0, out + err
-    edit(area_path(reports), "fill_area_um2", "0.0")
+def test_report_counting_fill_fails(reports):
+    # a routed block whose fill is counted as cells: 31,069 um2 of fill on 53.3%
+    set_cell_area(reports, "40000.0")
     assert_fails(reports, "utilization 92.5% is outside 50 to 70%")
+
+
+def test_utilization_disagreeing_with_its_areas_fails(reports):
+    edit(area_path(reports), "utilization_pct", "53.5")
+    assert_fails(reports, "unreadable: cts_area.txt gives utilization_pct 53.5, its areas give 53.3")
 
 
 @pytest.mark.parametrize("name", ["cts_timing_capture_ff.txt", "cts_area.txt"])
@@ -149,8 +156,10 @@ def test_missing_report_fails(reports, name):
     ("cts_timing_func_ss.txt", "skew_late_ps"),
     ("cts_timing_func_ff.txt", "worst_hold_slack_ps"),
     ("cts_area.txt", "slvt_pct"),
-    ("cts_area.txt", "fill_area_um2"),
+    ("cts_area.txt", "cell_area_um2"),
+    ("cts_area.txt", "macro_area_um2"),
     ("cts_area.txt", "core_area_um2"),
+    ("cts_area.txt", "utilization_pct"),
 ])
 def test_missing_figure_fails(reports, name, key):
     edit(reports / name, key)
@@ -163,7 +172,7 @@ def test_missing_figure_fails(reports, name, key):
     ("cts_timing_shift_ss.txt", "worst_setup_slack_ps", "-inf"),
     ("cts_area.txt", "slvt_pct", "7.3%"),
     ("cts_area.txt", "cell_area_um2", "8,931.3"),
-    ("cts_area.txt", "fill_area_um2", "nan"),
+    ("cts_area.txt", "utilization_pct", "nan"),
 ])
 def test_unparsable_figure_fails(reports, name, key, value):
     edit(reports / name, key, value)
