@@ -187,14 +187,19 @@ CORNER_VIEWS := $(LIBS_FF) $(FLOW_DIR)/corners.tcl
 # clock tree settings: lvt buffers, the largest at the root
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# each memory clock pin gets a buffer of its own, fed from this many levels above the leaves
+# each memory clock pin gets two buffers, fed from the tree level (up to this many above its
+# nearest leaf) whose arrival lies nearest the registers' median
 export CTS_MEMORY_BUFFER := BUFx12_ASAP7_75t_L
-export CTS_MEMORY_TAP_LEVELS := 2
-export CTS_CLUSTER_SIZE := 24
-export CTS_CLUSTER_DIAMETER_UM := 40
+export CTS_MEMORY_LEVELS := 5
+export CTS_CLUSTER_SIZE := 16
+export CTS_CLUSTER_DIAMETER_UM := 25
+# early sink groups get delay buffers until all sinks lie within this window below the latest
+export CTS_BALANCE_WINDOW_PS := 45
+export CTS_BALANCE_ROUNDS := 4
+export CTS_BALANCE_BUFFER := BUFx4_ASAP7_75t_L
 export SETUP_MARGIN_PS := 5
 export HOLD_MARGIN_PS := 5
-CTS_SETTINGS := $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MEMORY_BUFFER) $(CTS_MEMORY_TAP_LEVELS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
+CTS_SETTINGS := $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MEMORY_BUFFER) $(CTS_MEMORY_LEVELS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_BALANCE_WINDOW_PS) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_BUFFER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
 
 define late_stage
 $(BUILD)/$(1).hash: FORCE $(2)
@@ -204,7 +209,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash
 	THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
 endef
 
-$(eval $(call late_stage,cts,$(BUILD)/place.odb $(BUILD)/rules.json,$(CTS_SETTINGS)))
+$(eval $(call late_stage,cts,$(BUILD)/place.odb $(BUILD)/rules.json $(FLOW_DIR)/clock_balance.tcl,$(CTS_SETTINGS)))
 
 .PHONY: cts
 cts: $(BUILD)/cts.odb
@@ -218,16 +223,26 @@ ROUTE_SETTINGS := $(GRT_ADJUSTMENTS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) 
 
 $(eval $(call late_stage,route,$(BUILD)/cts.odb $(BUILD)/rules.json,$(ROUTE_SETTINGS)))
 
-# gds of the routed block: the kit's cell layouts as instances, the memories as black boxes
+# final stage: the routed block's parasitics, extracted in a session of their own, then an
+# ECO where the extracted timing misses at either corner; it writes what sign-off reads
+export ECO_HOLD_MARGIN_PS := 3
+FINAL_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
+$(BUILD)/route.spef: $(BUILD)/route.odb $(FLOW_DIR)/final_extract.tcl
+	THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/final_extract.tcl > $(LOGS)/final_extract.log 2>&1 || (tail -20 $(LOGS)/final_extract.log; exit 1)
+
+$(eval $(call late_stage,final,$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/rules.json,$(FINAL_SETTINGS)))
+
+# gds of the final block: the kit's cell layouts as instances, the memories as black boxes
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-$(BUILD)/$(TOP).gds: $(BUILD)/route.odb $(FLOW_DIR)/stream_gds.py
-	$(PYTHON_EXE) $(FLOW_DIR)/stream_gds.py --def $(BUILD)/route.def --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/stream_gds.py
+	$(PYTHON_EXE) $(FLOW_DIR)/stream_gds.py --def $(BUILD)/final.def --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lefs $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --gds $(CELL_GDS) --empty $(MACROS) --out $@ > $(LOGS)/stream_gds.log 2>&1 || (tail $(LOGS)/stream_gds.log; exit 1)
 	tail -1 $(LOGS)/stream_gds.log
 
-.PHONY: route gds
+.PHONY: route final gds
 route: $(BUILD)/route.odb
-gds: $(BUILD)/$(TOP).gds
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+gds: $(BUILD)/final.gds
 
 # timing, clock skew and insertion delay of a stage in every mode at both corners, one
 # session each, and the stage's summary against the skew and slvt targets
@@ -243,8 +258,10 @@ endef
 
 $(eval $(call stage_timing,cts))
 $(eval $(call stage_timing,route))
+$(eval $(call stage_timing,final))
 cts: $(REPORTS)/cts_summary.txt
-route: $(REPORTS)/route_summary.txt $(BUILD)/$(TOP).gds
+route: $(REPORTS)/route_summary.txt
+final: $(REPORTS)/final_summary.txt
 
 # scan flush: patterns shifted through every chain of the placed netlist; reads the database, never rebuilds it
 .PHONY: scan-flush

@@ -107,7 +107,10 @@ proc report_area {file} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} {
+      # fill cells take the free sites; they are neither logic nor utilization
+      continue
+    } elseif {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[string match TAPCELL* [$master getName]]} {
       incr taps

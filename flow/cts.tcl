@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 set_thread_count $::env(THREADS)
 read_stage_corners place
 read_rules
@@ -29,8 +30,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_clocks] memory clock pins held off the tree"
 
-# one tree from the clock mux for vclk and scan_clk. the gated branches are balanced against
-# the free ones by the gates' insertion delay
+# one tree from the clock mux for vclk and scan_clk. clusters of 16 registers within 25 um:
+# larger clusters left long leaf wires in the memory channels. the builder balances gated
+# branches coarsely; the balance step below evens them out
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
@@ -39,87 +41,31 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
   -repair_clock_nets
 
-# leaf nets below a clock net through tree buffers alone, never through a clock gate: nets
-# that reach a register clock pin, with their driving buffer
-proc leaf_clock_nets {root} {
-  set leaves {}
-  set todo [list $root]
-  while {[llength $todo] > 0} {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    set registers 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {[regexp {^(DFF|SDF)} $master]} {
-        incr registers
-      } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend todo [[$inst findITerm Y] getNet]
-      }
-    }
-    if {$registers > 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-      lappend leaves [list $net $driver]
-    }
-  }
-  return $leaves
-}
-
-# memory clock pins on the register tree: each gets a buffer of its own beside its pin, driven
-# from a net above the nearest leaf buffer, so that it sees the registers' insertion delay.
-# the pins sit up to 90 um from the nearest register leaf, too far for a leaf net
-set memory_buffers 0
-foreach item $memory_clocks {
-  lassign $item iterm old_net
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 1e30
-  foreach leaf [leaf_clock_nets $old_net] {
-    lassign $leaf net driver
-    set box [$driver getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $driver
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no leaf of [$old_net getName] for [[$iterm getInst] getName]"
-  }
-  # climb above the leaf buffer, since the wire to the pin and the buffer take about as long
-  # as the tree levels that they replace
-  set feed [[$best findITerm A] getNet]
-  for {set level 1} {$level < $::env(CTS_MEMORY_TAP_LEVELS)} {incr level} {
-    set driver ""
-    foreach other [$feed getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set feed [[$driver findITerm A] getNet]
-  }
-  $iterm connect $feed
-  set macro_name [[$iterm getInst] getName]
-  set pin_name [get_full_name [get_cells $macro_name]]/clk
-  incr memory_buffers
-  insert_buffer -buffer_cell $::env(CTS_MEMORY_BUFFER) -net [$feed getName] -load_pins [list $pin_name] \
-    -location [list [microns $pin_x] [microns $pin_y]] -buffer_name clkbuf_memory_$memory_buffers -net_name clknet_memory_$memory_buffers
-  [$iterm getNet] setSigType CLOCK
-  puts [format "cts: %s clk from %s, %.1f um from its leaf buffer" $macro_name [$feed getName] [microns $best_distance]]
-}
-
-# legal places for the tree buffers
+# legal places for the tree buffers, then the built tree's arrivals
 set_propagated_clock [all_clocks]
 detailed_placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_builder_skew.txt
+
+# memory clock pins on the register tree at the level whose measured arrival lies nearest the
+# registers' median, then delay buffers for the early sink groups, so that all sinks lie in
+# one window (clock_balance.tcl). the clock mux's select is held for vclk while the arrivals
+# are measured: left free, the select's own input delay reaches the clock pins through the
+# mux as a data arrival and hides the clock's
+set_case_analysis 0 [get_ports test_mode]
+set median [percentile [sink_arrivals] 0.5]
+set index 0
+foreach item $memory_clocks {
+  lassign $item iterm old_net
+  incr index
+  hang_memory $iterm $old_net $index $median $::env(CTS_MEMORY_LEVELS) $::env(CTS_MEMORY_BUFFER)
+}
+set balance_buffers [delay_early_groups $::env(CTS_BALANCE_WINDOW_PS) $::env(CTS_BALANCE_ROUNDS) $::env(CTS_BALANCE_BUFFER)]
+puts "cts: $balance_buffers balance buffers"
+unset_case_analysis [get_ports test_mode]
+detailed_placement
 
 # port budgets at the mean clock arrival of the built tree
 set ::clock_tree_built 1
@@ -174,6 +120,20 @@ puts $handle "hold_buffers $hold"
 puts $handle "other_added_cells $other"
 close $handle
 puts [exec cat $reports/cts_cells.txt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+# slew, capacitance and fanout misses, one kind a call. one run of this openroad stopped on
+# the three flags together (STA-0562 on a flag it lists), so a failed call is written into the
+# report in place of its list rather than ending the stage; sign-off judges these limits
+set handle [open $reports/cts_electrical.txt w]
+foreach kind {-max_slew -max_capacitance -max_fanout} {
+  sta::redirect_string_begin
+  set failed [catch {report_check_types $kind -violators} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    puts $handle "$kind: report_check_types failed: $message"
+  } else {
+    puts $handle "$kind: [string trim $text]"
+  }
+}
+close $handle
 
 write_stage cts

@@ -1,0 +1,119 @@
+# final stage: the routed block, repaired by an ECO where its extracted timing misses at
+# either corner, then written as the database, DEF and netlist that sign-off reads.
+# extract_parasitics drops the router's patches, so this session never extracts: it reads
+# the parasitics that final_extract.tcl wrote from the routed block in a session of its own
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+set_thread_count $::env(THREADS)
+read_stage_corners route
+read_rules
+set_layer_parasitics
+set_flow_dont_use
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_rule_padding
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock [join $::rules_trunk_layers -]
+set block [ord::get_db_block]
+
+# extracted parasitics of the routed block at both corners. the kit has one set of
+# extraction rules, so both corners read the same file
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/route.spef
+}
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner {ss ff} {
+    lappend slacks [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]
+  }
+  return $slacks
+}
+
+# the ECO: hold buffers and setup repair on the extracted timing, the new and moved cells
+# legalised with the others locked, their nets routed again, then fill and supplies
+proc eco_round {} {
+  global block reports
+  remove_fillers
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend fixed $inst
+    }
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [llength [$net getITerms]]
+  }
+  set places_before {}
+  foreach inst [$block getInsts] {
+    dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  set_flow_dont_use 1
+  set_dont_use [get_lib_cells {*/BUFx* */INVx* */CKINV*}]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+  unset_dont_use [get_lib_cells {*/BUFx* */INVx* */CKINV*}]
+  set_flow_dont_use
+  # only new and resized cells move in legalisation
+  foreach inst $fixed {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  # wires of nets whose pins changed, or whose cells moved or changed size, are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $touched $name] || ![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "final: $changed nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/final_congestion.rpt
+  detailed_route -output_drc $reports/final_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  connect_supplies final
+}
+
+write_corner_slacks $reports/final_route_slacks.txt
+lassign [worst_slacks] ss_setup ss_hold ff_setup ff_hold
+set handle [open $reports/final_eco.txt w]
+if {$ss_setup < 0 || $ss_hold < 0 || $ff_setup < 0 || $ff_hold < 0} {
+  puts $handle "eco yes"
+  close $handle
+  eco_round
+} else {
+  puts $handle "eco no"
+  close $handle
+  puts "final: the routed block meets setup and hold at both corners; no ECO"
+}
+
+# the database before any extraction of the new wires
+write_stage final
+write_def $build/final.def
+write_verilog $build/final.v
+check_antennas -report_file $reports/final_antenna.txt
+report_area $reports/final_area.txt
