@@ -61,8 +61,11 @@ export MACRO_HALO_UM := 2.0
 export CORE_MARGIN_UM := 2.16
 export EAST_RESERVE_UM := 60
 export REMOVE_SYNTH_BUFFERS ?= 0
-# fixed outline "WIDTH HEIGHT" in um; empty derives it from the synthesized area
-export DIE_SIZE ?=
+# outline "WIDTH HEIGHT" in um, frozen with the RTL: the floorplan derived it from the area
+# after scan insertion (cells 8,183.6 um2, padding 406.0 um2, macros 33,291.8 um2) at 53%
+# and 1.5:1, as core 342.684 x 231.120 um; the south band and the memories' height set the
+# core's height. empty derives it again from the synthesized area
+export DIE_SIZE ?= 347.004 235.440
 FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(ASPECT_RATIO) $(SOUTH_BAND_UM) $(CHANNEL_UM) $(MACRO_HALO_UM) $(CORE_MARGIN_UM) $(EAST_RESERVE_UM) $(REMOVE_SYNTH_BUFFERS) $(DIE_SIZE)
 
 # power grid settings: bump arrays of each rail at this pitch, offset by half of it

@@ -67,8 +67,10 @@ if {$::env(DIE_SIZE) ne ""} {
   set width [expr {$die_width - 2 * $margin}]
   set height [expr {$die_height - 2 * $margin}]
 }
-set width [expr {ceil($width / (2 * $site_width)) * 2 * $site_width}]
-set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+# whole pairs of sites and rows; the small allowance keeps a width that is already whole
+# (a frozen outline) from rounding up a step
+set width [expr {ceil($width / (2 * $site_width) - 1e-6) * 2 * $site_width}]
+set height [expr {ceil($height / (2 * $row_height) - 1e-6) * 2 * $row_height}]
 puts [format "floorplan: cells %.1f um2, padding %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $padding_area $macro_area $width $height]
 

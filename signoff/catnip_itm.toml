@@ -1,10 +1,14 @@
 include = ["signoff/catnip_itm.limits.toml", "signoff/catnip_itm.bumps.toml"]
 design = "design.json"
 
+# the flow's build folder; another folder of the same flow is judged with -D block=FOLDER
+[vars]
+block = "build/catnip_itm"
+
 [files]
-synth = "build/catnip_itm/synth.v"
-odb = "build/catnip_itm/final.odb"
-gds = "build/catnip_itm/final.gds"
+synth = "$block/synth.v"
+odb = "$block/final.odb"
+gds = "$block/final.gds"
 
 [[mode]]
 name = "func"
