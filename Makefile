@@ -179,7 +179,7 @@ FORCE:
 STAGE ?= final
 rules-report: $(BUILD)/rules.json
 	STAGE=$(STAGE) CLOCK_PORTS="vclk scan_clk" FACTS=$(BUILD)/rules_facts_$(STAGE).json $(OPENROAD) -no_init -exit $(FLOW_DIR)/rules_export.tcl > $(LOGS)/rules_export_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/rules_export_$(STAGE).log; exit 1)
-	$(PYTHON) $(FLOW_DIR)/rules.py check --rules $(BUILD)/rules.json --facts $(BUILD)/rules_facts_$(STAGE).json | tee $(REPORTS)/rules_$(STAGE).txt
+	$(PYTHON) $(FLOW_DIR)/rules.py check --rules $(BUILD)/rules.json --facts $(BUILD)/rules_facts_$(STAGE).json > $(REPORTS)/rules_$(STAGE).txt; status=$$?; cat $(REPORTS)/rules_$(STAGE).txt; exit $$status
 
 # clock tree, repair and routing: each stage reads the previous database, at both corners
 # (slow for setup and hold, fast for hold), with their own thread count so that the stages
@@ -224,14 +224,14 @@ export DETAILED_ROUTE_ITERATIONS := 64
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 ROUTE_SETTINGS := $(GRT_ADJUSTMENTS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
 
-$(eval $(call late_stage,route,$(BUILD)/cts.odb $(BUILD)/rules.json,$(ROUTE_SETTINGS)))
+$(eval $(call late_stage,route,$(BUILD)/cts.odb $(BUILD)/rules.json $(FLOW_DIR)/clock_nets.tcl,$(ROUTE_SETTINGS)))
 
 # final stage: the routed block's parasitics, extracted in a session of their own, then an
 # ECO where the extracted timing misses at either corner; it writes what sign-off reads
 export ECO_HOLD_MARGIN_PS := 3
 FINAL_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
-$(BUILD)/route.spef: $(BUILD)/route.odb $(FLOW_DIR)/final_extract.tcl
-	THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/final_extract.tcl > $(LOGS)/final_extract.log 2>&1 || (tail -20 $(LOGS)/final_extract.log; exit 1)
+$(BUILD)/%.spef: $(BUILD)/%.odb $(FLOW_DIR)/extract.tcl
+	STAGE=$* THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/extract.tcl > $(LOGS)/$*_extract.log 2>&1 || (tail -20 $(LOGS)/$*_extract.log; exit 1)
 
 $(eval $(call late_stage,final,$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/rules.json,$(FINAL_SETTINGS)))
 
@@ -250,7 +250,7 @@ gds: $(BUILD)/final.gds
 # timing, clock skew and insertion delay of a stage in every mode at both corners, one
 # session each, and the stage's summary against the skew and slvt targets
 define stage_timing
-$(REPORTS)/$(1)_summary.txt: $(BUILD)/$(1).odb $(FLOW_DIR)/stage_timing.tcl $(FLOW_DIR)/stage_summary.py $(foreach mode,$(MODES),constraints/$(TOP).$(mode).sdc)
+$(REPORTS)/$(1)_summary.txt: $(BUILD)/$(1).odb $(if $(filter-out cts,$(1)),$(BUILD)/$(1).spef) $(FLOW_DIR)/stage_timing.tcl $(FLOW_DIR)/stage_summary.py $(foreach mode,$(MODES),constraints/$(TOP).$(mode).sdc)
 	for mode in $(MODES); do for corner in ss ff; do \
 	  MODE=$$$$mode CORNER=$$$$corner STAGE=$(1) THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/stage_timing.tcl > $(LOGS)/$(1)_timing_$$$${mode}_$$$$corner.log 2>&1 || (tail -20 $(LOGS)/$(1)_timing_$$$${mode}_$$$$corner.log; exit 1) || exit 1; \
 	  if grep -E "STA-[0-9]+.* not found" $(LOGS)/$(1)_timing_$$$${mode}_$$$$corner.log; then echo "constraints of mode $$$$mode name objects that do not exist"; exit 1; fi; \

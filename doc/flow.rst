@@ -22,9 +22,10 @@ floorplan      ``flow/floorplan.tcl``  ``floorplan.odb``                  scan f
 pins           ``flow/pins.tcl``       ``pins.odb``                       port placement by edge and band
 power grid     ``flow/pdn.tcl``        ``pdn.odb``                        M1 to M9 grid, macro grids, reserved M7 bands
 placement      ``flow/place.tcl``      ``place.odb``, ``place.def``       global placement, scan chains, repair, legal placement
-clock tree     ``flow/cts.tcl``        ``cts.odb``                        clock tree, memory clock buffers, setup and hold repair
+clock tree     ``flow/cts.tcl``        ``cts.odb``                        clock tree, memory clock buffers, balance, setup and hold repair
 routing        ``flow/route.tcl``      ``route.odb``, ``route.def``       global route, detailed route, fill
-GDS            ``flow/stream_gds.py``  ``catnip_itm.gds``                 the routed DEF streamed with the kit's cell layouts
+final          ``flow/final.tcl``      ``final.odb``, ``.def``, ``.v``    extracted timing at both corners, ECO where it misses
+GDS            ``flow/stream_gds.py``  ``final.gds``                      the final DEF streamed with the kit's cell layouts
 =============  ======================  =================================  =============================================
 
 ``flow/common.tcl`` holds the procedures that the OpenROAD stages share, and
@@ -36,7 +37,8 @@ command                     result
 ==========================  ====================================================================
 ``make place``              every stage, timing of each mode and a picture of the placed block
 ``make cts``                the clock tree and repair, and the stage's timing and clock summary
-``make route``              routing, fill, GDS, and the routed block's timing and clock summary
+``make route``              routing and fill, and the routed block's timing and clock summary
+``make final``              extraction, the ECO where timing misses, GDS and the final summary
 ``make synth-units``        cell counts by unit from a synthesis that keeps the units apart
 ``make gate``               the placed block held to the floorplan and scan targets
 ``make early``              sign-off's constraint and tap checks on the placed block
@@ -193,17 +195,31 @@ session, so that hold is repaired at both. They run with their own thread count
 clock wires are estimated with the M5 values of the kit's extraction rules.
 
 ``vclk`` and ``scan_clk`` meet in ``u_clock_mux.u_mux``, so one tree is built from the
-mux output for both. The 16 clock gates' branches are built first and enter the main
-tree as sinks with their own insertion delay, which balances them against the free
-branches. The memory clock pins are taken off the net before the tree is built, since
-the builder would give the memories a tree of their own clocked ahead of the registers.
-Afterwards each memory gets a ``BUFx12`` beside its clock pin, fed from the net two
-levels above the register leaf buffer nearest to the pin. The pins of the line-buffer
-and coefficient memories lie near the north edge of the core, 66 to 93 um from the
-nearest register leaf, too far for a leaf net. On the leaf net itself they were
-clocked up to 200 ps after the registers (skew 221 ps at SS), and through their own
-buffer two levels up about 90 ps after them (skew 133 ps). The skew target is not met
-yet. A buffer whose feed is chosen by its estimated arrival is the next step.
+mux output for both. Sinks are clustered 16 at a time within 25 um. With clusters of 24
+within 40 um (run cts-1) the leaf nets in the 22 um channels between the memories ran up
+to 108 um from their buffers, and those leaves were the latest registers. The memory
+clock pins are taken off the net before the tree is built, since the builder would give
+the memories a tree of their own clocked ahead of the registers.
+
+``flow/clock_balance.tcl`` then evens out the tree by measured arrivals. The clock
+mux's select is held for ``vclk`` while it measures: left free, the select's input delay
+reaches the clock pins through the mux as a data arrival. Each memory clock pin gets two
+``BUFx12``: one beside the pin, and one beside the driver of the tree net that feeds it,
+so that the tree's own net carries no long stub. The feed is the net 1 to 5 levels above
+the register leaf buffer nearest to the pin whose measured arrival at the pin lies
+nearest the registers' median. In run cts-1 a single buffer at the pin, two levels
+above the leaf, loaded the tree net with up to 170 um of wire, and that alone delayed the
+register leaves below it by up to 90 ps. The step then finds the early sink groups (the
+sinks of one driver) whose earliest sink lies more than 45 ps below the latest sinks
+(the 99.5th percentile, set once from the first measurement). Each gets a ``BUFx4`` in
+front of its driver where that driver feeds only sinks, or a ``BUFx4`` of its own for
+its sinks where the driver also feeds tree cells, so that no subtree below is delayed
+with it. Up to four rounds repeat this. The gated branches are the early ones: the
+builder balances them against the free branches only coarsely.
+
+On a trial from the place-4 database (placement parasitics, SS), the tree alone spread
+the registers' arrivals over 79.5 ps. After the memories were hung and 280 balance
+buffers were added, all sinks, the memories included, lay within 45.4 ps.
 
 The flow's constraints are then read again with ``::clock_tree_built`` set, so that
 the port delays count from the mean clock arrival of the built tree. Setup is repaired
@@ -231,6 +247,21 @@ as ``route_unfilled.odb``, and every free site is then filled with ``FILLER`` ce
 the neighbours' Vt (the filler placer stops with DPL-0050 when a Vt has none), whose
 supplies are connected. The routed block is timed on
 parasitics extracted with the platform's OpenRCX rules.
+
+Final stage and ECO
+-------------------
+
+``flow/extract.tcl`` extracts a routed stage with the platform's OpenRCX rules
+in a session of its own and writes ``route.spef``, because extraction drops the router's
+patches from the database in memory. ``flow/final.tcl`` reads the routed database and
+that SPEF at both corners (the kit has one set of extraction rules) with the flow's
+constraints. Where setup or hold misses at either corner, it runs one ECO round: fill
+removed, incremental global route, setup repair, then hold repair with the HB cells
+alone and a margin of 3 ps, legal placement with every earlier cell locked, the wires of
+every net whose pins changed or whose cells moved destroyed and routed again, then fill
+and supplies. It writes ``final.odb``, ``final.def`` and ``final.v`` before any new
+extraction, and the GDS is streamed from ``final.def``. ``reports/final_eco.txt`` says
+whether the round ran.
 
 The GDS is streamed by ``flow/stream_gds.py`` with KLayout, using the layer map of the
 platform's ``asap7.lyt``. The LEF files are given by absolute path, because the

@@ -375,8 +375,29 @@ counting standard cells, one site of padding each side of every padded cell, and
 macros over the core, with the long side west to east at 1.5:1 (DR-9). In run place-4
 (commit a2048e6) the cells after the scan swap take 8,184 um2, their padding 406 um2 and
 the 13 macros 33,292 um2, so 41,881 um2 / 0.53 gives a core of 342.7 x 231.1 um
-(79,201 um2) and, with a core margin of 2.16 um, a die of 347.0 x 235.4 um (81,687 um2).
-The outline is fixed at RTL freeze; until then the flow derives it from each synthesis.
+(79,201 um2) and, with a core margin of 2.16 um, a die of 347.0 x 235.4 um.
+
+The outline is frozen with the RTL. The floorplan stage on the frozen RTL (commit a2048e6,
+flow of commit d458cf9, the floorplan of run final-1) measures the same areas: cells
+after the scan swap 8,183.6 um2, padding 406.0 um2 and macros 33,291.8 um2, 41,881.4 um2
+in all. At 53% that is a core of 79,021.5 um2. At 1.5:1 the core would be 229.5 um tall,
+but the upright memories (166.6 um), the south band (62 um) and the halo (2 um) need
+230.6 um, so the core is 230.6 um tall and 342.7 um wide. Rounded up to whole pairs of
+sites and rows, the core is 342.684 x 231.120 um (79,201.1 um2, 1.48:1). With a core
+margin of 2.16 um the die is 347.004 x 235.440 um, a die area of 81,698.6 um2. The
+flow's ``DIE_SIZE`` holds this outline from now on, and the bump sources of the IR
+analysis follow it (``make bumps``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a2048e6 (the packet parser's registered packet type, the
+last RTL change before the first routed block). From the freeze on, an RTL change needs
+a reason from a report, a review finding or a failing test. The change's commit message
+gives that reason, and the list below records it with the run or test that called for
+it.
+
+Changes after the freeze: none.
 
 The nine ``fakeram7_2048x39`` (20.3 x 166.6 um) stand upright, flush with the north core
 edge: line buffer 1 from the west core edge, line buffer 2 ending one channel short of the

@@ -1,7 +1,7 @@
 # final stage: the routed block, repaired by an ECO where its extracted timing misses at
 # either corner, then written as the database, DEF and netlist that sign-off reads.
 # extract_parasitics drops the router's patches, so this session never extracts: it reads
-# the parasitics that final_extract.tcl wrote from the routed block in a session of its own
+# the parasitics that extract.tcl wrote from the routed block in a session of its own
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set_thread_count $::env(THREADS)

@@ -9,7 +9,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_rule_padding
 
-# clock trunks on the product rule's layers
+# clock trunks on the product rule's layers. the router keeps clock nets on the clock layers
+# by their type; the tree builder types its own nets, and the port nets, the clock mux's
+# output and the builder's delay nets get the type here (in route-2 the vclk port net ran
+# 25 um on M3 and M4)
+source $::env(FLOW_DIR)/clock_nets.tcl
+set typed 0
+foreach item [trace_clock_nets [ord::get_db_block] {vclk scan_clk}] {
+  set net [lindex $item 0]
+  if {[$net getSigType] ne "CLOCK"} {
+    $net setSigType CLOCK
+    incr typed
+  }
+}
+puts "route: $typed clock nets typed CLOCK"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock [join $::rules_trunk_layers -]
 
 # capacity kept back for pin access and vias, layer by layer

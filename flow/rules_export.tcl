@@ -1,5 +1,6 @@
 # facts of a routed block for flow/rules.py check: m7 shapes, clock nets with their wires, cell rows
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_nets.tcl
 read_stage $::env(STAGE)
 
 set block [ord::get_db_block]
@@ -64,54 +65,14 @@ foreach net [$block getNets] {
   }
 }
 
-# clock nets, traced from the clock ports through the tree's buffers and inverters, the clock
-# mux and the clock gates. a trunk drives no register or macro clock pin, only tree cells
-proc clock_sink_output {iterm} {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  set pin [[$iterm getMTerm] getName]
-  if {[regexp {^(BUF|CKINV|INV|HB)} $master] || [string match AO22* $master] || ([string match ICG* $master] && $pin eq "CLK")} {
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        return [$other getNet]
-      }
-    }
-  }
-  return ""
-}
-
+# clock nets from the clock ports (clock_nets.tcl). a trunk drives no register or macro
+# clock pin, only tree cells
 set clock_nets {}
-set todo {}
-foreach port [split $::env(CLOCK_PORTS)] {
-  set bterm [$block findBTerm $port]
-  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-    lappend todo [$bterm getNet]
-  }
-}
-set visited {}
-while {[llength $todo] > 0} {
-  set net [lindex $todo 0]
-  set todo [lrange $todo 1 end]
-  if {[dict exists $visited [$net getName]]} {
-    continue
-  }
-  dict set visited [$net getName] 1
-  set leaf 0
+foreach item [trace_clock_nets $block [split $::env(CLOCK_PORTS)]] {
+  lassign $item net leaf
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [json_rect [$iterm getBBox]]
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
-      set leaf 1
-    } else {
-      set next [clock_sink_output $iterm]
-      if {$next ne ""} {
-        lappend todo $next
-      }
-    }
   }
   foreach bterm [$net getBTerms] {
     lappend pins [json_rect [$bterm getBBox]]

@@ -25,11 +25,13 @@ if {$mode eq "shift"} {
   }
 }
 
-# the routed block is extracted, the tree estimated from placement
+# the tree is estimated from placement. a routed block is timed on its extracted
+# parasitics from the stage's SPEF (flow/extract.tcl): extract_parasitics fills the
+# database alone and gives the timer nothing
 if {$stage eq "cts"} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_spef $::env(BUILD)/$stage.spef
 }
 
 set file $reports/${stage}_timing_${mode}_${corner}.txt
