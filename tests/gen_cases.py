@@ -99,13 +99,14 @@ class Stream:
             beats = (beats + [0] * length)[:length]
         header_cycle = self.now
         for index, word in enumerate(beats):
-            if index in gaps:
+            # an index given n times in gaps puts n idle cycles before that beat
+            for _ in range(list(gaps).count(index)):
                 self.beat(0x5A5A5A, valid=0)
             self.beat(word, last=int(last and index == len(beats) - 1))
         return header_cycle
 
-    def frame_size(self, width, height, period):
-        return self.packet(1, (width, height), head=period)
+    def frame_size(self, width, height, period, gap=0):
+        return self.packet(1, (width, height), head=period, gaps=(2,) * gap)
 
     def frame(self, picture, period, pixel_edits=None, between=None):
         """Pixel beats of one frame from an H x W array of TDATA words; returns t0.
@@ -511,9 +512,30 @@ def run_formats():
     ready = t0 + 13 * 170 + calculator_cycles(16)
     stream.until(ready - 10)
     settings(stream, [(1, SMALL), (4, 12288), (5, 4096), (3, 24)])
-    next_frame(stream, textured(128, 8, 25), 160)
+    t0 = next_frame(stream, textured(128, 8, 25), 160)
     stream.idle(100)
     settings(stream, [(2, 64)])
+
+    # format-change guard with the start of frame on the beat after a frame-size packet whose
+    # last beat comes late, so that the guard steps down in the cycle before the new size
+    # applies: P up, where the start is accepted at once
+    ready = t0 + 13 * 160 + calculator_cycles(16)
+    stream.until(max(stream.now, ready))
+    stream.frame_size(136, 8, 170, gap=2)
+    t0 = stream.frame(textured(136, 8, 26), 170)
+
+    # P down by one, L by 4: the start that follows a packet with 2 idle cycles before its
+    # last beat comes one cycle before the minimum and is ignored, the one that follows a
+    # packet with 3 comes exactly at the minimum and is accepted
+    ready = t0 + 13 * 170 + calculator_cycles(16)
+    stream.until(ready + 10)
+    stream.frame_size(136, 8, 169, gap=2)
+    stream.beat(0x0400, user=1)
+    stream.idle(40)
+    stream.frame_size(136, 8, 169, gap=3)
+    stream.frame(textured(136, 8, 27), 169)
+    stream.idle(20)
+    settings(stream, [(3, 24)])
     return finish(stream)
 
 
