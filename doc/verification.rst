@@ -25,7 +25,9 @@ Runs
        prints the throughput and latency figures and gives the activity for power
    * - ``formats``
      - every packet type changing between frames, P up and down (DR-2), several packets in
-       one blanking, two packets of one type
+       one blanking, two packets of one type; starts of frame on the beat after a
+       frame-size packet whose last beat comes late, with P up, with P down one cycle
+       before the format-change minimum and exactly at it
    * - ``reset_frame``
      - reset in mid-frame and mid-line (DR-1), a start of frame at the first accepted edge,
        the first frame after reset on reset defaults (DR-3); a reset after which the rest
@@ -56,42 +58,92 @@ Other tests: unit tests of each unit against the model's intermediate arrays
 (tests/region_cols/, DR-5), an Icarus four-state check that no output or inter-unit control
 signal is unknown after reset (tests/fourstate/), and the scan flush of the placed netlist
 (``make scan-flush``). Each of these was seen failing once on a bad input; the scripts'
-help says how.
+help says how. The equivalence proofs of surviving mutants (``tests/equiv/prove.py``) run
+SymbiYosys with ABC's PDR from a start of zeros. Each group of proofs has a control that
+must fail (a mutant that does change the compared outputs, or for the memory enable the
+same comparison at stage 1), so that every run shows that the comparison can fail.
 
 Results and open items
 ----------------------
 
-On commit 8fcc7d4 (the test command in a fresh checkout) the sign-off function checks give:
-bench 10 of 10 runs, coverage 99.7% of lines and 99.5% of branches, mutants 28 of 30
-caught and 15 of 20 in control logic, and both locked goals (throughput 100%, latency
-16,112 cycles).
-These mutants survived, and no run yet catches them:
+On commit f8c9a03 the sign-off function checks (``--only bench,coverage,mutants``) give:
+bench 10 of 10 runs, coverage 99.7% of lines (1,510 of 1,514) and 99.5% of branches (586
+of 589), mutants 28 of 30 caught and 17 of 20 in control logic (one more proved equivalent
+by the check itself), and both locked goals (throughput 100%, latency 16,112 cycles). On
+commit 8fcc7d4 the same checks gave 28 of 30 and 15 of 20.
+
+The seven mutants that survived on commit 8fcc7d4 stand as follows. The two of the
+format-change guard are caught by ``formats``. The other five change no output under any
+input, but the sign-off check's own prover does not decide them within its time limit, so
+it still counts them as survivors. Each is shown equivalent by the proof named below.
+On the RTL of commit f8c9a03, ``python3 tests/equiv/prove.py`` proves all five and sees
+all four controls fail, in 26 s on one thread. A proof compares the unchanged module with a copy that carries the
+mutant, or, for the memory enable, follows the mutant from the design's own nets.
 
 .. list-table::
    :header-rows: 1
 
    * - place
      - mutant
-     - reading
-   * - catnip_sram_2048x39.sv:22
-     - coefficient buffer bank 3 enable stuck at 1
-     - the bank reads on idle cycles too; only the power changes
-   * - catnip_window_clamp.sv:46 and 74
-     - coefficient clamp's top-row select constants
-     - the selects differ only for rows that the clamp replaces anyway; not shown
-       equivalent
-   * - catnip_box5.sv:60
-     - second box's ``pair_valid`` reset value
-     - held only during reset; not shown equivalent
+     - status
+     - reason
+   * - catnip_ack_queue.sv:308
+     - format-change guard floor inverted in the sign of the adjusted guard
+     - caught by ``formats``
+     - the start of frame exactly at the format-change minimum (P down by one, the last
+       beat of the frame-size packet 3 cycles late) is accepted, and the mutant blocks it
+   * - catnip_ack_queue.sv:311
+     - sign bit of the adjusted guard inverted
+     - caught by ``formats``
+     - the start of frame on the beat after a frame-size packet with P up and a late last
+       beat is accepted, and the mutant blocks it
    * - catnip_frame_timing.sv:154
      - calculator window counter bit 5 inverted
-     - simulating the counter gives the same count; not proved
-   * - catnip_ack_queue.sv:308 and 311
-     - format-change guard floor and sign
-     - reached only after more than 70,000 cycles without a packet header, or at the
-       guard's exact boundary
+     - equivalent, proof ``window_count``
+     - the mutant's register equals the design's count where that count is odd and differs
+       from it in bit 5 where it is even, so both reach zero on the same cycle. The proof
+       covers the whole module with every input free and holds that relation as a helper.
+   * - catnip_box5.sv:60
+     - second box's ``pair_valid`` reset to 1
+     - equivalent, proof ``pair_valid``
+     - the mutant adds one column 3 cycles after a reset. Only ``out_sum`` of ``u_box_b``
+       is used, while ``u_box_a`` marks it valid, and a line start reloads the sum and the
+       window. The proof assumes what the guided filter gives the box: no column within 3
+       cycles of a reset, which the pipeline ahead of it keeps empty for far longer, and
+       each run of columns opened by a line start. Its helpers state that both copies'
+       running sums and windows agree from the first reload after a reset.
+   * - catnip_window_clamp.sv:46
+     - coefficient clamp's top-row select of tap 1 cleared
+     - equivalent, proof ``clamp_top_source``
+     - the select of tap 1 from tap 4 is cleared, which changes only the line of row n = 2.
+       Output rows are n-4 for n from 4 to H+3, so that line is dropped. The proof shows the
+       clamp's output unchanged on every row from 4 to H+3.
+   * - catnip_window_clamp.sv:74
+     - coefficient clamp's select of tap 2 read at address 6
+     - equivalent, proof ``clamp_read_address``
+     - the read past the five select words gives 0 in the mutant check's simulation (the
+       mutant passed every run, from the all-ones start too), which loses only the select
+       of tap 2 from tap 1. That select is set on row H+4 alone, which the
+       coefficient stream never carries (its rows run from 0 to H+3). The proof is that
+       of the row before.
+   * - catnip_sram_2048x39.sv:22
+     - coefficient buffer bank 3 enable stuck at 1
+     - equivalent, proof ``coef_enable``
+     - the bank also reads on cycles without an access, which reloads the read register.
+       Within a line the buffer reads or writes on every cycle from the fifth column on,
+       and an extra read in the first cycles of a line reads the word that was read the
+       cycle before. Stage 5, which uses the register, always finds the word of its own
+       read. The proof follows the bank's pins and shows that, wherever stage 5 is valid,
+       the mutant's last read is of the same word as the design's with no write to it in
+       between. It assumes the coefficient stream's timing: lines of an even number of
+       columns (the accepted W is even) on consecutive cycles from column 0, and at least
+       32 idle cycles between lines (the horizontal blanking minimum of the interface
+       specification).
 
-Each stays listed until a better test catches it or a proof shows it equivalent.
+The proofs rest on the module and its stated inputs. That the guided filter gives those
+inputs is argued in the table, not proved on the whole block, which is too large for the
+prover with its memories. With the five shown equivalent, no survivor of the sign-off draw
+is left without a test or a proof.
 
 Not run yet: gate-level simulation of the synthesized and final netlists (signoff's
 ``gatesim``), equivalence, and power, which need the routed block.

@@ -10,9 +10,9 @@ module window_count_proof (
   input  logic [11:0] active_height,
   input  logic        sof_blocked
 );
-  localparam int OUT = 1 + 1 + 1 + 1 + 1 + 1 + 16 + 1 + 1 + 1 + 13 + 1 + 1 + 1 + 10 + 10;
-  logic [OUT-1:0] gold_out;
-  logic [OUT-1:0] mutant_out;
+  // every output of the module, in one vector
+  logic [60:0] gold_out;
+  logic [60:0] mutant_out;
   logic [12:0] gold_count;
   logic [12:0] mutant_count;
   logic        gold_running;
