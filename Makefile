@@ -228,12 +228,14 @@ $(eval $(call late_stage,route,$(BUILD)/cts.odb $(BUILD)/rules.json $(FLOW_DIR)/
 
 # final stage: the routed block's parasitics, extracted in a session of their own, then an
 # ECO where the extracted timing misses at either corner; it writes what sign-off reads
-export ECO_HOLD_MARGIN_PS := 3
-FINAL_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
+export ECO_HOLD_MARGIN_PS := 5
+# sink groups more than this below the latest sinks on the extracted tree get a delay buffer
+export ECO_BALANCE_WINDOW_PS := 55
+FINAL_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_BALANCE_WINDOW_PS) $(CTS_BALANCE_BUFFER) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
 $(BUILD)/%.spef: $(BUILD)/%.odb $(FLOW_DIR)/extract.tcl
 	STAGE=$* THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/extract.tcl > $(LOGS)/$*_extract.log 2>&1 || (tail -20 $(LOGS)/$*_extract.log; exit 1)
 
-$(eval $(call late_stage,final,$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/rules.json,$(FINAL_SETTINGS)))
+$(eval $(call late_stage,final,$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/rules.json $(FLOW_DIR)/clock_balance.tcl,$(FINAL_SETTINGS)))
 
 # gds of the final block: the kit's cell layouts as instances, the memories as black boxes
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -242,9 +244,14 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/stream_gds.py
 	  --lefs $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --gds $(CELL_GDS) --empty $(MACROS) --out $@ > $(LOGS)/stream_gds.log 2>&1 || (tail $(LOGS)/stream_gds.log; exit 1)
 	tail -1 $(LOGS)/stream_gds.log
 
+# picture of the final block: M3 to M5 alone, so the routing and the macros show; the
+# cell outlines of the fill and the M2 rails would cover the whole core
+$(REPORTS)/final.png: $(BUILD)/final.odb $(FLOW_DIR)/layout_image.py
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD)/final.def -rd png=$@ -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd show="M3 M4 M5" > $(LOGS)/final_image.log 2>&1 || (tail $(LOGS)/final_image.log; exit 1)
+
 .PHONY: route final gds
 route: $(BUILD)/route.odb
-final: $(BUILD)/final.odb $(BUILD)/final.gds
+final: $(BUILD)/final.odb $(BUILD)/final.gds $(REPORTS)/final.png
 gds: $(BUILD)/final.gds
 
 # timing, clock skew and insertion delay of a stage in every mode at both corners, one

@@ -29,7 +29,8 @@ Findings on the first plan
        padded with its last pixel, so every line is W pixels long.
      - bench runs ``reset_frame`` and ``cadence`` (short line, reset mid-line); gate
        simulation from random and all-ones starts
-     - bench part passes (711ace6); gate simulation open
+     - bench part passes (711ace6); gate simulation passes on the synthesized and the
+       routed netlist from three random starts and all ones (sign-off run on final-1)
    * - DR-2
      - Acknowledges collide with pixels when P changes between frames.
      - high
@@ -45,7 +46,8 @@ Findings on the first plan
      - The internal reset opens every clock gate.
      - bench run ``reset_frame`` (reset defaults on the first frame); gate simulation from
        all-ones and random starts
-     - bench part passes (711ace6); gate simulation open
+     - bench part passes (711ace6); gate simulation passes on both netlists from random
+       and all-ones starts (sign-off run on final-1)
    * - DR-4
      - (a, b) does not fit 8 + 11 plain bits: b spans 14 bits and a = 1.0 wraps.
      - high
@@ -74,21 +76,27 @@ Findings on the first plan
      - About 7k cells of tree and hold buffers are planned; the kit's hold buffers are
        freed for hold repair; SRAM clock pins hang on the register tree.
      - cell counts at synthesis and placement (runs/)
-     - 49,958 placed and 9,183 taps (place-4); 751 tree cells and 1,782 hold buffers after the tree (cts-1), within the 7k planned
+     - 49,958 placed and 9,183 taps (place-4). After the tree (cts-2): 1,252 tree cells
+       (with 272 balance buffers and 26 memory clock buffers) and 1,517 hold buffers; the
+       final ECO of final-1 added 17 hold buffers. About 2,800 in all, within the 7k
+       planned
    * - DR-8
      - The IR plan left no margin and fed each bump at one point.
      - medium
      - Bumps 50 um apart per rail, arrays offset by 25 um, 16 um pads, source points along
        the M9 straps under each pad; the block aims at 2% of the 3% limit.
      - signoff ir check with those sources
-     - open: no routed block
+     - passes: 12.3 mV (1.75%) static drop on VDD at 103 mW of workload power (sign-off
+       run on final-1)
    * - DR-9
      - The outline arithmetic did not give 53%.
      - low
      - The outline is derived at RTL freeze from the area after scan insertion, padding
        included, with a south band of at least 60 um.
      - outline calculation in doc/plan.rst from the run that measured the area
-     - 52.9% at placement, 347.0 x 235.4 um (place-4); outline not yet frozen
+     - outline frozen with the RTL: die 347.004 x 235.440 um, core 342.684 x 231.120 um,
+       53.4% after the tree and the final ECO (cts-2, final-1); doc/plan.rst gives the
+       arithmetic
 
 Cases from the second review
 ----------------------------

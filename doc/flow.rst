@@ -271,53 +271,21 @@ layouts. The memories have no layout in the kit and stay black boxes. Pins keep 
 map's datatype 251, which sign-off reads as metal, so they are not copied to another
 datatype.
 
-Results after the clock tree
-----------------------------
+Results after the clock tree and routing
+----------------------------------------
 
-From ``make route THREADS=8`` on the RTL of commit a2048e6. Slack is from the flow's
-constraints (all modes at once) with both corners loaded and placement parasitics.
+The records under runs/ give each run in full: cts-1 and route-1 (first tree and route),
+route-2 (first routed block, timed on its SPEF), cts-2 (balanced tree) and route-3 with
+final-1 (routed block of the frozen RTL and its first ECO).
 
-==============================  ============================
-figure                          value
-==============================  ============================
-placed cells                    49,958 and 9,183 taps
-worst setup slack at placement  +71.7 ps (ideal clocks)
-tree cells                      751 (buffers and dummy loads)
-hold buffers                    1,782 (HB cells)
-other added cells               150
-cells after repair              52,641 (SLVT 7.3%)
-utilization                     53.3%
-setup, SS, before repair        +26.5 ps
-hold, SS and FF, before repair  -57.3 ps and -94.3 ps
-setup, SS, after repair         +27.1 ps (TNS 0)
-hold, SS and FF, after repair   +7.9 ps and +3.6 ps
-==============================  ============================
-
-Each mode alone, one corner a session (``flow/stage_summary.py``):
-
-=======  ======  ========  ========  ==============  ===============  ========
-mode     corner  setup ps  hold ps   insertion mean  insertion range  skew ps
-=======  ======  ========  ========  ==============  ===============  ========
-func     SS      +27.1     +7.0      478.9 ps        440.1 to 577.8   137.8
-func     FF      +232.6    +1.4      284.0 ps        249.3 to 378.4   129.1
-shift    SS      +270.5    +5.9      477.7 ps        438.8 to 576.6   137.8
-shift    FF      +534.7    +3.6      281.8 ps        247.1 to 376.2   129.1
-capture  SS      +27.1     +7.0      478.9 ps        440.1 to 577.8   137.8
-capture  FF      +232.6    +1.4      284.0 ps        249.3 to 378.4   129.1
-=======  ======  ========  ========  ==============  ===============  ========
-
-The latest sinks are the memory clock pins farthest from the register tree, so the
-summary fails on the 80 ps skew target.
-
-Global route on this database had no overflow (usage 15.5% of M2, 10.6% of M3,
-4.7% of M6, 0.01% of M7) and 364,142 um of wire. Its parasitics gave -4.7 ps of
-setup at SS on one endpoint and -1.4 ps of hold at FF on one. The stage's repair added
-one buffer and one hold buffer; after the changed nets were routed again, setup at SS
-read -3.5 ps (TNS -3.5 ps) and hold at FF +0.3 ps. Detailed routing on 8 threads took
-42 minutes and 25 GB at its peak: 12,906 router markers after the first pass, 1,220
-after the second, 676 after the third and none after the sixth. That run stopped at
-fill, before the routed block was written, so the routed timing, the GDS and the rule
-report are not yet measured.
+On the frozen RTL the balanced tree gave 46.2 ps of skew at SS and 56.8 ps at FF on the
+placement estimate (cts-2), and 87.2 ps at SS and 46.8 ps at FF once routed and extracted
+(final-1). The estimate put the coefficient memories' clock pins 80 to 95 ps later than
+the routed tree does. The final stage's ECO therefore measures the routed tree on its
+SPEF, delays the early sink groups into a 55 ps window, and repairs hold in every mode,
+the video ports' shift-mode budgets included. Detailed routing of the full block takes
+about 40 minutes on 8 threads and 25 GB; an ECO's detailed route takes about 30 minutes
+and as much memory, so two cannot run side by side on this machine.
 
 Results at placement
 --------------------

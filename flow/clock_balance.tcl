@@ -236,9 +236,13 @@ proc pure_sink_loads {net} {
 # percentile, so that one stray sink does not set it. a group whose driver feeds only sinks
 # gets the buffer in front of the driver; a group on a net that also feeds tree cells gets a
 # buffer of its own for its sinks, so that the subtree below is not delayed with it
-proc delay_early_groups {window_ps rounds buffer_cell} {
+# with estimate 0 the caller's parasitics stay (a routed block's SPEF): the new buffers'
+# short nets are then timed without wire
+proc delay_early_groups {window_ps rounds buffer_cell {estimate 1} {prefix clkbuf_balance_}} {
   set added 0
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set arrivals [sink_arrivals]
   set top [percentile $arrivals 0.995]
   set floor [expr {$top - $window_ps}]
@@ -263,12 +267,14 @@ proc delay_early_groups {window_ps rounds buffer_cell} {
       incr added
       if {[llength $sinks] == [llength [$output getITerms]] - 1} {
         set input [tree_input_pin $driver]
-        add_clock_buffer $buffer_cell clkbuf_balance_$added [$input getNet] [list $input] $x $y
+        add_clock_buffer $buffer_cell $prefix$added [$input getNet] [list $input] $x $y
       } else {
-        add_clock_buffer $buffer_cell clkbuf_balance_$added $output $sinks $x $y
+        add_clock_buffer $buffer_cell $prefix$added $output $sinks $x $y
       }
     }
-    estimate_parasitics -placement
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
     set arrivals [sink_arrivals]
   }
   puts [format "clock balance: after %d buffers, sinks %.1f to %.1f ps" $added [lindex $arrivals 0] [lindex $arrivals end]]

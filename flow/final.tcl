@@ -4,6 +4,7 @@
 # the parasitics that extract.tcl wrote from the routed block in a session of its own
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 set_thread_count $::env(THREADS)
 read_stage_corners route
 read_rules
@@ -49,6 +50,23 @@ proc eco_round {} {
     dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
+  # the routed tree's early sink groups, on the extracted parasitics with the clock mux's
+  # select held for vclk: the estimate that balanced the tree put the memory clock pins
+  # of the coefficient buffer 25 to 35 ps below the registers (final-1)
+  set_case_analysis 0 [get_ports test_mode]
+  set balance [delay_early_groups $::env(ECO_BALANCE_WINDOW_PS) 1 $::env(CTS_BALANCE_BUFFER) 0 clkbuf_eco_balance_]
+  unset_case_analysis [get_ports test_mode]
+  puts "final: $balance balance buffers"
+  # the shift mode's budgets on the video ports, which the flow's constraints give only on
+  # vclk, so that hold repair sees the ports' shift-mode hold too (final-1 missed it by up
+  # to 12.4 ps at SS)
+  set scan_side [at_mean_arrival scan_clk]
+  set video_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast}]
+  set video_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast}]
+  set_input_delay {*}$scan_side -max 2000 -add_delay $video_inputs
+  set_input_delay {*}$scan_side -min 0 -add_delay $video_inputs
+  set_output_delay {*}$scan_side -max 2000 -add_delay $video_outputs
+  set_output_delay {*}$scan_side -min 0 -add_delay $video_outputs
   repair_timing -setup -setup_margin 0 -skip_last_gasp
   set_flow_dont_use 1
   set_dont_use [get_lib_cells {*/BUFx* */INVx* */CKINV*}]
