@@ -226,8 +226,8 @@ ROUTE_SETTINGS := $(GRT_ADJUSTMENTS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) 
 
 $(eval $(call late_stage,route,$(BUILD)/cts.odb $(BUILD)/rules.json $(FLOW_DIR)/clock_nets.tcl,$(ROUTE_SETTINGS)))
 
-# final stage: the routed block's parasitics, extracted in a session of their own, then an
-# ECO where the extracted timing misses at either corner; it writes what sign-off reads
+# final stage: a routed stage's parasitics, extracted in a session of their own, then ECO
+# rounds where the extracted timing misses at either corner
 export ECO_HOLD_MARGIN_PS := 5
 # sink groups more than this below the latest sinks on the extracted tree get a delay buffer
 export ECO_BALANCE_WINDOW_PS := 55
@@ -235,7 +235,19 @@ FINAL_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_BALANCE_WINDOW_PS) $(CTS_BALANCE_B
 $(BUILD)/%.spef: $(BUILD)/%.odb $(FLOW_DIR)/extract.tcl
 	STAGE=$* THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/extract.tcl > $(LOGS)/$*_extract.log 2>&1 || (tail -20 $(LOGS)/$*_extract.log; exit 1)
 
-$(eval $(call late_stage,final,$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/rules.json $(FLOW_DIR)/clock_balance.tcl,$(FINAL_SETTINGS)))
+# two ECO rounds, each from the previous database and its SPEF (flow/final.tcl): eco1
+# balances the routed tree and repairs hold; final repairs what eco1's new wires left, and
+# is what sign-off reads
+define eco_round
+$(BUILD)/$(2).hash: FORCE $(BUILD)/$(1).odb $(BUILD)/$(1).spef $(BUILD)/rules.json $(FLOW_DIR)/clock_balance.tcl
+	@$$(STAMP) $$@ --files $(BUILD)/$(1).odb $(BUILD)/$(1).spef $(BUILD)/rules.json $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/final.tcl $(LIBRARY) $(CORNER_VIEWS) $(SDC_FILES) $(KIT_VIEWS) --settings $(FINAL_SETTINGS) $(1) $(3)
+$(BUILD)/$(2).odb: $(BUILD)/$(2).hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	FINAL_FROM=$(1) FINAL_TO=$(2) FINAL_BALANCE=$(3) THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/final.tcl > $(LOGS)/$(2).log 2>&1 || (tail -30 $(LOGS)/$(2).log; exit 1)
+endef
+
+$(eval $(call eco_round,route,eco1,1))
+$(eval $(call eco_round,eco1,final,0))
 
 # gds of the final block: the kit's cell layouts as instances, the memories as black boxes
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

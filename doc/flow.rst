@@ -24,7 +24,7 @@ power grid     ``flow/pdn.tcl``        ``pdn.odb``                        M1 to 
 placement      ``flow/place.tcl``      ``place.odb``, ``place.def``       global placement, scan chains, repair, legal placement
 clock tree     ``flow/cts.tcl``        ``cts.odb``                        clock tree, memory clock buffers, balance, setup and hold repair
 routing        ``flow/route.tcl``      ``route.odb``, ``route.def``       global route, detailed route, fill
-final          ``flow/final.tcl``      ``final.odb``, ``.def``, ``.v``    extracted timing at both corners, ECO where it misses
+ECO rounds     ``flow/final.tcl``      ``eco1.odb``, ``final.odb``        tree balance and hold repair on the extracted block
 GDS            ``flow/stream_gds.py``  ``final.gds``                      the final DEF streamed with the kit's cell layouts
 =============  ======================  =================================  =============================================
 
@@ -251,17 +251,29 @@ parasitics extracted with the platform's OpenRCX rules.
 Final stage and ECO
 -------------------
 
-``flow/extract.tcl`` extracts a routed stage with the platform's OpenRCX rules
-in a session of its own and writes ``route.spef``, because extraction drops the router's
-patches from the database in memory. ``flow/final.tcl`` reads the routed database and
-that SPEF at both corners (the kit has one set of extraction rules) with the flow's
-constraints. Where setup or hold misses at either corner, it runs one ECO round: fill
-removed, incremental global route, setup repair, then hold repair with the HB cells
-alone and a margin of 3 ps, legal placement with every earlier cell locked, the wires of
-every net whose pins changed or whose cells moved destroyed and routed again, then fill
-and supplies. It writes ``final.odb``, ``final.def`` and ``final.v`` before any new
-extraction, and the GDS is streamed from ``final.def``. ``reports/final_eco.txt`` says
-whether the round ran.
+``flow/extract.tcl`` extracts a routed stage with the platform's OpenRCX rules in a
+session of its own and writes ``STAGE.spef``, because extraction drops the router's
+patches from the database in memory. ``flow/final.tcl`` runs one ECO round on a routed
+database and its SPEF, read at both corners (the kit has one set of extraction rules),
+with the flow's constraints. Two rounds run in turn:
+
+- ``eco1`` from ``route``: the routed tree is measured on its SPEF with the clock mux's
+  select held for vclk, and each sink group more than 55 ps below the latest sinks gets a
+  ``BUFx4`` in front of its driver. The video ports then get the shift mode's budgets on
+  ``scan_clk``, which the flow's constraints give them only on vclk, so that hold repair
+  sees their shift-mode hold too. Setup is repaired, then hold with the HB cells alone and
+  a margin of 5 ps.
+- ``final`` from ``eco1``: the same repair without the balance, on the parasitics of
+  ``eco1``'s wires. The new clock buffers of ``eco1`` had no wire parasitics while it
+  repaired hold.
+
+A round runs only where setup or hold misses at either corner, and otherwise writes the
+input again. It removes the fill, routes incrementally, legalises the new and resized
+cells with every earlier cell locked, destroys the wires of every net whose pins changed
+or whose cells moved, routes those nets again in detail, then fills and connects the
+supplies. It writes ``TO.odb``, ``TO.def`` and ``TO.v`` before any new extraction, and
+``reports/TO_eco.txt`` says whether the round ran. The GDS is streamed from
+``final.def``.
 
 The GDS is streamed by ``flow/stream_gds.py`` with KLayout, using the layer map of the
 platform's ``asap7.lyt``. The LEF files are given by absolute path, because the

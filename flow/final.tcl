@@ -1,12 +1,16 @@
-# final stage: the routed block, repaired by an ECO where its extracted timing misses at
-# either corner, then written as the database, DEF and netlist that sign-off reads.
+# one ECO round on a routed database (FINAL_FROM): repaired where its extracted timing
+# misses at either corner, then written as the next stage's database, DEF and netlist
+# (FINAL_TO). the first round also balances the routed tree (FINAL_BALANCE); the second
+# repairs what the first round's new wires left, and writes what sign-off reads.
 # extract_parasitics drops the router's patches, so this session never extracts: it reads
-# the parasitics that extract.tcl wrote from the routed block in a session of its own
+# the parasitics that extract.tcl wrote from the input database in a session of its own
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 set_thread_count $::env(THREADS)
-read_stage_corners route
+set from $::env(FINAL_FROM)
+set to $::env(FINAL_TO)
+read_stage_corners $from
 read_rules
 set_layer_parasitics
 set_flow_dont_use
@@ -19,7 +23,7 @@ set block [ord::get_db_block]
 # extracted parasitics of the routed block at both corners. the kit has one set of
 # extraction rules, so both corners read the same file
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/$from.spef
 }
 
 proc worst_slacks {} {
@@ -33,7 +37,7 @@ proc worst_slacks {} {
 # the ECO: hold buffers and setup repair on the extracted timing, the new and moved cells
 # legalised with the others locked, their nets routed again, then fill and supplies
 proc eco_round {} {
-  global block reports
+  global block reports to
   remove_fillers
   set fixed {}
   foreach inst [$block getInsts] {
@@ -53,10 +57,12 @@ proc eco_round {} {
   # the routed tree's early sink groups, on the extracted parasitics with the clock mux's
   # select held for vclk: the estimate that balanced the tree put the memory clock pins
   # of the coefficient buffer 25 to 35 ps below the registers (final-1)
-  set_case_analysis 0 [get_ports test_mode]
-  set balance [delay_early_groups $::env(ECO_BALANCE_WINDOW_PS) 1 $::env(CTS_BALANCE_BUFFER) 0 clkbuf_eco_balance_]
-  unset_case_analysis [get_ports test_mode]
-  puts "final: $balance balance buffers"
+  if {$::env(FINAL_BALANCE)} {
+    set_case_analysis 0 [get_ports test_mode]
+    set balance [delay_early_groups $::env(ECO_BALANCE_WINDOW_PS) 1 $::env(CTS_BALANCE_BUFFER) 0 clkbuf_eco_balance_]
+    unset_case_analysis [get_ports test_mode]
+    puts "$to: $balance balance buffers"
+  }
   # the shift mode's budgets on the video ports, which the flow's constraints give only on
   # vclk, so that hold repair sees the ports' shift-mode hold too (final-1 missed it by up
   # to 12.4 ps at SS)
@@ -108,17 +114,17 @@ proc eco_round {} {
       incr changed
     }
   }
-  puts "final: $changed nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/final_congestion.rpt
-  detailed_route -output_drc $reports/final_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  puts "$to: $changed nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/${to}_congestion.rpt
+  detailed_route -output_drc $reports/${to}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
-  connect_supplies final
+  connect_supplies $to
 }
 
-write_corner_slacks $reports/final_route_slacks.txt
+write_corner_slacks $reports/${to}_input_slacks.txt
 lassign [worst_slacks] ss_setup ss_hold ff_setup ff_hold
-set handle [open $reports/final_eco.txt w]
+set handle [open $reports/${to}_eco.txt w]
 if {$ss_setup < 0 || $ss_hold < 0 || $ff_setup < 0 || $ff_hold < 0} {
   puts $handle "eco yes"
   close $handle
@@ -126,12 +132,12 @@ if {$ss_setup < 0 || $ss_hold < 0 || $ff_setup < 0 || $ff_hold < 0} {
 } else {
   puts $handle "eco no"
   close $handle
-  puts "final: the routed block meets setup and hold at both corners; no ECO"
+  puts "$to: $from meets setup and hold at both corners; no ECO"
 }
 
 # the database before any extraction of the new wires
-write_stage final
-write_def $build/final.def
-write_verilog $build/final.v
-check_antennas -report_file $reports/final_antenna.txt
-report_area $reports/final_area.txt
+write_stage $to
+write_def $build/$to.def
+write_verilog $build/$to.v
+check_antennas -report_file $reports/${to}_antenna.txt
+report_area $reports/${to}_area.txt

@@ -108,10 +108,44 @@ tree on, hold is given at SS and FF and the cell count includes tree and hold bu
      - 52,643
      - not recorded
      - 347.0 x 235.4
+   * - route-2
+     - a2048e6
+     - routed and filled (tree of cts-1)
+     - +30.8 (extracted)
+     - 0
+     - -7.5 SS, -8.6 FF (extracted)
+     - 0
+     - 0 router markers
+     - 52,643
+     - not recorded
+     - 347.0 x 235.4
+   * - cts-2
+     - a2048e6
+     - clock tree (balanced)
+     - +49.4
+     - 0
+     - +5.5 SS, +2.9 FF
+     - not run
+     - not run
+     - 52,899
+     - 8,977
+     - 347.0 x 235.4
+   * - route-3, final-1
+     - a2048e6
+     - routed, one ECO round
+     - +68.3 (extracted)
+     - 0
+     - +3.9 SS, -2.8 FF; shift -12.4 SS
+     - 0
+     - 0 router markers
+     - 53,022
+     - 8,990
+     - 347.0 x 235.4
 
 Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.rst, synth-size.rst,
-place-1.rst, place-2.rst, place-3.rst, place-4.rst, cts-1.rst, route-1.rst. The layout picture place.png is from
-place-4.
+place-1.rst, place-2.rst, place-3.rst, place-4.rst, cts-1.rst, route-1.rst, route-2.rst, cts-2.rst,
+route-3.rst. The layout picture place.png is from place-4. From route-2 on, timing is on
+the extracted parasitics, each mode and corner in a session of its own.
 
 Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
 coverage,mutants,goals``) on commit 8fcc7d4, in the test command's run in a fresh checkout:

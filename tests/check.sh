@@ -41,7 +41,7 @@ signoff_step function signoff/catnip_itm.toml --only lock,design,bench,coverage,
 step place make place THREADS="$THREADS"
 signoff_step early signoff/catnip_itm.toml --early build/catnip_itm/place.odb --out build/check/signoff-early
 step scan_flush make scan-flush THREADS="$THREADS"
-step gate make gate
+step gate make gate THREADS="$THREADS"
 
 echo
 if [ "$failed" -gt 0 ]; then
