@@ -141,10 +141,23 @@ tree on, hold is given at SS and FF and the cell count includes tree and hold bu
      - 53,022
      - 8,990
      - 347.0 x 235.4
+   * - final-2
+     - a2048e6
+     - ECO with tree balance; whole sign-off run
+     - +68.4 (sign-off)
+     - 0
+     - +5.0 SS, -3.4 FF on 4 endpoints (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 53,127
+     - 9,001
+     - 347.0 x 235.4
 
 Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.rst, synth-size.rst,
 place-1.rst, place-2.rst, place-3.rst, place-4.rst, cts-1.rst, route-1.rst, route-2.rst, cts-2.rst,
-route-3.rst. The layout picture place.png is from place-4. From route-2 on, timing is on
+route-3.rst, final-2.rst, final-2-reports.rst. The layout picture place.png is from place-4,
+final.png (M3 to M5) from final-2; signoff.csv holds the figures of the whole sign-off run
+on final-2. From route-2 on, timing is on
 the extracted parasitics, each mode and corner in a session of its own.
 
 Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
