@@ -235,9 +235,10 @@ FINAL_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_BALANCE_WINDOW_PS) $(CTS_BALANCE_B
 $(BUILD)/%.spef: $(BUILD)/%.odb $(FLOW_DIR)/extract.tcl
 	STAGE=$* THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/extract.tcl > $(LOGS)/$*_extract.log 2>&1 || (tail -20 $(LOGS)/$*_extract.log; exit 1)
 
-# two ECO rounds, each from the previous database and its SPEF (flow/final.tcl): eco1
-# balances the routed tree and repairs hold; final repairs what eco1's new wires left, and
-# is what sign-off reads
+# an ECO round from a routed database and its SPEF (flow/final.tcl). the final stage is one
+# round from route that balances the routed tree and repairs hold. a second round from its
+# result (a trial, final-3) left 86 M1 and M2 spacing markers after two passes of the
+# detailed router and was stopped, so it is not in the flow
 define eco_round
 $(BUILD)/$(2).hash: FORCE $(BUILD)/$(1).odb $(BUILD)/$(1).spef $(BUILD)/rules.json $(FLOW_DIR)/clock_balance.tcl
 	@$$(STAMP) $$@ --files $(BUILD)/$(1).odb $(BUILD)/$(1).spef $(BUILD)/rules.json $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/final.tcl $(LIBRARY) $(CORNER_VIEWS) $(SDC_FILES) $(KIT_VIEWS) --settings $(FINAL_SETTINGS) $(1) $(3)
@@ -246,8 +247,7 @@ $(BUILD)/$(2).odb: $(BUILD)/$(2).hash
 	FINAL_FROM=$(1) FINAL_TO=$(2) FINAL_BALANCE=$(3) THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/final.tcl > $(LOGS)/$(2).log 2>&1 || (tail -30 $(LOGS)/$(2).log; exit 1)
 endef
 
-$(eval $(call eco_round,route,eco1,1))
-$(eval $(call eco_round,eco1,final,0))
+$(eval $(call eco_round,route,final,1))
 
 # gds of the final block: the kit's cell layouts as instances, the memories as black boxes
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

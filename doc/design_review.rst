@@ -78,16 +78,17 @@ Findings on the first plan
      - cell counts at synthesis and placement (runs/)
      - 49,958 placed and 9,183 taps (place-4). After the tree (cts-2): 1,252 tree cells
        (with 272 balance buffers and 26 memory clock buffers) and 1,517 hold buffers; the
-       final ECO of final-1 added 17 hold buffers. About 2,800 in all, within the 7k
-       planned
+       final ECO of final-2 added 6 balance buffers and 221 hold buffers. About 3,000 in all,
+       within the 7k planned
    * - DR-8
      - The IR plan left no margin and fed each bump at one point.
      - medium
      - Bumps 50 um apart per rail, arrays offset by 25 um, 16 um pads, source points along
        the M9 straps under each pad; the block aims at 2% of the 3% limit.
      - signoff ir check with those sources
-     - passes: 12.3 mV (1.75%) static drop on VDD at 103 mW of workload power (sign-off
-       run on final-1)
+     - passes the 3% limit but misses the 2% aim: 20.4 mV (2.92%) on VSS and 1.75% on VDD
+       at 103.1 mW of workload power (sign-off run on final-2). VSS has 24 bumps against 35
+       for VDD on this die
    * - DR-9
      - The outline arithmetic did not give 53%.
      - low

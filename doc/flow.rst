@@ -24,7 +24,7 @@ power grid     ``flow/pdn.tcl``        ``pdn.odb``                        M1 to 
 placement      ``flow/place.tcl``      ``place.odb``, ``place.def``       global placement, scan chains, repair, legal placement
 clock tree     ``flow/cts.tcl``        ``cts.odb``                        clock tree, memory clock buffers, balance, setup and hold repair
 routing        ``flow/route.tcl``      ``route.odb``, ``route.def``       global route, detailed route, fill
-ECO rounds     ``flow/final.tcl``      ``eco1.odb``, ``final.odb``        tree balance and hold repair on the extracted block
+final          ``flow/final.tcl``      ``final.odb``, ``.def``, ``.v``    ECO: tree balance and hold repair on the extracted block
 GDS            ``flow/stream_gds.py``  ``final.gds``                      the final DEF streamed with the kit's cell layouts
 =============  ======================  =================================  =============================================
 
@@ -255,17 +255,17 @@ Final stage and ECO
 session of its own and writes ``STAGE.spef``, because extraction drops the router's
 patches from the database in memory. ``flow/final.tcl`` runs one ECO round on a routed
 database and its SPEF, read at both corners (the kit has one set of extraction rules),
-with the flow's constraints. Two rounds run in turn:
-
-- ``eco1`` from ``route``: the routed tree is measured on its SPEF with the clock mux's
-  select held for vclk, and each sink group more than 55 ps below the latest sinks gets a
-  ``BUFx4`` in front of its driver. The video ports then get the shift mode's budgets on
-  ``scan_clk``, which the flow's constraints give them only on vclk, so that hold repair
-  sees their shift-mode hold too. Setup is repaired, then hold with the HB cells alone and
-  a margin of 5 ps.
-- ``final`` from ``eco1``: the same repair without the balance, on the parasitics of
-  ``eco1``'s wires. The new clock buffers of ``eco1`` had no wire parasitics while it
-  repaired hold.
+with the flow's constraints. The final stage is one round from ``route``: the routed tree
+is measured on its SPEF with the clock mux's select held for vclk, and each sink group
+more than 55 ps below the latest sinks gets a ``BUFx4`` in front of its driver. The video
+ports then get the shift mode's budgets on ``scan_clk``, which the flow's constraints give
+them only on vclk, so that hold repair sees their shift-mode hold too. Setup is repaired,
+then hold with the HB cells alone and a margin of 5 ps. The new clock buffers' nets have
+no wire parasitics while hold is repaired, so hold behind them can still miss by a few ps
+(final-2). A second round from that result, on its own SPEF (trial final-3, 16 hold
+endpoints, 12 hold buffers, 30 nets routed again), left 86 M1 and M2 spacing markers after
+two passes of the detailed router of 15 minutes each and was stopped; it is not in the
+flow.
 
 A round runs only where setup or hold misses at either corner, and otherwise writes the
 input again. It removes the fill, routes incrementally, legalises the new and resized

@@ -55,3 +55,10 @@ mutants        28 of 30 (93.3%) and 17 of 20 in control logic (85%)
 
 runs/signoff.csv holds the run's recorded figures. runs/final-2-reports.rst has the
 worst paths, the congestion report and the rule report.
+
+Trial final-3: a second ECO round on final-2's own SPEF, run by hand with the same script
+(``FINAL_FROM`` set to final-2's database, no balance). It found 16 hold endpoints, added
+12 hold buffers and set 30 nets to be routed again. Its detailed route left 105 markers
+after the first pass and 86 M1 and M2 spacing markers after the second (15 minutes a pass
+on 8 threads while other runs shared the machine), and did not converge, so it was
+stopped. The flow keeps one round.
