@@ -160,13 +160,17 @@ final.png (M3 to M5) from final-2; signoff.csv holds the figures of the whole si
 on final-2. From route-2 on, timing is on
 the extracted parasitics, each mode and corner in a session of its own.
 
-Function runs on the RTL (``signoff run signoff/catnip_itm.toml --only
-coverage,mutants,goals``) on commit 8fcc7d4, in the test command's run in a fresh checkout:
+Function checks in the whole sign-off run on final-2 (commit b4b7fee, RTL a2048e6):
 
 =========  =====================================================================
 check      result
 =========  =====================================================================
 bench      10 runs pass; latency 16,112 cycles at P = 4000; throughput 100%
+gatesim    every run passes on the synthesized and the routed netlist, from three
+           random starts and all ones
 coverage   passes: 99.7% of lines, 99.5% of branches
-mutants    passes: 28 of 30 caught, 15 of 20 in control logic (bars 85% and 70%)
+mutants    passes: 28 of 30 caught, 17 of 20 in control logic (bars 85% and 70%)
 =========  =====================================================================
+
+The five survivors that remain are shown equivalent by ``tests/equiv/prove.py``
+(doc/verification.rst).
