@@ -145,5 +145,10 @@ inputs is argued in the table, not proved on the whole block, which is too large
 prover with its memories. With the five shown equivalent, no survivor of the sign-off draw
 is left without a test or a proof.
 
-Not run yet: gate-level simulation of the synthesized and final netlists (signoff's
-``gatesim``), equivalence, and power, which need the routed block.
+On the routed block (whole sign-off run on final-2, runs/final-2.rst): every bench run
+passes on the synthesized and the final netlist from three random starts and from all
+ones (``gatesim``); the final netlist is proved equal to the synthesized one (``equiv``,
+with scan_en held at 0); the workload gives 103.1 mW at TT (``power``). The check ``rtl``,
+which pairs the final netlist's registers with the RTL's, stays open (signoff/pending):
+it pairs 7,519 of 12,121 flops, since the synthesis names array flops by merged memory
+words and merges equal registers.
