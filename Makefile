@@ -176,7 +176,7 @@ test:
 FORCE:
 
 # product rule report on a routed database (STAGE names it)
-STAGE ?= final
+STAGE ?= $(HANDOFF)
 rules-report: $(BUILD)/rules.json
 	STAGE=$(STAGE) CLOCK_PORTS="vclk scan_clk" FACTS=$(BUILD)/rules_facts_$(STAGE).json $(OPENROAD) -no_init -exit $(FLOW_DIR)/rules_export.tcl > $(LOGS)/rules_export_$(STAGE).log 2>&1 || (tail -20 $(LOGS)/rules_export_$(STAGE).log; exit 1)
 	$(PYTHON) $(FLOW_DIR)/rules.py check --rules $(BUILD)/rules.json --facts $(BUILD)/rules_facts_$(STAGE).json > $(REPORTS)/rules_$(STAGE).txt; status=$$?; cat $(REPORTS)/rules_$(STAGE).txt; exit $$status
@@ -251,22 +251,60 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	FINAL_FROM=route FINAL_TO=final THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -30 $(LOGS)/final.log; exit 1)
 
-# gds of the final block: the kit's cell layouts as instances, the memories as black boxes
+# grid stage: the power grid of the ECO's routed block strengthened (flow/grid_eco.tcl). on
+# final-4 the worst VSS drop was 2.97% at the south edge, up to 42 um from a VSS bump; a VSS,
+# a VDD and a second VSS strap on M7 in every band period (one pair in every second period
+# before) gave 1.90% on VSS and 1.92% on VDD on its cells (runs/grid-eco.rst). the signal
+# nets that the new shapes touch are listed for the trunk stage to route again
+$(BUILD)/grid.hash: FORCE $(BUILD)/final.odb $(BUILD)/rules.json
+	@$(STAMP) $@ --files $(BUILD)/final.odb $(BUILD)/rules.json $(FLOW_DIR)/grid_eco.tcl $(LIBRARY) $(KIT_VIEWS) --settings $(POST_PLACE_THREADS)
+$(BUILD)/grid.odb: $(BUILD)/grid.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	GRID_FROM=final GRID_TO=grid THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/grid_eco.tcl > $(LOGS)/grid.log 2>&1 || (tail -30 $(LOGS)/grid.log; exit 1)
+
+# trunk stage: the clock trunks' pin access laid again on the grid stage's block
+# (flow/trunk.tcl), with the nets that the grid stage lists. in final-4 the detailed router had landed 878 trunk pieces up to 0.5 um
+# beyond the access that the kit's geometry allows, where other nets' wires held the nearest
+# tracks. each round removes the failing trunks' wires and those of the signal nets inside
+# the windows that their access needs, and routes them again; at most this many rounds
+export TRUNK_ROUNDS := 1
+# 1 removes the wires of the signal nets inside the access windows too; the margin (um)
+# widens each window
+export TRUNK_BLOCKERS := 1
+export TRUNK_MARGIN_UM := 0
+# a failing trunk net of two cells within this distance (um) gets one cell moved beside the
+# other, in the other's row
+export TRUNK_SHORT_UM := 5
+TRUNK_SETTINGS := $(TRUNK_ROUNDS) $(TRUNK_BLOCKERS) $(TRUNK_MARGIN_UM) $(TRUNK_SHORT_UM) $(FILL_CELLS) $(GRT_ADJUSTMENTS) $(ROUTE_CLOSE_STRAP_BANDS) $(DETAILED_ROUTE_ITERATIONS) $(POST_PLACE_THREADS)
+$(BUILD)/trunk.hash: FORCE $(BUILD)/grid.odb $(BUILD)/rules.json
+	@$(STAMP) $@ --files $(BUILD)/grid.odb $(REPORTS)/grid_nets.txt $(BUILD)/rules.json $(FLOW_DIR)/trunk.tcl $(FLOW_DIR)/trunk_nets.py $(FLOW_DIR)/rules.py $(FLOW_DIR)/rules_facts.tcl $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/clock_route.tcl $(FLOW_DIR)/corners.tcl $(LIBRARY) $(KIT_VIEWS) --settings $(TRUNK_SETTINGS)
+$(BUILD)/trunk.odb: $(BUILD)/trunk.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	TRUNK_FROM=grid TRUNK_TO=trunk TRUNK_NETS=$(REPORTS)/grid_nets.txt CLOCK_PORTS="vclk scan_clk" THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/trunk.tcl > $(LOGS)/trunk.log 2>&1 || (tail -30 $(LOGS)/trunk.log; exit 1)
+
+# the hand-off stage: the block's last database, from which the GDS, the picture, the views
+# and the sign-off run are made
+export HANDOFF := trunk
+
+# gds of the hand-off block: the kit's cell layouts as instances, the memories as black boxes
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/stream_gds.py
-	$(PYTHON_EXE) $(FLOW_DIR)/stream_gds.py --def $(BUILD)/final.def --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(BUILD)/$(HANDOFF).gds: $(BUILD)/$(HANDOFF).odb $(FLOW_DIR)/stream_gds.py
+	$(PYTHON_EXE) $(FLOW_DIR)/stream_gds.py --def $(BUILD)/$(HANDOFF).def --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lefs $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --gds $(CELL_GDS) --empty $(MACROS) --out $@ > $(LOGS)/stream_gds.log 2>&1 || (tail $(LOGS)/stream_gds.log; exit 1)
 	tail -1 $(LOGS)/stream_gds.log
 
-# picture of the final block: M3 to M5 alone, so the routing and the macros show; the
+# picture of the hand-off block: M3 to M5 alone, so the routing and the macros show; the
 # cell outlines of the fill and the M2 rails would cover the whole core
-$(REPORTS)/final.png: $(BUILD)/final.odb $(FLOW_DIR)/layout_image.py
-	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD)/final.def -rd png=$@ -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd show="M3 M4 M5" > $(LOGS)/final_image.log 2>&1 || (tail $(LOGS)/final_image.log; exit 1)
+$(REPORTS)/$(HANDOFF).png: $(BUILD)/$(HANDOFF).odb $(FLOW_DIR)/layout_image.py
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD)/$(HANDOFF).def -rd png=$@ -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd show="M3 M4 M5" > $(LOGS)/$(HANDOFF)_image.log 2>&1 || (tail $(LOGS)/$(HANDOFF)_image.log; exit 1)
 
-.PHONY: route final gds
+.PHONY: route final grid trunk gds
 route: $(BUILD)/route.odb
-final: $(BUILD)/final.odb $(BUILD)/final.gds $(REPORTS)/final.png
-gds: $(BUILD)/final.gds
+final: $(BUILD)/final.odb
+grid: $(BUILD)/grid.odb
+trunk: $(BUILD)/trunk.odb
+$(HANDOFF): $(BUILD)/$(HANDOFF).gds $(REPORTS)/$(HANDOFF).png
+gds: $(BUILD)/$(HANDOFF).gds
 
 # timing, clock skew and insertion delay of a stage in every mode at both corners, one
 # session each, and the stage's summary against the skew and slvt targets
@@ -283,9 +321,11 @@ endef
 $(eval $(call stage_timing,cts))
 $(eval $(call stage_timing,route))
 $(eval $(call stage_timing,final))
+$(eval $(call stage_timing,trunk))
 cts: $(REPORTS)/cts_summary.txt
 route: $(REPORTS)/route_summary.txt
 final: $(REPORTS)/final_summary.txt
+trunk: $(REPORTS)/trunk_summary.txt
 
 # scan flush: patterns shifted through every chain of the placed netlist; reads the database, never rebuilds it
 .PHONY: scan-flush
@@ -306,5 +346,5 @@ SIGNOFF_OUT ?= $(BUILD)/signoff_run
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(REPORTS)/final.png $(BUILD)/final.spef $(BUILD)/rules.json views
+signoff: $(BUILD)/$(HANDOFF).odb $(BUILD)/$(HANDOFF).gds $(REPORTS)/$(HANDOFF).png $(BUILD)/$(HANDOFF).spef $(BUILD)/rules.json views
 	bash $(FLOW_DIR)/signoff_all.sh $(BUILD) $(SIGNOFF_OUT) $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -1,6 +1,6 @@
 #!/bin/bash
-# make signoff: the whole sign-off run on the final database, then the project's own checks
-# on the final database and netlist. every part runs, even after a failure, so that one run
+# make signoff: the whole sign-off run on the hand-off database, then the project's own checks
+# on the hand-off database and netlist. every part runs, even after a failure, so that one run
 # shows all that is open; the last line is the verdict, and the exit status is 1 when any
 # part fails or cannot run.
 #
@@ -11,6 +11,7 @@ out=$2
 threads=$3
 release=${4:-}
 top=${TOP:-catnip_itm}
+handoff=${HANDOFF:-trunk}
 logs=$build/logs
 mkdir -p "$logs"
 failed=()
@@ -38,10 +39,10 @@ run_signoff() {
 }
 
 part signoff run_signoff
-part scan_flush python3 tests/scan/scan_flush.py --odb "$build/final.odb" --build "$build/scan_final" --threads "$threads"
+part scan_flush python3 tests/scan/scan_flush.py --odb "$build/$handoff.odb" --build "$build/scan_$handoff" --threads "$threads"
 part fourstate python3 tests/fourstate/run.py
-part rules make -s rules-report STAGE=final BUILD="$build"
-part stage_summary make -s "$build/reports/final_summary.txt" BUILD="$build"
+part rules make -s rules-report STAGE="$handoff" BUILD="$build"
+part stage_summary make -s "$build/reports/${handoff}_summary.txt" BUILD="$build"
 
 echo
 echo "passed: ${passed[*]:-none}"

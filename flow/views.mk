@@ -5,21 +5,21 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss tt ff
 MODEL_CORNERS := ss ff
-FINAL_FILES := $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds $(BUILD)/rules.json
+FINAL_FILES := $(BUILD)/$(HANDOFF).odb $(BUILD)/$(HANDOFF).spef $(BUILD)/$(HANDOFF).gds $(BUILD)/rules.json
 
-# the views read the final block as it stands, which make final builds. a stamp over its files
+# the views read the hand-off block as it stands, which make $(HANDOFF) builds. a stamp over its files
 # decides what is written again, instead of make's rules for them, so that make views never
 # starts a stage of the flow
-$(VIEWS_WORK)/final.hash: FORCE
+$(VIEWS_WORK)/handoff.hash: FORCE
 	@$(STAMP) $@ --files $(FINAL_FILES)
 
-$(VIEWS)/$(TOP).gds: $(VIEWS_WORK)/final.hash
+$(VIEWS)/$(TOP).gds: $(VIEWS_WORK)/handoff.hash
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final.gds $@
+	cp $(BUILD)/$(HANDOFF).gds $@
 
 # abstract: openroad's, then pins on the top straps and obstructions that leave the reserved
 # m7 bands open
-$(VIEWS)/$(TOP).lef: $(VIEWS_WORK)/final.hash $(FLOW_DIR)/views_lef.tcl $(FLOW_DIR)/views_lef.py $(FLOW_DIR)/rules.py $(LIBRARY)
+$(VIEWS)/$(TOP).lef: $(VIEWS_WORK)/handoff.hash $(FLOW_DIR)/views_lef.tcl $(FLOW_DIR)/views_lef.py $(FLOW_DIR)/rules.py $(LIBRARY)
 	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(LOGS)
 	LEF_RAW=$(VIEWS_WORK)/abstract.lef LEF_FACTS=$(VIEWS_WORK)/lef_facts.json $(OPENROAD) -no_init -exit $(FLOW_DIR)/views_lef.tcl > $(LOGS)/views_lef.log 2>&1 || (tail -20 $(LOGS)/views_lef.log; exit 1)
 	$(PYTHON) $(FLOW_DIR)/views_lef.py --raw $(VIEWS_WORK)/abstract.lef --facts $(VIEWS_WORK)/lef_facts.json --rules $(BUILD)/rules.json --out $@.tmp
@@ -36,22 +36,22 @@ $(VIEWS_WORK)/model.sdc: constraints/$(TOP).func.sdc constraints/$(TOP).ports.sd
 	@mkdir -p $(VIEWS_WORK)
 	$(PYTHON) $(FLOW_DIR)/views_sdc.py constraints/$(TOP).func.sdc --no-clock-driver --out $@
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS_WORK)/final.hash $(VIEWS_WORK)/model.sdc $(FLOW_DIR)/views_model.tcl $(LIBRARY) $(KIT_VIEWS) $(LIBS_FF)
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS_WORK)/handoff.hash $(VIEWS_WORK)/model.sdc $(FLOW_DIR)/views_model.tcl $(LIBRARY) $(KIT_VIEWS) $(LIBS_FF)
 	@mkdir -p $(VIEWS) $(LOGS) $(REPORTS)
 	CORNER=$* MODEL=$@.tmp MODEL_SDC=$(VIEWS_WORK)/model.sdc MODEL_CLOCK=$(REPORTS)/views_model_$*.txt THREADS=$(POST_PLACE_THREADS) \
 	  $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/views_model.tcl > $(LOGS)/views_model_$*.log 2>&1 || (tail -20 $(LOGS)/views_model_$*.log; exit 1)
 	mv $@.tmp $@
 
 # netlists: without physical-only cells, and with every cell and its supplies
-$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).phys.v &: $(VIEWS_WORK)/final.hash $(FLOW_DIR)/views_netlist.tcl $(FLOW_DIR)/write_netlist.tcl
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).phys.v &: $(VIEWS_WORK)/handoff.hash $(FLOW_DIR)/views_netlist.tcl $(FLOW_DIR)/write_netlist.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
-	NETLIST_ODB=$(BUILD)/final.odb NETLIST_VERILOG=$(VIEWS)/$(TOP).v PHYSICAL_VERILOG=$(VIEWS)/$(TOP).phys.v \
+	NETLIST_ODB=$(BUILD)/$(HANDOFF).odb NETLIST_VERILOG=$(VIEWS)/$(TOP).v PHYSICAL_VERILOG=$(VIEWS)/$(TOP).phys.v \
 	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/views_netlist.tcl > $(LOGS)/views_netlist.log 2>&1 || (tail -20 $(LOGS)/views_netlist.log; exit 1)
 
 # spef of each corner that sign-off times: one extraction serves all three
-$(VIEWS)/$(TOP)_%.spef: $(VIEWS_WORK)/final.hash
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS_WORK)/handoff.hash
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final.spef $@
+	cp $(BUILD)/$(HANDOFF).spef $@
 
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef \
   $(foreach corner,$(MODEL_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \

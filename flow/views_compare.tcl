@@ -9,8 +9,8 @@ set libraries [dict create ss [concat $::env(LIBS_SS) $::env(LIBS_SS_SLVT)] ff $
 foreach lib [concat [dict get $libraries $corner] $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(BUILD)/final.odb
-read_spef $::env(BUILD)/final.spef
+read_db $::env(BUILD)/$::env(HANDOFF).odb
+read_spef $::env(BUILD)/$::env(HANDOFF).spef
 set ::clock_tree_built 1
 read_sdc $::env(COMPARE_SDC)
 

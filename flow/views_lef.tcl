@@ -1,7 +1,7 @@
 # OpenROAD's abstract of the final block and the facts that flow/views_lef.py finishes it from:
 # pins, the supply straps on M8 and M9, and every M7 shape of the block
 source $::env(FLOW_DIR)/common.tcl
-read_db $::env(BUILD)/final.odb
+read_db $::env(BUILD)/$::env(HANDOFF).odb
 set block [ord::get_db_block]
 
 proc json_rect {box} {

@@ -9,10 +9,10 @@ set libraries [dict create ss [concat $::env(LIBS_SS) $::env(LIBS_SS_SLVT)] ff $
 foreach lib [concat [dict get $libraries $corner] $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(BUILD)/final.odb
+read_db $::env(BUILD)/$::env(HANDOFF).odb
 
 # the routed parasitics first, so that the port budgets count from the extracted tree
-read_spef $::env(BUILD)/final.spef
+read_spef $::env(BUILD)/$::env(HANDOFF).spef
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 

@@ -7,8 +7,8 @@ block = "build/catnip_itm"
 
 [files]
 synth = "$block/synth.v"
-odb = "$block/final.odb"
-gds = "$block/final.gds"
+odb = "$block/trunk.odb"
+gds = "$block/trunk.gds"
 
 [[mode]]
 name = "func"
