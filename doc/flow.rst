@@ -25,7 +25,9 @@ placement      ``flow/place.tcl``      ``place.odb``, ``place.def``       global
 clock tree     ``flow/cts.tcl``        ``cts.odb``                        clock tree, memory clock buffers, balance, setup and hold repair
 routing        ``flow/route.tcl``      ``route.odb``, ``route.def``       global route, tree balance, repair, detailed route, fill
 final          ``flow/final.tcl``      ``final.odb``, ``.def``, ``.v``    ECO: setup and hold repair on the extracted block
-GDS            ``flow/stream_gds.py``  ``final.gds``                      the final DEF streamed with the kit's cell layouts
+grid           ``flow/grid_eco.tcl``   ``grid.odb``                       M7 straps of the stronger grid added by pdngen
+trunk          ``flow/trunk.tcl``      ``trunk.odb``, ``.def``, ``.v``    clock trunk pin access and the grid's touched nets routed again
+GDS            ``flow/stream_gds.py``  ``trunk.gds``                      the hand-off DEF streamed with the kit's cell layouts
 =============  ======================  =================================  =============================================
 
 ``flow/common.tcl`` holds the procedures that the OpenROAD stages share, and
@@ -38,24 +40,29 @@ command                     result
 ``make place``              every stage, timing of each mode and a picture of the placed block
 ``make cts``                the clock tree and repair, and the stage's timing and clock summary
 ``make route``              routing and fill, and the routed block's timing and clock summary
-``make final``              extraction, the ECO where timing misses, GDS and the final summary
+``make final``              extraction and the ECO where timing misses
+``make trunk``              the grid and trunk stages, GDS, picture and the hand-off summary
 ``make synth-units``        cell counts by unit from a synthesis that keeps the units apart
 ``make gate``               the placed block held to the floorplan and scan targets
 ``make early``              sign-off's constraint and tap checks on the placed block
 ``make bumps``              bump sources of the IR analysis from the die size
-``make rules-report``       the product rule report on a routed database (``STAGE=final``)
+``make rules-report``       the product rule report on a routed database (``STAGE=trunk``)
 ``make test``               tests of the rule and gate scripts
 ``make views``              hand-off views in ``build/catnip_itm/views/`` (``flow/views.mk``)
 ``make views-compare``      the models' port arcs beside the block's own port timing
 ``make signoff``            the block to GDS, its views, the whole sign-off run and the own checks
 ==========================  ====================================================================
 
-``make signoff`` runs ``flow/signoff_all.sh`` once the final database, GDS, SPEF and views
-are built. It runs every part even after a failure: the whole ``signoff run`` with
+The hand-off database is the last stage's, named by ``HANDOFF`` in the Makefile
+(``trunk``). Its GDS, picture, SPEF, views, rule report and sign-off run all read it, and
+``signoff/catnip_itm.toml`` names its files.
+
+``make signoff`` runs ``flow/signoff_all.sh`` once the hand-off database, GDS, SPEF and
+views are built. It runs every part even after a failure: the whole ``signoff run`` with
 ``--record`` in ``build/catnip_itm/signoff_run/`` (its own ``--out``), passing only on
-the verdict line SIGNOFF PASS; the scan flush through all eight chains of the final
-netlist; the four-state check; the rule report on the final database; and the final
-stage summary (skew over all sinks, SLVT share, utilization). It ends with one verdict
+the verdict line SIGNOFF PASS; the scan flush through all eight chains of the hand-off
+netlist; the four-state check; the rule report on the hand-off database; and its stage
+summary (skew over all sinks, SLVT share, utilization). It ends with one verdict
 line, ``MAKE SIGNOFF PASS`` or ``MAKE SIGNOFF FAIL`` with the failed parts, and exits
 with 1 when any part fails. ``SIGNOFF_FLAGS=--release`` adds the release bars.
 
@@ -202,6 +209,17 @@ and rows from the die size for the grid, and writes
 ``signoff/catnip_itm.bumps.toml``, which feeds each 16 um pad at five points along
 its rail's M9 strap.
 
+The grid stage adds M7 straps to the routed block, so that M7 carries a VSS, a VDD and a
+second VSS strap in every band period, where ``flow/pdn.tcl`` lays one pair in every second
+period. ``flow/grid_eco.tcl`` derives their places as ``flow/pdn.tcl`` does, builds them
+with pdngen as a grid of their own (pdngen keeps the existing straps as fixed shapes),
+removes the vias that pdngen fits into gaps of the existing arrays, checks the reserved
+bands, and lists the signal nets within spacing of the new shapes in
+``reports/grid_nets.txt``; the trunk stage routes them again. runs/grid-eco.rst gives the
+drop it gained on final-4's cells: 1.90% on VSS and 1.92% on VDD, against 2.97% and 2.07%.
+The next run from the floorplan should take the straps into ``flow/pdn.tcl``; the grid
+stage then adds none.
+
 Product rules
 -------------
 
@@ -219,6 +237,14 @@ M5, with landings on M2, M3 and M4 whose lengths follow from the track grids, vi
 and cut spacings (and from the block's own M5 straps), counted from the footprint of the
 pin's cell. ``generate`` derives those figures from the technology LEF, the track file,
 the cell LEF's site and ``flow/pdn.tcl``, so the rule set's stamp covers those files.
+
+The trunk stage (``flow/trunk.tcl``) works on the routed block against that rule. It runs
+the rule report's own check on the clock nets (``flow/trunk_nets.py``). Each failing trunk
+net of two cells within ``TRUNK_SHORT_UM`` (5 um) gets one cell moved beside the other in
+the other's row, where sites are free, so that the join lies over the two cells. Then the
+wires of the failing trunks and of every signal net with a shape on M2 to M5 inside the
+windows that their access needs are removed and routed again. runs/trunk-trials.rst gives
+the trials and why the stage does not reach 0.
 
 Constraints
 -----------

@@ -795,6 +795,23 @@ global-route fallbacks below M5, 36 lower-layer runs from a pin, 30 track change
 M4 between trunk wires and one M4 jog at the vclk port. The first two classes come from
 the detailed router's pin access, which takes no layer range for a net.
 
+On final-4 the definition finds 928 pieces on 340 of the 781 trunk nets, 878 of them within
+0.5 um of a pin. The global route gives each trunk pin a guide stack from M1 to M5 in its
+gcell, but a gcell is 0.57 um square, wider than the allowance, and the detailed router
+leaves the guides for a short jog below M5 rather than lay two more vias: of 914 pieces
+read against the guides, 452 lie wholly inside a guide of their layer and 462 partly or
+wholly outside (runs/trunk-trials.rst). The router takes no layer range and no allowance
+for a net, so no setting of this flow confines a trunk's access to the geometry above.
+
+The trunk stage (``flow/trunk.tcl``) lays the access again on the routed block: trunk nets
+of two cells a few um apart get one cell moved beside the other in its row, so that their
+join lies over the two cells, and the failing trunks are routed again with the signal
+wires inside their access windows removed. On final-4's database the two trials gave 821
+and 787 pieces. The rule is still missed. Closing it needs what this router does not
+offer: a per-net layer range for pin access, or the trunks' access laid by a script of
+the project's own (via stacks from each pin's access point to M5, checked by the kit's
+rules) and held fixed while the router lays the rest.
+
 Clocks, reset and test
 ----------------------
 
