@@ -269,8 +269,9 @@ $(BUILD)/grid.odb: $(BUILD)/grid.hash
 # the windows that their access needs, and routes them again; at most this many rounds
 export TRUNK_ROUNDS := 1
 # 1 removes the wires of the signal nets inside the access windows too; the margin (um)
-# widens each window
-export TRUNK_BLOCKERS := 1
+# widens each window. final-5 (1) reached 791 pieces and trial 2 of runs/trunk-trials.rst
+# (0) 787, with 10,437 fewer nets routed again, so it is off
+export TRUNK_BLOCKERS := 0
 export TRUNK_MARGIN_UM := 0
 # a failing trunk net of two cells within this distance (um) gets one cell moved beside the
 # other, in the other's row

@@ -96,7 +96,9 @@ proc shape_layer {box layer} {
 }
 
 # signal nets other than the given ones with a wire shape or via on the pin access layers
-# (M2 to M5 and the cuts between M1 and M5) inside any window
+# (M2 to M5 and the cuts between M1 and M5) inside any window. clock nets are left alone:
+# in final-5 the vclk port net, removed as a blocker, came back with M4 jogs 32 um from its
+# pins
 proc blocking_nets {windows skip} {
   global block
   set size [dbu 2.0]
@@ -104,7 +106,7 @@ proc blocking_nets {windows skip} {
   set layers {M2 M3 M4 M5 V1 V2 V3 V4}
   set found {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $skip [$net getName]]} {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [dict exists $skip [$net getName]]} {
       continue
     }
     set wire [$net getWire]
