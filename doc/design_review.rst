@@ -88,8 +88,9 @@ Findings on the first plan
      - Bumps 50 um apart per rail, arrays offset by 25 um, 16 um pads, source points along
        the M9 straps under each pad; the block aims at 2% of the 3% limit.
      - signoff ir check with those sources
-     - passes the 3% limit but misses the 2% aim: 20.8 mV (2.97%) on VSS and 2.07% on VDD
-       at 105.8 mW of workload power (sign-off run on final-4; 2.92% and 1.75% on final-2).
+     - passes the 3% limit and the 2% aim on final-5: 13.3 mV (1.91%) on VSS and 13.5 mV
+       (1.92%) on VDD at 105.8 mW of workload power, with the grid stage's M7 straps
+       (sign-off run on final-5; 2.97% and 2.07% on final-4, 2.92% and 1.75% on final-2).
        VSS has 24 bumps against 35 for VDD on this die; see CR-4
    * - DR-9
      - The outline arithmetic did not give 53%.
@@ -159,7 +160,9 @@ Findings of the closure runs
 ----------------------------
 
 These rows come from the first whole sign-off run (on run final-2) and from the work
-that followed it. The closure run final-4 (runs/final-4.rst) is the run that judges them.
+that followed it. The closure runs final-4 (runs/final-4.rst) and final-5
+(runs/final-5.rst, final-4's build with the grid and trunk stages) are the runs that judge
+them.
 
 .. list-table::
    :header-rows: 1
@@ -201,18 +204,22 @@ that followed it. The closure run final-4 (runs/final-4.rst) is the run that jud
      - The plan's "Clock pin access" derives the allowance from the kit's geometry, and
        ``flow/rules.py`` holds it; the clock port nets take M5 first at global route.
      - tests/flow (a landing 0.01 um over the allowance fails); the rule report on final-4
+       and final-5; the trunk stage's trials (runs/trunk-trials.rst)
      - fails: 928 pieces below M5 outside pin access on final-4 (878 within 0.5 um of a pin:
-       the router's landings and short trunk nets on M2 to M4); none on the vclk port net.
-       Open (README)
+       the router's landings and short trunk nets on M2 to M4), none on the vclk port net;
+       791 on final-5 after the trunk stage, 7 of them on the vclk port net, which the stage
+       routed again as a blocker (stopped in d615e31). Open (README)
    * - CR-4
      - VSS dropped 2.92% against the plan's 2% aim (DR-8), with 24 VSS bumps against 35
        VDD bumps on this die.
      - medium
      - The worst VSS region is the south edge between the statistics memories, up to
        42 um from a VSS bump; a second VSS strap on M7 in every band period (trial grid).
-     - runs/ir-grid-trial.rst; check ``ir`` of the whole run on final-4
-     - open: the trial grid gives 1.89% on VSS on final-2's cells (own analysis) but was not
-       in final-4, whose ``ir`` check passes the 3% limit with VSS 2.97% and VDD 2.07%
+     - runs/ir-grid-trial.rst, runs/grid-eco.rst; check ``ir`` of the whole run on final-4
+       and final-5
+     - passes the aim on final-5: VSS 1.91% and VDD 1.92% with the grid stage's M7 straps,
+       against 2.97% and 2.07% on final-4 (``ir`` check of the whole run of
+       ``make signoff``)
    * - CR-5
      - The bench did not compare a packet cut by an accepted start of frame with the
        model.
@@ -237,6 +244,6 @@ that followed it. The closure run final-4 (runs/final-4.rst) is the run that jud
      - ``make signoff``: the block to GDS with its ECO, the views, the whole sign-off run
        with its own ``--out``, the scan flush on the final netlist, the four-state check,
        the rule report and the stage summary, with one verdict line.
-     - ``make signoff`` on final-4
-     - runs; MAKE SIGNOFF FAIL on final-4 with the rule report as the one failed part
-       (SIGNOFF PASS, scan flush, four-state check and stage summary pass)
+     - ``make signoff`` on final-4 and final-5
+     - runs; MAKE SIGNOFF FAIL on final-4 and on final-5 with the rule report as the one
+       failed part (SIGNOFF PASS, scan flush, four-state check and stage summary pass)

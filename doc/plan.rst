@@ -571,7 +571,7 @@ nearest VSS bump, while a VDD bump row runs 17.7 um above the south edge, and VS
 on the die's outermost lines. M7 is the vertical layer that carries the band's current up to
 the M8 rows under the VSS bumps.
 
-A grid change for this (run ir-grid-trial, kept out of the flow of the signed-off run):
+A grid change for this (run ir-grid-trial; the grid stage now adds its M7 straps, below):
 in every band period a VSS, a VDD and a second VSS strap on M7, centres 1.544 um apart,
 and the M8 and M9 pairs centred on the rule above. The router puts almost no wire on M7,
 so M5 and M6, which carry the buses and the clock trunks, keep their straps. The M7 straps
@@ -670,9 +670,16 @@ the same as with the flow's grid (52.9% utilization, worst setup slack +71.7 ps 
 At global route on that placement (the flow's layer adjustments, global route only), M7 has
 894,355 resources against 1,152,109 with the flow's grid, for a demand of 152. M5 and M6 keep
 their resources within 0.1% and their demand does not rise, neither route overflows, and
-the wire length is 347,395 um against 347,294 um. Detailed routing, routed timing and DRC of
-the trial grid have not been run, so the signed-off run keeps the flow's grid, whose VSS
-drop meets the 3% limit but not the 2% aim.
+the wire length is 347,395 um against 347,294 um.
+
+The grid stage (``flow/grid_eco.tcl``) adds the trial grid's M7 straps to the routed block,
+and leaves M8 and M9 where they are: centring them on the bump lines gains nothing on
+final-4's cells and loses the east VDD M9 strap (runs/grid-eco.rst). Five signal nets had
+M7 jogs on the new straps and were routed again in the trunk stage. In the sign-off run of
+final-5 the drop is 13.3 mV (1.91%) on VSS and 13.5 mV (1.92%) on VDD at 105.8 mW, within
+the 2% aim on both rails, with the worst instances where they were (the south-edge channel
+for VSS, ``delaybuf_9_vclk`` for VDD). The margin to the aim is 0.08% to 0.09%. Setup,
+hold and skew stayed within 2 ps of final-4's (runs/final-5.rst).
 
 Clock pin access
 ----------------
