@@ -88,9 +88,10 @@ Findings on the first plan
      - Bumps 50 um apart per rail, arrays offset by 25 um, 16 um pads, source points along
        the M9 straps under each pad; the block aims at 2% of the 3% limit.
      - signoff ir check with those sources
-     - passes the 3% limit and the 2% aim on final-5: 13.3 mV (1.91%) on VSS and 13.5 mV
-       (1.92%) on VDD at 105.8 mW of workload power, with the grid stage's M7 straps
-       (sign-off run on final-5; 2.97% and 2.07% on final-4, 2.92% and 1.75% on final-2).
+     - passes the 3% limit and the 2% aim on final-6: 13.3 mV (1.91%) on VSS and 13.5 mV
+       (1.925%) on VDD at 105.8 mW of workload power, with the grid stage's M7 straps
+       (sign-off run on final-6; 1.91% and 1.92% on final-5, 2.97% and 2.07% on final-4,
+       2.92% and 1.75% on final-2).
        VSS has 24 bumps against 35 for VDD on this die; see CR-4
    * - DR-9
      - The outline arithmetic did not give 53%.
@@ -160,9 +161,10 @@ Findings of the closure runs
 ----------------------------
 
 These rows come from the first whole sign-off run (on run final-2) and from the work
-that followed it. The closure runs final-4 (runs/final-4.rst) and final-5
-(runs/final-5.rst, final-4's build with the grid and trunk stages) are the runs that judge
-them.
+that followed it. The closure runs final-4 (runs/final-4.rst), final-5
+(runs/final-5.rst, final-4's build with the grid and trunk stages) and final-6
+(runs/final-6.rst, a clean checkout rebuilt to GDS with the trunk stage without blockers)
+are the runs that judge them.
 
 .. list-table::
    :header-rows: 1
@@ -203,21 +205,24 @@ them.
      - medium
      - The plan's "Clock pin access" derives the allowance from the kit's geometry, and
        ``flow/rules.py`` holds it; the clock port nets take M5 first at global route.
-     - tests/flow (a landing 0.01 um over the allowance fails); the rule report on final-4
-       and final-5; the trunk stage's trials (runs/trunk-trials.rst)
+     - tests/flow (a landing 0.01 um over the allowance fails); the rule report on final-4,
+       final-5 and final-6; the trunk stage's trials (runs/trunk-trials.rst)
      - fails: 928 pieces below M5 outside pin access on final-4 (878 within 0.5 um of a pin:
        the router's landings and short trunk nets on M2 to M4), none on the vclk port net;
        791 on final-5 after the trunk stage, 7 of them on the vclk port net, which the stage
-       routed again as a blocker (stopped in d615e31). Open (README)
+       routed again as a blocker (stopped in d615e31); 789 on final-6 (737 within 0.5 um of
+       a pin), none on the vclk port net and 7 on the scan_clk port net, which the stage
+       routed again as a failing trunk. Open (README)
    * - CR-4
      - VSS dropped 2.92% against the plan's 2% aim (DR-8), with 24 VSS bumps against 35
        VDD bumps on this die.
      - medium
      - The worst VSS region is the south edge between the statistics memories, up to
        42 um from a VSS bump; a second VSS strap on M7 in every band period (trial grid).
-     - runs/ir-grid-trial.rst, runs/grid-eco.rst; check ``ir`` of the whole run on final-4
-       and final-5
-     - passes the aim on final-5: VSS 1.91% and VDD 1.92% with the grid stage's M7 straps,
+     - runs/ir-grid-trial.rst, runs/grid-eco.rst; check ``ir`` of the whole run on final-4,
+       final-5 and final-6
+     - passes the aim on final-6: VSS 1.91% and VDD 1.925% with the grid stage's M7 straps
+       (final-5: 1.91% and 1.92%),
        against 2.97% and 2.07% on final-4 (``ir`` check of the whole run of
        ``make signoff``)
    * - CR-5
@@ -244,6 +249,6 @@ them.
      - ``make signoff``: the block to GDS with its ECO, the views, the whole sign-off run
        with its own ``--out``, the scan flush on the final netlist, the four-state check,
        the rule report and the stage summary, with one verdict line.
-     - ``make signoff`` on final-4 and final-5
-     - runs; MAKE SIGNOFF FAIL on final-4 and on final-5 with the rule report as the one
+     - ``make signoff`` on final-4, final-5 and final-6 (a clean checkout)
+     - runs; MAKE SIGNOFF FAIL on final-4, final-5 and final-6 with the rule report as the one
        failed part (SIGNOFF PASS, scan flush, four-state check and stage summary pass)

@@ -676,10 +676,10 @@ The grid stage (``flow/grid_eco.tcl``) adds the trial grid's M7 straps to the ro
 and leaves M8 and M9 where they are: centring them on the bump lines gains nothing on
 final-4's cells and loses the east VDD M9 strap (runs/grid-eco.rst). Five signal nets had
 M7 jogs on the new straps and were routed again in the trunk stage. In the sign-off run of
-final-5 the drop is 13.3 mV (1.91%) on VSS and 13.5 mV (1.92%) on VDD at 105.8 mW, within
+final-6 the drop is 13.3 mV (1.91%) on VSS and 13.5 mV (1.925%) on VDD at 105.8 mW, within
 the 2% aim on both rails, with the worst instances where they were (the south-edge channel
-for VSS, ``delaybuf_9_vclk`` for VDD). The margin to the aim is 0.08% to 0.09%. Setup,
-hold and skew stayed within 2 ps of final-4's (runs/final-5.rst).
+for VSS, ``delaybuf_9_vclk`` for VDD). The margin to the aim is 0.075% to 0.09%. Setup,
+hold and skew stayed within 2 ps of final-4's (runs/final-5.rst, runs/final-6.rst).
 
 Clock pin access
 ----------------

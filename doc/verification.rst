@@ -81,7 +81,8 @@ In the whole sign-off run of ``make signoff`` on final-4 (commit a3d5537, RTL 11
 bench 12 of 12 runs (the two runs ``packet_cut`` and ``long_packet`` included), coverage
 99.7% of lines and 99.5% of branches, mutants 28 of 30 and 17 of 20 in control logic, the
 same survivors as before the RTL change after the freeze. The whole sign-off run of ``make
-signoff`` on final-5 (commit 7a20936, the same RTL and netlist) gave the same figures.
+signoff`` on final-5 (commit 7a20936, the same RTL and netlist) and on final-6 (commit
+11d9a49, a clean checkout rebuilt on an empty build folder) gave the same figures.
 
 On commit f8c9a03 the sign-off function checks (``--only bench,coverage,mutants``) gave:
 bench 10 of 10 runs, coverage 99.7% of lines (1,510 of 1,514) and 99.5% of branches (586
@@ -168,8 +169,9 @@ and from all ones (``gatesim``); the final netlist is proved equal to the synthe
 (``equiv``, with scan_en held at 0); the check ``rtl`` pairs every register of the final
 netlist with the RTL's and passes, with 1 of 39,906 compare points
 (``u_calculator.region_column[4]``) resting on 20,000 random cycles; the workload gives
-105.8 mW at TT (``power``). On final-5 (runs/final-5.rst), whose trunk stage moved 36
-clock buffers and routed nets again, ``gatesim``, ``equiv`` and ``rtl`` pass the same way,
+105.8 mW at TT (``power``). On final-5 (runs/final-5.rst) and final-6 (runs/final-6.rst),
+whose trunk stages moved 36 clock buffers and routed nets again, ``gatesim``, ``equiv`` and
+``rtl`` pass the same way,
 ``rtl`` with 13,161 of 13,162 register next states proved and the same register on random
 cycles. On final-2 the check ``rtl`` had paired 7,519 of 12,121 flops,
 since the synthesis then named array flops by merged memory words and merged equal

@@ -7,11 +7,11 @@ catnip_itm,core_area_um2,79201.1
 catnip_itm,die_area_um2,81698.6
 catnip_itm,excepted_endpoints,3852
 catnip_itm,exceptions,8
-catnip_itm,hold_slack_ns,0.001147
+catnip_itm,hold_slack_ns,0.000793
 catnip_itm,max_delays_ns,0.925
 catnip_itm,period_ns,0.9259
-catnip_itm,power_mw,105.831
-catnip_itm,setup_slack_ns,0.022368
+catnip_itm,power_mw,105.845
+catnip_itm,setup_slack_ns,0.020563
 catnip_itm,synth_cells,51662
 catnip_itm,timed_endpoints,80170
-catnip_itm,wire_length_um,294237
+catnip_itm,wire_length_um,294499
