@@ -242,9 +242,14 @@ The trunk stage (``flow/trunk.tcl``) works on the routed block against that rule
 the rule report's own check on the clock nets (``flow/trunk_nets.py``). Each failing trunk
 net of two cells within ``TRUNK_SHORT_UM`` (5 um) gets one cell moved beside the other in
 the other's row, where sites are free, so that the join lies over the two cells. Then the
-wires of the failing trunks and of every signal net with a shape on M2 to M5 inside the
-windows that their access needs are removed and routed again. runs/trunk-trials.rst gives
-the trials and why the stage does not reach 0.
+wires of the failing trunks are removed and routed again. With ``TRUNK_BLOCKERS = 1`` the
+stage also removes every signal net with a shape on M2 to M5 inside the windows that the
+trunks' access needs; the default is 0, since that gained nothing (787 pieces without in
+trial 2, 791 with in final-5). A clock net is never removed as a blocker. A clock port
+net that fails the rule is still routed again as a failing trunk, and the router then
+lays it without the route stage's layer rule: in final-6 the scan_clk port net came back
+with seven far M4 jogs (runs/final-6.rst). runs/trunk-trials.rst gives the trials and why
+the stage does not reach 0.
 
 Constraints
 -----------

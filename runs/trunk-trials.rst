@@ -77,3 +77,9 @@ failing trunks and of the blocking nets (trial 1's windows) and routes once
 tighter than its gcell, and it prefers a lower-layer jog outside the guides to two vias. A
 second round repeats the same choices, so the stage runs one. What would close the rule is
 listed in the README's open items.
+
+Final-5 ran the stage with the blocking nets (791 pieces, runs/final-5.rst). Since that
+gained nothing over trial 2, commit d615e31 turned the blockers off (``TRUNK_BLOCKERS = 0``)
+and keeps clock nets out of them. Final-6 ran it so on a clean build: 789 pieces, none on
+the vclk port net, and 7 on the scan_clk port net, which the stage routed again as a
+failing trunk (runs/final-6.rst).
