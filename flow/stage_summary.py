@@ -1,7 +1,8 @@
 """Timing, clock skew, insertion delay, SLVT share and utilization of a stage, from its reports.
 
 Reads STAGE_timing_MODE_CORNER.txt for every mode at both corners and STAGE_area.txt.
-A missing report, a missing or unreadable figure, and a figure outside its target fail.
+A missing report, a missing or unreadable figure, and a skew, SLVT share or utilization outside
+its target fail. Setup and hold are printed for reading; they are not judged here.
 """
 
 import argparse
@@ -147,8 +148,10 @@ def main():
 
     for line in problems + failures:
         print(line)
+    # the verdict judges skew, the SLVT share and utilization only. the table's setup and hold
+    # are shown, not judged here: sign-off's slack check judges them at every corner
     verdict = "FAIL" if problems or failures else "PASS"
-    print(f"{args.stage} summary: {verdict}")
+    print(f"{args.stage} summary of skew, SLVT share and utilization (timing shown, not judged): {verdict}")
     return 1 if verdict == "FAIL" else 0
 
 

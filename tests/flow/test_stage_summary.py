@@ -86,14 +86,14 @@ def assert_fails(reports, message):
     code, out, err = summary(reports)
     assert code == 1
     assert "Traceback" not in err
-    assert out.splitlines()[-1] == "cts summary: FAIL"
+    assert out.splitlines()[-1] == "cts summary of skew, SLVT share and utilization (timing shown, not judged): FAIL"
     assert message in out
 
 
 def test_clean_set_passes(reports):
     code, out, err = summary(reports)
     assert code == 0, out + err
-    assert out.splitlines()[-1] == "cts summary: PASS"
+    assert out.splitlines()[-1] == "cts summary of skew, SLVT share and utilization (timing shown, not judged): PASS"
     lines = out.splitlines()
     header = next(line for line in lines if "utilization %" in line)
     values = lines[lines.index(header) + 1].split()
