@@ -202,6 +202,11 @@ export CTS_BALANCE_ROUNDS := 4
 export CTS_BALANCE_BUFFER := BUFx4_ASAP7_75t_L
 export SETUP_MARGIN_PS := 5
 export HOLD_MARGIN_PS := 5
+# the route stage repairs hold on the global route's wires with a wider margin: the extracted
+# block of final-4 and final-6 read up to 21 ps less hold than that estimate (final_input_slacks),
+# and a delay cell added there is routed with the rest, where one added by the ECO costs a
+# second detailed route of its neighbours
+export ROUTE_HOLD_MARGIN_PS := 10
 CTS_SETTINGS := $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MEMORY_BUFFER) $(CTS_MEMORY_LEVELS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_BALANCE_WINDOW_PS) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_BUFFER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
 
 define late_stage
@@ -212,7 +217,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash
 	THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
 endef
 
-$(eval $(call late_stage,cts,$(BUILD)/place.odb $(BUILD)/rules.json $(FLOW_DIR)/clock_balance.tcl,$(CTS_SETTINGS)))
+$(eval $(call late_stage,cts,$(BUILD)/place.odb $(BUILD)/rules.json $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/scan.tcl,$(CTS_SETTINGS)))
 
 .PHONY: cts
 cts: $(BUILD)/cts.odb
@@ -227,13 +232,19 @@ export DETAILED_ROUTE_ITERATIONS := 64
 # judged at detailed route yet, so it stays off
 export ROUTE_CLOSE_STRAP_BANDS := 0
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-ROUTE_SETTINGS := $(GRT_ADJUSTMENTS) $(ROUTE_CLOSE_STRAP_BANDS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_BUFFERS) $(CTS_BALANCE_WINDOW_PS) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_BUFFER) $(POST_PLACE_THREADS)
+# the clock trunks' pre-route: its procedures, its planner and checker, and the clock nets
+TRUNK_ROUTE_FILES := $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/trunk_route.py $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/rules.py
+ROUTE_SETTINGS := $(GRT_ADJUSTMENTS) $(ROUTE_CLOSE_STRAP_BANDS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) $(HOLD_BUFFERS) $(CTS_BALANCE_WINDOW_PS) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_BUFFER) $(POST_PLACE_THREADS)
 
-$(eval $(call late_stage,route,$(BUILD)/cts.odb $(BUILD)/rules.json $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_route.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call late_stage,route,$(BUILD)/cts.odb $(BUILD)/rules.json $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/clock_route.tcl $(TRUNK_ROUTE_FILES),$(ROUTE_SETTINGS)))
 
 # final stage: a routed stage's parasitics, extracted in a session of their own, then one ECO
 # round where the extracted timing misses at either corner
-export ECO_HOLD_MARGIN_PS := 5
+# the ECO's margin over its own estimate: sign-off read hold at FF 3.8 ps below the ECO's
+# estimate on final-4 (+5.0 against +1.2 ps), and the hand-off keeps at least +3 ps. a margin
+# of 10 ps on final-6's routed block took 1,370 delay cells and 14,242 nets routed again,
+# against 201 and 2,603 at 5 ps (trial eco-margin-10)
+export ECO_HOLD_MARGIN_PS := 8
 # the nets of cells within this distance of a new or changed cell are routed again with it
 export ECO_NEIGHBOUR_UM := 0.5
 FINAL_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_NEIGHBOUR_UM) $(ROUTE_CLOSE_STRAP_BANDS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
@@ -246,46 +257,16 @@ $(BUILD)/%.spef: $(BUILD)/%.odb $(FLOW_DIR)/extract.tcl
 # stopped, so the flow has one round; markers after its route clear the named nets' wires
 # and their neighbours' and route them once more
 $(BUILD)/final.hash: FORCE $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/rules.json
-	@$(STAMP) $@ --files $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/rules.json $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clock_route.tcl $(LIBRARY) $(CORNER_VIEWS) $(SDC_FILES) $(KIT_VIEWS) --settings $(FINAL_SETTINGS)
+	@$(STAMP) $@ --files $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route_trunks.json $(BUILD)/rules.json $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clock_route.tcl $(TRUNK_ROUTE_FILES) $(LIBRARY) $(CORNER_VIEWS) $(SDC_FILES) $(KIT_VIEWS) --settings $(FINAL_SETTINGS)
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	FINAL_FROM=route FINAL_TO=final THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -30 $(LOGS)/final.log; exit 1)
 
-# grid stage: the power grid of the ECO's routed block strengthened (flow/grid_eco.tcl). on
-# final-4 the worst VSS drop was 2.97% at the south edge, up to 42 um from a VSS bump; a VSS,
-# a VDD and a second VSS strap on M7 in every band period (one pair in every second period
-# before) gave 1.90% on VSS and 1.92% on VDD on its cells (runs/grid-eco.rst). the signal
-# nets that the new shapes touch are listed for the trunk stage to route again
-$(BUILD)/grid.hash: FORCE $(BUILD)/final.odb $(BUILD)/rules.json
-	@$(STAMP) $@ --files $(BUILD)/final.odb $(BUILD)/rules.json $(FLOW_DIR)/grid_eco.tcl $(LIBRARY) $(KIT_VIEWS) --settings $(POST_PLACE_THREADS)
-$(BUILD)/grid.odb: $(BUILD)/grid.hash
-	@mkdir -p $(LOGS) $(REPORTS)
-	GRID_FROM=final GRID_TO=grid THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/grid_eco.tcl > $(LOGS)/grid.log 2>&1 || (tail -30 $(LOGS)/grid.log; exit 1)
-
-# trunk stage: the clock trunks' pin access laid again on the grid stage's block
-# (flow/trunk.tcl), with the nets that the grid stage lists. in final-4 the detailed router had landed 878 trunk pieces up to 0.5 um
-# beyond the access that the kit's geometry allows, where other nets' wires held the nearest
-# tracks. each round removes the failing trunks' wires and those of the signal nets inside
-# the windows that their access needs, and routes them again; at most this many rounds
-export TRUNK_ROUNDS := 1
-# 1 removes the wires of the signal nets inside the access windows too; the margin (um)
-# widens each window. final-5 (1) reached 791 pieces and trial 2 of runs/trunk-trials.rst
-# (0) 787, with 10,437 fewer nets routed again, so it is off
-export TRUNK_BLOCKERS := 0
-export TRUNK_MARGIN_UM := 0
-# a failing trunk net of two cells within this distance (um) gets one cell moved beside the
-# other, in the other's row
-export TRUNK_SHORT_UM := 5
-TRUNK_SETTINGS := $(TRUNK_ROUNDS) $(TRUNK_BLOCKERS) $(TRUNK_MARGIN_UM) $(TRUNK_SHORT_UM) $(FILL_CELLS) $(GRT_ADJUSTMENTS) $(ROUTE_CLOSE_STRAP_BANDS) $(DETAILED_ROUTE_ITERATIONS) $(POST_PLACE_THREADS)
-$(BUILD)/trunk.hash: FORCE $(BUILD)/grid.odb $(BUILD)/rules.json
-	@$(STAMP) $@ --files $(BUILD)/grid.odb $(REPORTS)/grid_nets.txt $(BUILD)/rules.json $(FLOW_DIR)/trunk.tcl $(FLOW_DIR)/trunk_nets.py $(FLOW_DIR)/rules.py $(FLOW_DIR)/rules_facts.tcl $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/clock_route.tcl $(FLOW_DIR)/corners.tcl $(LIBRARY) $(KIT_VIEWS) --settings $(TRUNK_SETTINGS)
-$(BUILD)/trunk.odb: $(BUILD)/trunk.hash
-	@mkdir -p $(LOGS) $(REPORTS)
-	TRUNK_FROM=grid TRUNK_TO=trunk TRUNK_NETS=$(REPORTS)/grid_nets.txt CLOCK_PORTS="vclk scan_clk" THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/trunk.tcl > $(LOGS)/trunk.log 2>&1 || (tail -30 $(LOGS)/trunk.log; exit 1)
-
 # the hand-off stage: the block's last database, from which the GDS, the picture, the views
-# and the sign-off run are made
-export HANDOFF := trunk
+# and the sign-off run are made. the power grid is whole from the floorplan (flow/pdn.tcl) and
+# the clock trunks are laid before the detailed route (flow/trunk_route.tcl), so the ECO's
+# database is the last; no stage after it adds straps or routes a clock net again
+export HANDOFF := final
 
 # gds of the hand-off block: the kit's cell layouts as instances, the memories as black boxes
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -299,11 +280,9 @@ $(BUILD)/$(HANDOFF).gds: $(BUILD)/$(HANDOFF).odb $(FLOW_DIR)/stream_gds.py
 $(REPORTS)/$(HANDOFF).png: $(BUILD)/$(HANDOFF).odb $(FLOW_DIR)/layout_image.py
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD)/$(HANDOFF).def -rd png=$@ -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd show="M3 M4 M5" > $(LOGS)/$(HANDOFF)_image.log 2>&1 || (tail $(LOGS)/$(HANDOFF)_image.log; exit 1)
 
-.PHONY: route final grid trunk gds
+.PHONY: route final gds
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
-grid: $(BUILD)/grid.odb
-trunk: $(BUILD)/trunk.odb
 $(HANDOFF): $(BUILD)/$(HANDOFF).gds $(REPORTS)/$(HANDOFF).png
 gds: $(BUILD)/$(HANDOFF).gds
 
@@ -322,11 +301,9 @@ endef
 $(eval $(call stage_timing,cts))
 $(eval $(call stage_timing,route))
 $(eval $(call stage_timing,final))
-$(eval $(call stage_timing,trunk))
 cts: $(REPORTS)/cts_summary.txt
 route: $(REPORTS)/route_summary.txt
 final: $(REPORTS)/final_summary.txt
-trunk: $(REPORTS)/trunk_summary.txt
 
 # scan flush: patterns shifted through every chain of the placed netlist; reads the database, never rebuilds it
 .PHONY: scan-flush

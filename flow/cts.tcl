@@ -67,6 +67,10 @@ puts "cts: $balance_buffers balance buffers"
 unset_case_analysis [get_ports test_mode]
 detailed_placement
 
+# scan chains stitched again by clock leaf, now that the leaves are final (flow/scan.tcl)
+source $::env(FLOW_DIR)/scan.tcl
+restitch_by_leaf 8
+
 # port budgets at the mean clock arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -76,15 +80,13 @@ write_corner_slacks $reports/cts_tree_slacks.txt
 # setup repair, then hold repair at both corners with the kit's hold buffers alone: the
 # other buffers are barred for this step so that every hold fix is a delay cell
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
-set_flow_dont_use 1
-set_dont_use [get_lib_cells {*/BUFx* */INVx* */CKINV*}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
-unset_dont_use [get_lib_cells {*/BUFx* */INVx* */CKINV*}]
-set_flow_dont_use
+repair_hold_fully cts $::env(HOLD_MARGIN_PS) 20
 
 # legal places for the repair cells, with the padding
 detailed_placement
-optimize_mirroring
+# no optimize_mirroring: its choice among flips of equal gain follows memory addresses, so
+# one input gave three placements in three runs (1 to 3 cells flipped) and two equal ones
+# without it, at 1.4% more wire and the same setup (+10.4 against +10.2 ps; trials pl1 to pl7)
 check_placement -verbose
 connect_supplies cts
 

@@ -20,6 +20,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/clock_route.tcl
 constrain_clock_routes $::env(ROUTE_CLOSE_STRAP_BANDS)
+source $::env(FLOW_DIR)/trunk_route.tcl
 
 # extracted parasitics of the routed block at both corners. the kit has one set of
 # extraction rules, so both corners read the same file
@@ -200,7 +201,10 @@ proc clear_marked_wires {names} {
 # the ECO: hold buffers and setup repair on the extracted timing, the new and moved cells
 # legalised with the others locked, their nets routed again, then fill and supplies
 proc eco_round {} {
-  global block reports to
+  global block build reports to
+  # the clock trunks laid before the route stage's detailed route are held as special wiring
+  # while the ECO routes, so that the router keeps them as laid (flow/trunk_route.tcl)
+  trunk_route_hold $build/route_trunks.json
   remove_fillers
   set fixed {}
   foreach inst [$block getInsts] {
@@ -218,11 +222,7 @@ proc eco_round {} {
   }
   estimate_changed_nets
   repair_timing -setup -setup_margin 0 -skip_last_gasp
-  set_flow_dont_use 1
-  set_dont_use [get_lib_cells {*/BUFx* */INVx* */CKINV*}]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
-  unset_dont_use [get_lib_cells {*/BUFx* */INVx* */CKINV*}]
-  set_flow_dont_use
+  repair_hold_fully $to $::env(ECO_HOLD_MARGIN_PS)
   # only new and resized cells move in legalisation
   foreach inst $fixed {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -282,20 +282,23 @@ proc eco_round {} {
   }
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
+  trunk_route_release $build/route_trunks.json
   connect_supplies $to
 }
 
 write_corner_slacks $reports/${to}_input_slacks.txt
 lassign [worst_slacks] ss_setup ss_hold ff_setup ff_hold
 set handle [open $reports/${to}_eco.txt w]
-if {$ss_setup < 0 || $ss_hold < 0 || $ff_setup < 0 || $ff_hold < 0} {
+# the round runs where setup misses or hold lies below the ECO's margin at either corner
+set margin $::env(ECO_HOLD_MARGIN_PS)
+if {$ss_setup < 0 || $ss_hold < $margin || $ff_setup < 0 || $ff_hold < $margin} {
   puts $handle "eco yes"
   close $handle
   eco_round
 } else {
   puts $handle "eco no"
   close $handle
-  puts "$to: $from meets setup and hold at both corners; no ECO"
+  puts "$to: $from meets setup, and hold with the margin, at both corners; no ECO"
 }
 
 # the database before any extraction of the new wires

@@ -34,7 +34,11 @@ set top_spacing [expr {2 * $strap_offset - $top_width}]
 set m9_offset [expr {[lindex $columns 0] - $strap_offset - $top_width / 2 - $core_x0}]
 set m8_offset [expr {[lindex $rows 0] - $strap_offset - $top_width / 2 - $core_y0}]
 
-# m7 straps in the free part of every second band period, clear of the reserved tracks
+# m7 straps in the free part of every band period, clear of the reserved tracks: a vss and
+# vdd pair and a second vss strap east of it. with one pair in every second period the
+# worst vss drop of final-4 was 2.97% at the south edge, up to 42 um from a vss bump; this
+# pattern, added to final-4's routed block, gave 1.90% on vss and 1.92% on vdd (runs/grid-eco.rst).
+# laid here, the grid is whole before placement and no stage after routing adds straps
 set period [expr {$::rules_m7_pitch * $::rules_m7_period_tracks}]
 set m7_width 0.544
 set m7_spacing 1.0
@@ -52,7 +56,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr {2 * $period}] -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $period -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -nets VSS -width $m7_width -pitch $period \
+  -offset [expr {$m7_offset + 2 * ($m7_width + $m7_spacing)}]
 add_pdn_stripe -grid core -layer M8 -starts_with POWER -width $top_width -spacing $top_spacing -pitch $half_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -starts_with POWER -width $top_width -spacing $top_spacing -pitch $half_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}

@@ -26,7 +26,9 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # legal places with the padding
 detailed_placement
-optimize_mirroring
+# no optimize_mirroring: its choice among flips of equal gain follows memory addresses, so
+# one input gave three placements in three runs (1 to 3 cells flipped) and two equal ones
+# without it, at 1.4% more wire and the same setup (+10.4 against +10.2 ps; trials pl1 to pl7)
 check_placement -verbose
 
 # supplies of the cells that repair added; any supply pin left open fails the stage

@@ -66,15 +66,24 @@ estimate_parasitics -global_routing
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }
-set_flow_dont_use 1
-set_dont_use [get_lib_cells {*/BUFx* */INVx* */CKINV*}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-unset_dont_use [get_lib_cells {*/BUFx* */INVx* */CKINV*}]
-set_flow_dont_use
+repair_hold_fully route $::env(ROUTE_HOLD_MARGIN_PS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 write_corner_slacks $reports/grt_repair_slacks.txt
+
+# clock trunks laid by the flow once the tree is balanced and repaired, before any signal net
+# is routed in detail (flow/trunk_route.tcl). the detailed router lays a trunk pin's access
+# anywhere in its 0.57 um global-route cell and leaves its guides for short jogs below M5
+# (789 pieces beyond pin access in final-6, runs/trunk-trials.rst). laid here as special
+# wiring, the trunks are fixed shapes that the global and detailed routers keep and route
+# around; the signal nets are then routed globally again around them
+source $::env(FLOW_DIR)/trunk_route.tcl
+trunk_route_lay $build/route_trunks.json
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion_trunks.rpt -verbose} message]} {
+  write_db $build/route_failed.odb
+  error "route: global route around the laid trunks failed ($message); congestion map in $reports/route_congestion_trunks.rpt"
+}
 write_guides $build/route.guide
 
 # the kit's technology lef has no antenna rules; the check stands so that a rule would show
@@ -85,6 +94,10 @@ detailed_route \
   -output_drc $reports/route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
   -verbose 1
+
+# the trunks become ordinary wiring again, so that extraction, the DEF and the rule report
+# see them as routed wires of their nets
+trunk_route_release $build/route_trunks.json
 
 # antennas on the routed wires
 check_antennas -report_file $reports/route_antenna.txt

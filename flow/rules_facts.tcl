@@ -1,6 +1,6 @@
 # facts of a routed block for flow/rules.py: json writers, the wire pieces of a net and the
 # clock nets traced from the clock ports with their pins and wires. flow/rules_export.tcl
-# writes the whole report's facts with them, and flow/trunk.tcl the clock nets alone
+# writes the whole report's facts with them
 proc json_rect {box} {
   return [format {[%.4f, %.4f, %.4f, %.4f]} [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }

@@ -188,3 +188,162 @@ proc stitch_scan_chains {chains} {
   puts "scan: $chains chains of lengths $lengths"
   return $lengths
 }
+
+# single-input cells that a shift hop may pass: buffers, inverters and delay cells that
+# placement repair or an earlier hold repair put on the hop
+proc scan_hop_cell {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# the si pins of scan flops that a net reaches through hop cells alone
+proc scan_successors {net} {
+  set found {}
+  set todo [list $net]
+  set seen {}
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[scan_hop_cell $inst]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend todo [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the flops of one chain in shift order, traced from its scan input port through hop cells to
+# the first si pin and on from each flop's qn net to the next si pin
+proc chain_flops {chain} {
+  set net [port_net "scan_in\[$chain\]"]
+  set flops {}
+  set seen {}
+  while {$net ne "NULL"} {
+    set next [scan_successors $net]
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1} {
+      error "scan: chain $chain branches at net [$net getName] to [llength $next] scan inputs"
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      error "scan: chain $chain closes a loop at [$inst getName]"
+    }
+    dict set seen [$inst getName] 1
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# hop cells whose output net has no load left, removed with their nets, repeatedly
+proc remove_idle_hop_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![scan_hop_cell $inst] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set output "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# shift hops whose two flops hang on different clock leaf nets
+proc cross_leaf_hops {flops} {
+  set count 0
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    set launch [[[lindex $flops [expr {$index - 1}]] findITerm CLK] getNet]
+    set capture [[[lindex $flops $index] findITerm CLK] getNet]
+    if {$launch ne $capture} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# the chains stitched again once the clock tree is built: inside each chain the flops of one
+# clock leaf net follow each other, the leaves in the order in which the chain by location
+# first reaches them. stitched by location alone, 7,071 of 12,954 shift hops of final-6's
+# tree joined two leaves whose clocks arrive up to 60 ps apart at the fast corner, and each
+# such hop needs hold delay on its scan input (the worst hold paths of final-6 and of its
+# rebuild). each chain keeps its flops, its first and its last flop, so its length, its
+# ports and the synchronizer rule at its end stay as stitched
+proc restitch_by_leaf {chains} {
+  set before 0
+  set after 0
+  set traced 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [chain_flops $chain]
+    incr traced [llength $flops]
+    if {[llength $flops] < 4} {
+      continue
+    }
+    incr before [cross_leaf_hops $flops]
+    set groups [dict create]
+    foreach inst [lrange $flops 1 end-1] {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order [list [lindex $flops 0]]
+    dict for {leaf members} $groups {
+      lappend order {*}$members
+    }
+    lappend order [lindex $flops end]
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set si [[lindex $order $index] findITerm SI]
+      set previous [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+      if {[$si getNet] ne $previous} {
+        $si disconnect
+        $si connect $previous
+      }
+    }
+    set check [chain_flops $chain]
+    if {[lrange $check 0 end] ne [lrange $order 0 end]} {
+      error "scan: chain $chain does not trace in the order it was stitched"
+    }
+    if {[llength $check] != [llength $flops]} {
+      error "scan: chain $chain has [llength $check] flops after stitching by leaf, [llength $flops] before"
+    }
+    incr after [cross_leaf_hops $check]
+  }
+  # hop cells that drove only a scan input the chain no longer uses
+  set idle [remove_idle_hop_cells]
+  puts "scan: $idle hop cells without a load removed"
+  # every scan flop must lie on a traced chain: a hop through a buffer would end the trace early
+  if {$traced != [llength [scan_flops]]} {
+    error "scan: $traced flops traced on $chains chains, [llength [scan_flops]] scan flops in the block"
+  }
+  puts "scan: shift hops across clock leaves $before before and $after after stitching by leaf"
+  return [list $before $after]
+}

@@ -7,8 +7,8 @@ block = "build/catnip_itm"
 
 [files]
 synth = "$block/synth.v"
-odb = "$block/trunk.odb"
-gds = "$block/trunk.gds"
+odb = "$block/final.odb"
+gds = "$block/final.gds"
 
 [[mode]]
 name = "func"
