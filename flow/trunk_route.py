@@ -139,8 +139,9 @@ def reach_margin(tech, layer):
 class Index:
     """Shapes by layer in square bins, each with the name of its owner (a net or a cell pin)."""
 
-    def __init__(self):
+    def __init__(self, access=None):
         self.bins = collections.defaultdict(list)
+        self.access = access
 
     def add(self, layer, rect, owner):
         item = (tuple(rect), owner)
@@ -169,6 +170,45 @@ class Index:
             if conflict(tech, layer, rect, other):
                 return owner, other
         return None
+
+
+class Access:
+    """M2 access points of the other nets' cell pins: a V1 pad on a vertical M1 bar at each
+    M2 track. A stack may cover some of a pin's points, never its last free one, so that the
+    detailed router can still reach every pin beside a trunk."""
+
+    def __init__(self, tech, obstacles):
+        self.index = Index()
+        self.free = collections.Counter()
+        self.taken = set()
+        pad = tech["vias"]["VIA12"]
+        for layer, rect, owner in obstacles:
+            if layer != "M1" or not owner.startswith("pin ") or rect[3] - rect[1] <= rect[2] - rect[0]:
+                continue
+            x = (rect[0] + rect[2]) // 2
+            for y in tracks_in(tech, "M2", rect[1] - pad["M1"][1], rect[3] - pad["M1"][3]):
+                point = [x + pad["M2"][0], y + pad["M2"][1], x + pad["M2"][2], y + pad["M2"][3]]
+                self.index.add("M2", point, owner)
+                self.free[owner] += 1
+
+    def covered(self, tech, shapes):
+        hits = set()
+        for layer, rect in shapes:
+            if layer != "M2":
+                continue
+            for point, owner in self.index.near("M2", rect, reach_margin(tech, "M2")):
+                if (point, owner) not in self.taken and (overlap(rect, point) or conflict(tech, "M2", rect, point)):
+                    hits.add((point, owner))
+        return hits
+
+    def starves(self, tech, shapes):
+        lost = collections.Counter(owner for _, owner in self.covered(tech, shapes))
+        return any(self.free[owner] - count <= 0 for owner, count in lost.items())
+
+    def take(self, tech, shapes):
+        for point, owner in self.covered(tech, shapes):
+            self.taken.add((point, owner))
+            self.free[owner] -= 1
 
 
 # facts of the block
@@ -395,7 +435,7 @@ def blocked(tech, index, net, shapes):
     for layer, rect in shapes:
         if index.blocker(tech, layer, rect, net):
             return True
-    return False
+    return index.access is not None and index.access.starves(tech, shapes)
 
 
 def cut_clash(tech, cuts, layer, rect):
@@ -444,8 +484,18 @@ def route_net(tech, limits, net, pins, index, window):
 
     # ports first: their M5 track is fixed
     order = sorted(options, key=lambda name: options[name][0] is not None)
-    ys = [top_of(options[name][0] if options[name][0] else options[name])[1] for name in order]
-    middle = sorted(ys)[len(ys) // 2]
+    tops = [top_of(options[name][0] if options[name][0] else options[name]) for name in order]
+    xs = sorted(top[0] for top in tops)
+    ys = sorted(top[1] for top in tops)
+    middle = ys[len(ys) // 2]
+    # the shorter of the two combs first: a horizontal spine costs the x span and the
+    # distances in y to it, a vertical spine the reverse
+    across = xs[-1] - xs[0] + sum(abs(y - middle) for y in ys)
+    along = ys[-1] - ys[0] + sum(abs(x - xs[len(xs) // 2]) for x in xs)
+    if along < across:
+        route, reason = route_vertical(tech, net, order, options, index, window)
+        if route:
+            return route, None
     candidates = tracks_in(tech, "M6", min(ys) - window, max(ys) + window)
     candidates.sort(key=lambda y: (sum(abs(y - other) for other in ys), abs(y - middle)))
     reason = "no M6 track clear for the spine"
@@ -462,10 +512,12 @@ def route_net(tech, limits, net, pins, index, window):
             reason = f"M6 spine at y {y6} blocked"
             continue
         return build_route(tech, net, chosen, xs, y6), None
-    route, second = route_vertical(tech, net, order, options, index, window)
-    if route:
-        return route, None
-    return None, f"{reason}; {second}"
+    if along >= across:
+        route, second = route_vertical(tech, net, order, options, index, window)
+        if route:
+            return route, None
+        reason = f"{reason}; {second}"
+    return None, reason
 
 
 def route_vertical(tech, net, order, options, index, window):
@@ -525,7 +577,9 @@ def branch_to_spine(tech, net, stack, top, spine_x, index, cuts, landings):
         vias = [("VIA56", (x5, y6)), ("VIA56", (spine_x, y6))]
         via_parts = [shape for name, point in vias for shape in via_shapes(tech, name, *point)]
         own_cuts = stack_cuts + [shape for shape in via_parts if shape[0] in tech["cuts"]]
-        if any(cut_clash(tech, cuts, layer, rect) for layer, rect in own_cuts):
+        # the branch's two V5 cuts need the cut spacing between them too: a stack on the
+        # track beside the spine has none
+        if any(cut_clash(tech, cuts + own_cuts, layer, rect) for layer, rect in own_cuts):
             continue
         if blocked(tech, index, net, run + branch + via_parts):
             continue
@@ -679,7 +733,7 @@ def plan(tech, rules_data, facts, rounds=3):
 
 
 def plan_round(tech, limits, pins, obstacles, order):
-    index = Index()
+    index = Index(Access(tech, obstacles))
     for layer, rect, owner in obstacles:
         index.add(layer, rect, owner)
     routes = []
@@ -691,11 +745,11 @@ def plan_round(tech, limits, pins, obstacles, order):
         if route is None:
             failures.append({"net": net["name"], "reason": reason})
             continue
-        for wire in route["wires"]:
-            index.add(wire["layer"], wire["rect"], net["name"])
-        for via in route["vias"]:
-            for layer, rect in via_shapes(tech, via["name"], *via["at"]):
-                index.add(layer, rect, net["name"])
+        shapes = [(wire["layer"], wire["rect"]) for wire in route["wires"]]
+        shapes += [shape for via in route["vias"] for shape in via_shapes(tech, via["name"], *via["at"])]
+        for layer, rect in shapes:
+            index.add(layer, rect, net["name"])
+        index.access.take(tech, shapes)
         routes.append(route)
     return routes, failures
 
@@ -855,6 +909,12 @@ def check(tech, rules_data, facts, routes):
                        for x, y in centre_points(rect)):
                 failures.append(f"{name}: {layer} wire at {[um(v) for v in rect]} beyond pin access")
         failures += open_pins(name, net, shapes, pins)
+    # every other pin beside a trunk keeps an M2 access point
+    access = Access(tech, obstacles)
+    lost = collections.Counter(owner for _, owner in access.covered(tech, [(layer, rect) for shapes in laid.values() for layer, rect, _ in shapes]))
+    for owner, count in sorted(lost.items()):
+        if access.free[owner] - count <= 0:
+            failures.append(f"{owner[4:]} of another net is left without M2 access by the trunk landings")
     return failures
 
 

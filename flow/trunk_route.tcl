@@ -358,23 +358,24 @@ proc trunk_route_lay {file} {
 }
 
 # the special wiring of the file's nets to ordinary wiring, for extraction, the rule
-# report and write_def; the shapes must stay exactly the same
+# report and write_def. every net is compared with the file before any is changed, and the
+# released wiring must give exactly the same shapes
 proc trunk_route_release {file} {
   set block [ord::get_db_block]
   set routes [trunk_route_read $file]
-  trunk_route_remove_obstructions $routes
   dict for {name route} $routes {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "trunk_route: $name of $file is not in the block"
     }
-    set before [trunk_route_special_shapes $net]
-    if {![$net isSpecial] || $before ne [trunk_route_file_shapes $route]} {
+    if {![$net isSpecial] || [$net getWire] ne "NULL" || [trunk_route_special_shapes $net] ne [trunk_route_file_shapes $route]} {
       error "trunk_route: the special wiring of $name differs from $file"
     }
-    if {[$net getWire] ne "NULL"} {
-      error "trunk_route: $name has ordinary wiring beside its special wiring"
-    }
+  }
+  trunk_route_remove_obstructions $routes
+  dict for {name route} $routes {
+    set net [$block findNet $name]
+    set before [trunk_route_special_shapes $net]
     $net destroySWires
     $net clearSpecial
     trunk_route_encode $net [dict get $route paths]
@@ -414,7 +415,7 @@ proc trunk_route_remove_obstructions {routes} {
 }
 
 # the ordinary wiring of the file's nets back to special wiring, before a detailed route
-# on a routed block. the wiring must equal the file
+# on a routed block. the wiring of every net must equal the file before any is changed
 proc trunk_route_hold {file} {
   set block [ord::get_db_block]
   set routes [trunk_route_read $file]
@@ -423,13 +424,15 @@ proc trunk_route_hold {file} {
     if {$net eq "NULL"} {
       error "trunk_route: $name of $file is not in the block"
     }
-    set expected [trunk_route_file_shapes $route]
-    if {[$net isSpecial] || [trunk_route_wire_shapes $net] ne $expected} {
+    if {[$net isSpecial] || [trunk_route_wire_shapes $net] ne [trunk_route_file_shapes $route]} {
       error "trunk_route: the wiring of $name differs from $file"
     }
+  }
+  dict for {name route} $routes {
+    set net [$block findNet $name]
     odb::dbWire_destroy [$net getWire]
     trunk_route_special $net $route
-    if {[trunk_route_special_shapes $net] ne $expected} {
+    if {[trunk_route_special_shapes $net] ne [trunk_route_file_shapes $route]} {
       error "trunk_route: the special wiring of $name differs from $file"
     }
   }

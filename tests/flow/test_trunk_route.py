@@ -64,6 +64,16 @@ def test_nets_too_close_fail():
     assert any("clknet_2: M6" in line and "within spacing of trunk net clknet_1" in line for line in failures)
 
 
+def test_pin_left_without_access_fails():
+    # M2 wires over every M2 access point of b7/Y, a pin of no trunk net
+    routes = load("good.json")
+    route = next(route for route in routes["nets"] if route["net"] == "clknet_2")
+    for y in range(3285, 3466, 36):
+        route["wires"].append({"layer": "M2", "rect": [16520, y - 9, 16576, y + 9]})
+    failures = trunk_route.check(load("tech.json"), load("rules.json"), load("facts.json"), routes)
+    assert "b7/Y of another net is left without M2 access by the trunk landings" in failures
+
+
 def test_net_left_out_fails():
     routes = load("good.json")
     routes["nets"] = routes["nets"][1:]
