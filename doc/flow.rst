@@ -22,12 +22,10 @@ floorplan      ``flow/floorplan.tcl``  ``floorplan.odb``                  scan f
 pins           ``flow/pins.tcl``       ``pins.odb``                       port placement by edge and band
 power grid     ``flow/pdn.tcl``        ``pdn.odb``                        M1 to M9 grid, macro grids, reserved M7 bands
 placement      ``flow/place.tcl``      ``place.odb``, ``place.def``       global placement, scan chains, repair, legal placement
-clock tree     ``flow/cts.tcl``        ``cts.odb``                        clock tree, memory clock buffers, balance, setup and hold repair
-routing        ``flow/route.tcl``      ``route.odb``, ``route.def``       global route, tree balance, repair, detailed route, fill
-final          ``flow/final.tcl``      ``final.odb``, ``.def``, ``.v``    ECO: setup and hold repair on the extracted block
-grid           ``flow/grid_eco.tcl``   ``grid.odb``                       M7 straps of the stronger grid added by pdngen
-trunk          ``flow/trunk.tcl``      ``trunk.odb``, ``.def``, ``.v``    clock trunk pin access and the grid's touched nets routed again
-GDS            ``flow/stream_gds.py``  ``trunk.gds``                      the hand-off DEF streamed with the kit's cell layouts
+clock tree     ``flow/cts.tcl``        ``cts.odb``                        clock tree, memory clock buffers, balance, chains by leaf, repair
+routing        ``flow/route.tcl``      ``route.odb``, ``route.def``       global route, tree balance, repair, trunks laid, detailed route, fill
+final          ``flow/final.tcl``      ``final.odb``, ``.def``, ``.v``    ECO: setup and hold repair on the extracted block; the hand-off
+GDS            ``flow/stream_gds.py``  ``final.gds``                      the hand-off DEF streamed with the kit's cell layouts
 =============  ======================  =================================  =============================================
 
 ``flow/common.tcl`` holds the procedures that the OpenROAD stages share, and
@@ -40,13 +38,12 @@ command                     result
 ``make place``              every stage, timing of each mode and a picture of the placed block
 ``make cts``                the clock tree and repair, and the stage's timing and clock summary
 ``make route``              routing and fill, and the routed block's timing and clock summary
-``make final``              extraction and the ECO where timing misses
-``make trunk``              the grid and trunk stages, GDS, picture and the hand-off summary
+``make final``              the ECO, the hand-off GDS and picture (``make gds`` for the GDS alone)
 ``make synth-units``        cell counts by unit from a synthesis that keeps the units apart
 ``make gate``               the placed block held to the floorplan and scan targets
 ``make early``              sign-off's constraint and tap checks on the placed block
 ``make bumps``              bump sources of the IR analysis from the die size
-``make rules-report``       the product rule report on a routed database (``STAGE=trunk``)
+``make rules-report``       the product rule report on a routed database (``STAGE=final``)
 ``make test``               tests of the rule and gate scripts
 ``make views``              hand-off views in ``build/catnip_itm/views/`` (``flow/views.mk``)
 ``make views-compare``      the models' port arcs beside the block's own port timing
@@ -54,7 +51,7 @@ command                     result
 ==========================  ====================================================================
 
 The hand-off database is the last stage's, named by ``HANDOFF`` in the Makefile
-(``trunk``). Its GDS, picture, SPEF, views, rule report and sign-off run all read it, and
+(``final``). Its GDS, picture, SPEF, views, rule report and sign-off run all read it, and
 ``signoff/catnip_itm.toml`` names its files.
 
 ``make signoff`` runs ``flow/signoff_all.sh`` once the hand-off database, GDS, SPEF and
@@ -153,6 +150,18 @@ location (strips from west to east, each walked in a serpentine), from
 ``scan_in[k]`` to ``scan_out[k]``. The tie drivers that the RTL gives the scan
 outputs are removed, and no chain ends on a synchronizer's first stage.
 
+Once the tree is built and balanced, the tree stage stitches each chain again by clock
+leaf (``restitch_by_leaf`` in ``flow/scan.tcl``). Inside a chain the flops of one leaf net
+follow each other, and the leaves come in the order in which the chain by location first
+reaches them. Each chain keeps its flops, its first flop and its last flop, so its length,
+its ports and the synchronizer rule stay as stitched. Buffers that then drive nothing are
+removed. Stitched by location alone, 7,071 of final-6's 12,954 shift hops joined two leaves
+whose clocks arrive up to 60 ps apart at FF, and such hops were most of the worst hold
+endpoints (a direct ``QN`` to ``SI`` connection at -10.0 ps in the rebuild of f953fe8).
+Stitched by leaf, 1,120 hops cross leaves, and the tree stage's hold repair needed 1,156
+delay cells against 1,729 (trial cts1, from final-6's placement). The scan flush passes
+on final-6's tree stitched this way.
+
 Floorplan
 ---------
 
@@ -195,7 +204,7 @@ M1     horizontal  0.018       0.54 um    cell rails
 M2     horizontal  0.018       0.54 um    cell rails
 M5     vertical    0.12        5.4 um     core straps; 2.7 um over the macros' M4 pins
 M6     horizontal  0.288       5.4 um     core straps
-M7     vertical    0.544       16.384 um  outside the reserved bands
+M7     vertical    0.544       8.192 um   a VSS and VDD pair and a second VSS strap in each band period
 M8     horizontal  1.6         25 um      a VDD and a VSS strap under every bump row
 M9     vertical    1.6         25 um      a VDD and a VSS strap under every bump column
 =====  ==========  ==========  =========  ================================================
@@ -209,16 +218,15 @@ and rows from the die size for the grid, and writes
 ``signoff/catnip_itm.bumps.toml``, which feeds each 16 um pad at five points along
 its rail's M9 strap.
 
-The grid stage adds M7 straps to the routed block, so that M7 carries a VSS, a VDD and a
-second VSS strap in every band period, where ``flow/pdn.tcl`` lays one pair in every second
-period. ``flow/grid_eco.tcl`` derives their places as ``flow/pdn.tcl`` does, builds them
-with pdngen as a grid of their own (pdngen keeps the existing straps as fixed shapes),
-removes the vias that pdngen fits into gaps of the existing arrays, checks the reserved
-bands, and lists the signal nets within spacing of the new shapes in
-``reports/grid_nets.txt``; the trunk stage routes them again. runs/grid-eco.rst gives the
-drop it gained on final-4's cells: 1.90% on VSS and 1.92% on VDD, against 2.97% and 2.07%.
-The next run from the floorplan should take the straps into ``flow/pdn.tcl``; the grid
-stage then adds none.
+M7 carries a VSS and VDD pair and a second VSS strap in every band period of the reserved
+M7 tracks, clear of the reserved bands. With one pair in every second period the worst VSS
+drop of final-4 was 2.97% at the south edge, up to 42 um from a VSS bump; the stronger
+pattern gave 1.90% on VSS and 1.92% on VDD on final-4's cells (runs/grid-eco.rst). Runs
+final-5 and final-6 added those straps after routing in a grid stage; ``flow/pdn.tcl`` now
+lays them, so the grid is whole before placement and no stage after routing adds straps
+or removes vias. On final-6's pins database the power-grid stage lays the grid stage's
+straps at the same places, and one more VSS strap at the core's east edge that the grid
+stage had left out (84 VSS and 42 VDD straps on M7).
 
 Product rules
 -------------
@@ -238,18 +246,45 @@ and cut spacings (and from the block's own M5 straps), counted from the footprin
 pin's cell. ``generate`` derives those figures from the technology LEF, the track file,
 the cell LEF's site and ``flow/pdn.tcl``, so the rule set's stamp covers those files.
 
-The trunk stage (``flow/trunk.tcl``) works on the routed block against that rule. It runs
-the rule report's own check on the clock nets (``flow/trunk_nets.py``). Each failing trunk
-net of two cells within ``TRUNK_SHORT_UM`` (5 um) gets one cell moved beside the other in
-the other's row, where sites are free, so that the join lies over the two cells. Then the
-wires of the failing trunks are removed and routed again. With ``TRUNK_BLOCKERS = 1`` the
-stage also removes every signal net with a shape on M2 to M5 inside the windows that the
-trunks' access needs; the default is 0, since that gained nothing (787 pieces without in
-trial 2, 791 with in final-5). A clock net is never removed as a blocker. A clock port
-net that fails the rule is still routed again as a failing trunk, and the router then
-lays it without the route stage's layer rule: in final-6 the scan_clk port net came back
-with seven far M4 jogs (runs/final-6.rst). runs/trunk-trials.rst gives the trials and why
-the stage does not reach 0.
+The route stage lays the clock trunks itself before any signal net is routed in detail
+(``flow/trunk_route.tcl`` with the planner and checker ``flow/trunk_route.py``). Runs
+final-4 to final-6 left 789 to 928 trunk pieces below M5 outside pin access, because the
+detailed router lays a trunk pin's access anywhere inside its 0.57 um global-route cell,
+wider than the allowance, and leaves its guides for short jogs; routing the failing trunks
+again asked the same router the same question (runs/trunk-trials.rst). The pre-route takes
+that question away from the router:
+
+- The trunk nets are those of the rule report: the clock nets traced from ``vclk`` and
+  ``scan_clk`` that drive only tree cells (``trace_clock_nets`` in
+  ``flow/clock_nets.tcl``), 781 on final-6's tree.
+- At each cell pin a via stack rises to M5: V1 on the pin's own M1 bar at an M2 track (the
+  clock gates' M2 ``CLK`` pins start at V2), then landings on M2, M3 and M4 to the next
+  layer's track, each within the plan's allowance, with the layer's minimum area, clear of
+  the supplies, of other pins and of other trunks. No other net's pin may lose its last M2
+  access point beside a stack.
+- Each net's trunk is a comb on M5 and M6 tracks clear of the straps: an M6 spine with M5
+  drops to its pins, or an M5 spine with M6 branches where that is shorter. The port nets
+  join their M5 port pins directly. Nets that find no route are tried first in another
+  round, since a pin under an M5 strap pair has only two usable tracks.
+- The checker reads the plan's file back and fails on a landing over the allowance, a
+  trunk wire below M5 outside the reach, a wire or via on or within spacing of a strap, two
+  nets within spacing, a wire under minimum area, an open pin and a pin left without an M2
+  access point. The stage stops when it fails, and the tests under ``tests/flow`` show each
+  failure on a small case.
+
+How the routers keep the trunks: each trunk net is written as special wiring (fixed
+``dbSWire`` shapes with the kit's vias) and marked special, and a routing obstruction lies
+over each of its wires. The detailed router neither routes a special net nor moves its
+shapes, and routes the other nets around them; that is how it treats the supply grid. The
+global router routes no special net but does not count a signal net's special wiring as
+used capacity (its resource tables were equal with and without the trunks laid), so the
+obstructions stand for the trunks there. The global route runs again around them before
+the guides are written. After the detailed route ``trunk_route_release`` removes the
+obstructions and writes each trunk as ordinary routed wiring of its net (``dbWireEncoder``,
+the same vias), and requires the shapes to equal the file, so that extraction, the DEF and
+the rule report see routed nets. The ECO holds them special again while it routes and
+releases them after. The trunks take the form in which the routers already keep the
+supply grid's shapes, rather than a setting on ordinary wires.
 
 Constraints
 -----------
@@ -316,10 +351,27 @@ On a trial from the place-4 database (placement parasitics, SS), the tree alone 
 the registers' arrivals over 79.5 ps. After the memories were hung and 280 balance
 buffers were added, all sinks, the memories included, lay within 45.4 ps.
 
-The flow's constraints are then read again with ``::clock_tree_built`` set, so that
-the port delays count from the mean clock arrival of the built tree. Setup is repaired
-first. Hold is repaired with the HB delay cells alone: the other buffers and inverters
-are barred during that step.
+The chains are then stitched again by clock leaf (section Scan). The flow's constraints
+are read again with ``::clock_tree_built`` set, so that the port delays count from the
+mean clock arrival of the built tree. Setup is repaired first, then hold.
+
+Every stage that repairs hold does it through ``repair_hold_fully`` in
+``flow/corners.tcl``, with the HB delay cells alone (the other buffers and inverters are
+barred during the step). ``repair_timing -hold`` can leave endpoints behind with
+RSZ-0064: the rebuild of f953fe8 left a scan input at -2.5 ps in its ECO and went on, and
+missed hold at sign-off by 10.0 ps. Each endpoint still below the margin then gets a
+``HB2xp67`` before its pin (``insert_buffer -load_pins``) and the repair runs again, up to
+three times. An endpoint left below 0 ps at either corner stops the stage. The margins are
+5 ps in the tree stage, 10 ps in the route stage, where the delay cells are routed with
+everything else, and 8 ps in the ECO, since sign-off read hold at FF 3.8 ps below the
+ECO's own estimate on final-4. A margin of 10 ps in the ECO cost 1,370 delay cells and
+14,242 nets routed again on final-6's routed block, against 201 cells and 2,603 nets at
+5 ps (trial eco-margin-10, repair only).
+
+Neither placement nor the tree stage runs ``optimize_mirroring``. Its choice among flips
+of equal gain follows memory addresses, so one placement input gave three results in
+three runs, one to three cells apart in orientation; without it two runs repeat exactly,
+at 1.4% more wire and the same setup (runs/host-trials.rst).
 
 ``flow/stage_timing.tcl`` times a stage in one session for each mode and corner, with
 propagated clocks. It also measures the clock arrival at every register and memory
@@ -347,7 +399,7 @@ nets had no wire parasitics while hold was repaired, and hold behind them missed
 and the extracted parasitics hold the balance.
 
 Setup is then repaired where it misses, and hold always, with the HB cells alone and a
-margin of 5 ps at both corners; the changed nets are routed again globally. A placement
+margin of 10 ps at both corners; the changed nets are routed again globally. A placement
 estimate comes first, since the balance's edits leave nets marked for a new estimate that
 the global-route estimate does not clear, and ``repair_timing`` otherwise stops with
 EST-0104 (seen on a trial from cts-2's database). Detailed routing uses M1 to M7. The
@@ -376,12 +428,14 @@ opens the global route for incremental changes and estimates every net from it, 
 reads the SPEF at both corners (the kit has one set of extraction rules), which replaces
 the estimate on every routed net. A net that the repair changes is then estimated from
 its new global route, so the repair sees a wire on every net it times. Setup is repaired,
-then hold with the HB cells alone and a margin of 5 ps. On route-3's database this
+then hold with the HB cells alone and a margin of 8 ps. On route-3's database this
 sequence and the SPEF alone gave the same hold after repair, and the nets of the new hold
 buffers were all annotated.
 
-A round runs only where setup or hold misses at either corner, and otherwise writes the
-input again. It removes the fill, legalises the new and resized cells with every earlier
+A round runs only where setup misses or hold lies below the margin at either corner, and
+otherwise writes the input again. The laid clock trunks are held as special wiring while the
+round routes, and released to ordinary wiring after it (``trunk_route_hold`` and
+``trunk_route_release``), so that the router keeps them as laid. It removes the fill, legalises the new and resized cells with every earlier
 cell locked, destroys the wires of every net whose pins changed or whose cells moved, and
 of every net on a cell within 0.5 um of a new or changed cell (``ECO_NEIGHBOUR_UM``),
 routes those nets again globally and in detail, then fills and connects the supplies. The
