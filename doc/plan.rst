@@ -571,7 +571,7 @@ nearest VSS bump, while a VDD bump row runs 17.7 um above the south edge, and VS
 on the die's outermost lines. M7 is the vertical layer that carries the band's current up to
 the M8 rows under the VSS bumps.
 
-A grid change for this (run ir-grid-trial; the grid stage now adds its M7 straps, below):
+A grid change for this (run ir-grid-trial; the power-grid stage now lays its M7 straps, below):
 in every band period a VSS, a VDD and a second VSS strap on M7, centres 1.544 um apart,
 and the M8 and M9 pairs centred on the rule above. The router puts almost no wire on M7,
 so M5 and M6, which carry the buses and the clock trunks, keep their straps. The M7 straps
@@ -672,14 +672,14 @@ At global route on that placement (the flow's layer adjustments, global route on
 their resources within 0.1% and their demand does not rise, neither route overflows, and
 the wire length is 347,395 um against 347,294 um.
 
-The grid stage (``flow/grid_eco.tcl``) adds the trial grid's M7 straps to the routed block,
-and leaves M8 and M9 where they are: centring them on the bump lines gains nothing on
-final-4's cells and loses the east VDD M9 strap (runs/grid-eco.rst). Five signal nets had
-M7 jogs on the new straps and were routed again in the trunk stage. In the sign-off run of
+Runs final-5 and final-6 added the trial grid's M7 straps to the routed block in a grid
+stage, and left M8 and M9 where they are: centring them on the bump lines gains nothing on
+final-4's cells and loses the east VDD M9 strap (runs/grid-eco.rst). In the sign-off run of
 final-6 the drop is 13.3 mV (1.91%) on VSS and 13.5 mV (1.925%) on VDD at 105.8 mW, within
 the 2% aim on both rails, with the worst instances where they were (the south-edge channel
-for VSS, ``delaybuf_9_vclk`` for VDD). The margin to the aim is 0.075% to 0.09%. Setup,
-hold and skew stayed within 2 ps of final-4's (runs/final-5.rst, runs/final-6.rst).
+for VSS, ``delaybuf_9_vclk`` for VDD). The power-grid stage (``flow/pdn.tcl``) now lays
+these straps with the rest of the grid, before placement, so that no stage after routing
+adds straps or removes vias.
 
 Clock pin access
 ----------------
@@ -810,14 +810,15 @@ read against the guides, 452 lie wholly inside a guide of their layer and 462 pa
 wholly outside (runs/trunk-trials.rst). The router takes no layer range and no allowance
 for a net, so no setting of this flow confines a trunk's access to the geometry above.
 
-The trunk stage (``flow/trunk.tcl``) lays the access again on the routed block: trunk nets
-of two cells a few um apart get one cell moved beside the other in its row, so that their
-join lies over the two cells, and the failing trunks are routed again with the signal
-wires inside their access windows removed. On final-4's database the two trials gave 821
-and 787 pieces. The rule is still missed. Closing it needs what this router does not
-offer: a per-net layer range for pin access, or the trunks' access laid by a script of
-the project's own (via stacks from each pin's access point to M5, checked by the kit's
-rules) and held fixed while the router lays the rest.
+A trunk stage after routing laid the access again on the routed block (runs final-5 and
+final-6): short trunk pairs abutted and the failing trunks routed again. It reached 787 to
+791 pieces; asked the same question, the router gave the same kind of answer
+(runs/trunk-trials.rst). The route stage now lays every trunk itself before the signal
+nets' detailed route (``flow/trunk_route.tcl``, doc/flow.rst "Product rules"): at each pin
+the via stack above within this allowance, and the trunk on M5 and M6 tracks clear of the
+straps, held as special wiring while the router lays the rest. On final-6's tree (trial
+dr1, runs/trunk-preroute.rst) all 781 trunks were laid, the router left 0 markers, and the
+rule report reads 0 pieces below M5 outside pin access.
 
 Clocks, reset and test
 ----------------------
@@ -830,4 +831,5 @@ ICG with test enable ``scan_en``) serve the pending and active parameter registe
 calculator's pass registers, histogram and knots, the statistics accumulators and flush
 buffer, and the expander's row of interpolated gains. The internal reset opens every
 gate, so a synchronous reset always reaches the registers behind it (DR-3). Every flip-flop
-is a scan flip-flop, in 8 chains balanced by length, stitched by location after placement.
+is a scan flip-flop, in 8 chains balanced by length, stitched by location after placement
+and again by clock leaf after the tree, so that a shift hop seldom joins two leaves.
