@@ -281,8 +281,10 @@ proc eco_round {} {
     route_eco_nets $reports/${to}_drc.rpt
   }
   filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
+  # the trunks' obstructions go before the placement check, which fails on a cell whose pin
+  # layer they cover (the clock gates' M2 clock pins under their own trunk's stack)
   trunk_route_release $build/route_trunks.json
+  check_placement -verbose
   connect_supplies $to
 }
 

@@ -61,5 +61,8 @@ repairs setup and hold on the extracted parasitics; the release run's ECO shows 
 costs. Balancing the tree on the laid trunks' own wires, or a Steiner-shaped trunk, would
 take the cost away at its cause; neither was tried.
 
-Not checked in dr1: DRC by the kit's deck (sign-off's ``drc`` runs on the release build),
-and the ECO on this database.
+Sign-off's ``drc`` check ran on dr1's routed database, streamed to GDS by
+``flow/stream_gds.py`` (``signoff run signoff/catnip_itm.toml -D block=FOLDER --only drc
+-j 4``, 46 minutes): PASS, 3 of 3 items, no marker beyond the rules that stock blocks break
+too (69,750 such markers, against 94,999 on final-6), on the 168 of 840 windows that the
+deck draws. Not run in dr1: the ECO on this database.
