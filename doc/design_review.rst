@@ -204,15 +204,16 @@ are the runs that judge them.
        pin, taken from the routed result.
      - medium
      - The plan's "Clock pin access" derives the allowance from the kit's geometry, and
-       ``flow/rules.py`` holds it; the clock port nets take M5 first at global route.
-     - tests/flow (a landing 0.01 um over the allowance fails); the rule report on final-4,
-       final-5 and final-6; the trunk stage's trials (runs/trunk-trials.rst)
-     - fails: 928 pieces below M5 outside pin access on final-4 (878 within 0.5 um of a pin:
-       the router's landings and short trunk nets on M2 to M4), none on the vclk port net;
-       791 on final-5 after the trunk stage, 7 of them on the vclk port net, which the stage
-       routed again as a blocker (stopped in d615e31); 789 on final-6 (737 within 0.5 um of
-       a pin), none on the vclk port net and 7 on the scan_clk port net, which the stage
-       routed again as a failing trunk. Open (README)
+       ``flow/rules.py`` holds it. The route stage lays every trunk before the signal
+       nets' detailed route, within that allowance, and holds it as special wiring while
+       the router lays the rest (``flow/trunk_route.tcl``); the trunk stage is gone.
+     - tests/flow (a landing 0.01 um over the allowance fails; the pre-route's checker fails
+       on a long landing, a via on a strap and two nets too close); the rule report on
+       final-4 to final-6; trial dr1 (runs/trunk-preroute.rst)
+     - passes on trial dr1, final-6's tree routed with the pre-route: 0 pieces below M5
+       outside pin access, 0 router markers. Before: 928 pieces on final-4, 791 on final-5
+       and 789 on final-6 after the trunk stage, with 7 far M4 jogs on the scan_clk port
+       net that the trunk stage had routed again (runs/trunk-trials.rst)
    * - CR-4
      - VSS dropped 2.92% against the plan's 2% aim (DR-8), with 24 VSS bumps against 35
        VDD bumps on this die.
@@ -252,3 +253,49 @@ are the runs that judge them.
      - ``make signoff`` on final-4, final-5 and final-6 (a clean checkout)
      - runs; MAKE SIGNOFF FAIL on final-4, final-5 and final-6 with the rule report as the one
        failed part (SIGNOFF PASS, scan flush, four-state check and stage summary pass)
+   * - CR-8
+     - A clean checkout of f953fe8 built on a second machine missed hold at sign-off by
+       5.7 ps at SS and TT and 10.0 ps at FF: its ECO stopped with RSZ-0064 at -2.5 ps on a
+       direct scan connection whose capture clock came 49 ps after its launch clock, went
+       on, and the trunk stage then routed 299 clock nets again with no timing after it.
+     - high
+     - The chains are stitched again by clock leaf after the tree (7,071 of 12,954 shift
+       hops crossed leaves on final-6's tree, 1,120 after). Every hold repair adds a delay
+       cell before an endpoint that RSZ-0064 leaves and stops the stage on any endpoint
+       below 0 ps. Margins of 10 ps at global route and 8 ps in the ECO; no stage after
+       the ECO.
+     - runs/hold-trials.rst (hold-diag, scan-restitch, cts1, eco-margin-10); check
+       ``slack`` of the release run final-7
+     - the tree stage needs 1,156 delay cells against 1,729 (cts1); the scan flush passes
+       on final-6's tree stitched by leaf. Release run: see runs/final-7.rst
+   * - CR-9
+     - The same rebuild failed ``rebuilt``: its Liberty files differed from the committed
+       ones by more than 1% (scan_clk pin capacitance 18.38 against 17.30 fF, vclk 16.17
+       against 16.68 fF, the ``s_axis_tdata[11]`` arcs by about 1.5%).
+     - medium
+     - The committed views are those of the release build; the README says so and what a
+       rebuild elsewhere showed. The cause is the host dependence of CR-10.
+     - runs/host-trials.rst
+     - open: no second machine was at hand to rebuild the release and compare its views
+   * - CR-10
+     - Two builds of one commit parted: the rebuild's first global route gave 379,742 um
+       against final-6's 379,751 um, from a capacity that already differed on M2.
+     - medium
+     - ``optimize_mirroring`` is left out of placement and the tree stage: its choice among
+       flips of equal gain follows memory addresses.
+     - trials gr1 and pl1 to pl7 (runs/host-trials.rst)
+     - placement repeats exactly without it (pl6, pl7, two environments), and differed in
+       1 to 3 cell orientations from run to run with it; the global route repeats on one
+       input (gr1). The tree stage, detailed route and ECO were not run twice
+   * - CR-11
+     - The trunk pre-route lays the trunks after the tree has been balanced and repaired on
+       the global router's estimate of them. On final-6's tree its combs moved the clock
+       branch by branch: before the ECO, setup -19.3 ps at SS (+20.7 ps without) and hold
+       -34.5 ps at FF (-16.2 ps without), with skew 68.0 ps at SS and 50.7 ps at FF.
+     - medium
+     - The final ECO repairs setup and hold on the extracted parasitics, with the trunks
+       held. Balancing the tree on the laid trunks' own wires, or Steiner-shaped trunks,
+       would remove the cost at its cause; neither is in the flow.
+     - trial dr1 (runs/trunk-preroute.rst); the ECO and check ``slack`` of the release run
+       final-7
+     - see runs/final-7.rst
