@@ -61,7 +61,9 @@ the verdict line SIGNOFF PASS; the scan flush through all eight chains of the ha
 netlist; the four-state check; the rule report on the hand-off database; and its stage
 summary (skew over all sinks, SLVT share, utilization). It ends with one verdict
 line, ``MAKE SIGNOFF PASS`` or ``MAKE SIGNOFF FAIL`` with the failed parts, and exits
-with 1 when any part fails. ``SIGNOFF_FLAGS=--release`` adds the release bars.
+with 1 when any part fails. The sign-off command refuses ``--release`` together with ``--record``, which the script always
+passes, so the release run is a ``signoff run --release`` of its own (final-7, the third
+``make signoff``, stopped at once with SIGNOFF ERROR on ``SIGNOFF_FLAGS=--release``).
 
 Synthesis
 ---------

@@ -7,40 +7,82 @@ four instances, one for each output channel. The block is 347.004 x 235.440 um, 
 M7 for its signals and M8 and M9 for its supply straps, and runs on one supply (VDD, VSS).
 The port behaviour is specified in doc/interface.rst and the design in doc/plan.rst.
 
-Every figure below names the run that made it. Run final-6 is the closure run. It is a
-clean build of commit a60568f from an empty build folder, and ``make signoff`` at commit
-11d9a49, which holds the Liberty files rebuilt from that build, found every stage and view
-up to date (runs/final-6.rst). The stages up to the final stage's ECO repeat final-4
-(runs/final-4.rst). The grid stage (``flow/grid_eco.tcl``) adds 83 M7 straps, so that M7
-carries a VSS, a VDD and a second VSS strap in every band period (runs/grid-eco.rst). The
-trunk stage (``flow/trunk.tcl``) lays the clock trunks' pin access again. In final-6 it
-moved 36 cells of short trunk pairs beside their partners, and routed the 293 failing
-trunks and the grid stage's 5 listed signal nets again (runs/trunk-trials.rst,
-doc/flow.rst). It removed no blocking signal net, since ``TRUNK_BLOCKERS`` is 0 from commit
-d615e31 on, and it never removes a clock net as a blocker (runs/final-6.rst). Apart from
-fill cells, no cell was added, removed or resized. The hand-off database is the trunk
-stage's ``trunk.odb``, with ``trunk.gds``, ``trunk.def``, ``trunk.v`` and ``trunk.spef``.
-The RTL is the RTL frozen at a2048e6 plus the one change listed in doc/plan.rst ("RTL
-freeze"). The flow balances the clock tree at global route and runs one ECO round in the
-final stage.
-"Sign-off run on final-6" is the whole sign-off run of ``make signoff`` at commit 11d9a49,
-on the same build, with its figures in ``signoff_run/report.json`` of the build folder. The
-views and the port timing come from ``make views`` and ``make views-compare`` on
-``trunk.odb`` (see "Views and make targets"). A figure that final-6 did not measure names
-the run that gave it.
+Every figure below names the run that made it. The flow builds the block in these stages:
+synthesis, floorplan, pins, power grid, placement, clock tree, routing and the final ECO
+(doc/flow.rst, "Stages"). The power-grid stage (``flow/pdn.tcl``) lays the whole grid
+before placement, M7 included, with a VSS and VDD pair and a second VSS strap in every band
+period. The tree stage stitches the scan chains again by clock leaf. The route stage lays
+every clock trunk net before the signal nets' detailed route (``flow/trunk_route.tcl``,
+``flow/trunk_route.py``), holds the trunks as special wiring while the router runs, and
+releases them as ordinary wiring after it. The final stage's ECO holds and releases them in
+the same way. The hand-off database is the final stage's ``final.odb``, with
+``final.gds``, ``final.def``, ``final.v`` and ``final.spef`` (``HANDOFF`` is ``final`` in
+the Makefile). The RTL is the RTL frozen at a2048e6 plus the one change listed in
+doc/plan.rst ("RTL freeze"). The flow balances the clock tree at global route and runs one
+ECO round in the final stage.
+
+Run final-7 is the release run of this flow. It is a clean build of commit 3dca7b2 from an
+empty build folder, with the Makefile's defaults. Its first ``make signoff`` stopped in the
+final stage with DPL-0033: the ECO's placement check ran while the laid trunks' routing
+obstructions still covered the M2 clock pins of 16 clock gates. Commit aea48d6 releases the
+trunks before that check, and a second ``make signoff`` ran the final stage again from the
+same routed database, then the GDS, the picture, the SPEF and ``make views``. The rebuilt
+LEF and Liberty files were committed (3662729), and ``make signoff`` at that commit found
+every stage and view up to date and started the whole sign-off run with 14 threads. The
+route stage laid 815 trunk nets with 2,658 pins in one round, and its checker found 0
+violations (``logs/route.log``). The ECO found hold at -20.8 ps at SS and -13.9 ps at FF on
+the routed block's extracted parasitics (``reports/final_input_slacks.txt``), added 30 hold
+buffers and routed 1,999 nets again (``logs/final.log``). The views of final-7 come from
+``make views`` in the second ``make signoff``. Final-7's port timing comes from the scripts
+of ``make views-compare`` (``flow/views_compare.tcl`` with 2 threads at each corner, then
+``flow/views_compare.py``), run on final-7's hand-off database and views with their output
+kept outside the build folder.
+
+The sign-off run on final-7 had not ended when these notes were written, so it gives no
+figure below, and the project's own checks that follow it in ``make signoff`` had not run.
+Of the checks that it had printed (``logs/signoff_run_output.txt``), two fail. Check slack
+misses hold at FF in every mode by 5.9 ps, from
+``u_line_buffer.bank[2].u_sram.data_pin[10]`` to the memory's ``wd_in[10]``, on 2 of 26,687
+endpoints. That path rests on the memories' typical-only timing views, so the figure is an
+estimate. Check electrical finds 2 pins over the 0.32 ns slew limit at SS in every mode,
+the scan inputs of ``u_guided_filter.u_carry_delay.line.stage[23][13]`` (0.3596 ns) and
+``u_guided_filter.u_coef_buffer.bank[1].u_sram.enable_pin`` (0.323 ns). The other 25
+printed checks passed, ir, drc and lvs among them, and antenna and frozen did not apply.
+The routing check and the checks after it had not ended. An earlier ``make signoff`` at the
+same commit, with ``SIGNOFF_FLAGS=--release``, stopped in its sign-off part at once, since
+``flow/signoff_all.sh`` always passes ``--record`` and the sign-off command refuses
+``--record`` with ``--release``. Its scan flush and four-state check ran on final-7's
+hand-off database and passed. No release run has judged final-7.
+
+Run final-6, the closure run of the earlier flow, gives the figures that final-7 did not
+measure. It is a clean build of commit a60568f from an empty build folder, and ``make
+signoff`` at commit 11d9a49, which holds the Liberty files rebuilt from that build, found
+every stage and view up to date (runs/final-6.rst). In that flow a grid stage added 83 M7
+straps to the routed block after the ECO (runs/grid-eco.rst), and a trunk stage then laid
+the clock trunks' pin access again. In final-6 the trunk stage moved 36 cells of short
+trunk pairs beside their partners, and routed the 293 failing trunks and the grid stage's
+5 listed signal nets again (runs/trunk-trials.rst). The hand-off database of final-6 is the
+trunk stage's ``trunk.odb``, with ``trunk.gds``, ``trunk.def``, ``trunk.v`` and
+``trunk.spef``. "Sign-off run on final-6" is the whole sign-off run of ``make signoff`` at
+commit 11d9a49 on that build, with its figures in ``signoff_run/report.json`` of the build
+folder. The present flow lays the same M7 pattern in the power-grid stage and the trunks
+before the detailed route, so final-7's tree, chain order and wires differ from final-6's.
 
 The sign-off run on final-6 ended SIGNOFF PASS: 29 checks passed, lock among them, and
 frozen, antenna, levels, faults and record did not apply. Release 1.0 is final-4, and its
 release run with ``--release`` is recorded in runs/release-1.0.rst. No release run has
-judged final-5 or final-6. The block is not a clean hand-off: ``make signoff`` as a whole
+judged final-5 or final-6. Final-6 is not a clean hand-off: ``make signoff`` as a whole
 fails on the product rule report, which finds 789 pieces of clock trunk wire below M5
 beyond pin access on ``trunk.odb`` (488.0 um on 271 nets, against 791 pieces and 469.7 um
 on final-5). The reserved M7 tracks and the padding pass that report, and the scan flush
-and the four-state check of ``make signoff`` pass. In mode func the worst slack is 20.6 ps
-of setup at SS and 0.8 ps of hold at FF, and 245.4 ps of setup and 8.0 ps of hold at TT
-(sign-off run on final-6). The hold figure at FF is on a scan path between two flip-flops
-of the line buffer. Slack on paths through the memories rests on their typical-only timing
-views, so it is an estimate.
+and the four-state check of ``make signoff`` pass. On final-7's hand-off database the rule
+report passes in all three classes: no clock trunk wire below M5 beyond pin access, no
+block wire in a reserved track, and padding on every listed instance (``make rules-report
+STAGE=final``, ``reports/rules_final.txt``). In mode func the worst slack on final-6 is
+20.6 ps of setup at SS and 0.8 ps of hold at FF, and 245.4 ps of setup and 8.0 ps of hold
+at TT (sign-off run on final-6). The hold figure at FF is on a scan path between two
+flip-flops of the line buffer. Slack on paths through the memories rests on their
+typical-only timing views, so it is an estimate.
 
 Pins
 ----
@@ -53,10 +95,10 @@ and east edges, x on the south edge), from the die's lower left corner.
 
 The table is generated by ``make pin-table`` (``flow/views_pins.py``) from the abstract's
 facts (``views_work/lef_facts.json`` of ``make views``), and is not edited by hand. On the
-facts of run final-6, ``flow/views_pins.py`` writes the same table as on those of final-5.
-The pins stage (``flow/pins.tcl``) has not changed since final-2, and the grid and trunk
-stages move no pin, so the table of final-6 is the same as that of final-5, final-4 and
-final-2.
+facts of run final-7, ``flow/views_pins.py`` writes the same table as on those of final-6
+and final-5. The pins stage (``flow/pins.tcl``) has not changed since final-2, and no later
+stage moves a pin, so the table of final-7 is the same as that of final-6, final-5, final-4
+and final-2.
 
 .. pin table: generated by make pin-table (flow/views_pins.py) from the final database
 
@@ -148,17 +190,20 @@ Supplies and power grid
 The supply pins of the abstract are the block's top straps. Both rails have straps of
 1.6 um on M9 (vertical) and on M8 (horizontal), each rail every 25 um, and the chip's own
 M8 and M9 grid must continue this pattern over the block. Below them the block has its own
-grid down to the cell rails (doc/flow.rst, "Power grid"). The grid of final-6 is final-4's
-with the M7 straps of the grid stage (``flow/grid_eco.tcl``, runs/grid-eco.rst), and its
-straps are identical to those of final-5.
-``flow/pdn.tcl`` lays a VSS and VDD pair of M7 straps in every second band period, and the
-grid stage adds 83 M7 straps, so that M7 carries a VSS, a VDD and a second VSS strap in
+grid down to the cell rails (doc/flow.rst, "Power grid"). ``flow/pdn.tcl`` lays the
+whole grid before placement. On M7 it lays a VSS and VDD pair and a second VSS strap in
 every band period. The M7 straps are 0.544 um wide, lie between the reserved bands and stay
 under the abstract's M7 obstruction. The straps on M5, M6, M8 and M9 are final-4's. The
 other part of the trial grid of runs/ir-grid-trial.rst, M8 and M9 straps centred on the
-bump lines, is not in final-6.
+bump lines, is not in the flow.
 
-.. list-table:: Supply straps (final-6, abstract and abstract facts of ``make views``)
+In final-7 the power-grid stage laid all 126 M7 straps. Against final-6, whose grid stage
+added 83 of its M7 straps to the routed block (runs/grid-eco.rst), the abstract facts list
+one more VSS strap on M7 at the core's east edge (x = 344.564 um), which the grid stage had
+left out, and the abstract's VSS pins on M8 reach x = 344.836 um in place of 333.556 um.
+The other straps lie at the same places (abstract facts of final-6 and final-7).
+
+.. list-table:: Supply straps (final-7, abstract and abstract facts of ``make views``)
    :header-rows: 1
 
    * - rail
@@ -185,7 +230,7 @@ bump lines, is not in final-6.
      - M8
      - 9
      - y = 19.920 + 25 j, j = 0 to 8
-     - x = 5.332 to 333.556
+     - x = 5.332 to 344.836
    * - VDD
      - M7
      - 42
@@ -193,8 +238,8 @@ bump lines, is not in final-6.
      - y = 2.913 to 230.001
    * - VSS
      - M7
-     - 83
-     - x = 5.604 + 8.192 k, k = 0 to 41, and x = 8.692 + 8.192 k, k = 0 to 40
+     - 84
+     - x = 5.604 + 8.192 k, k = 0 to 41, and x = 8.692 + 8.192 k, k = 0 to 41
      - y = 2.529 to 229.617
 
 The static IR drop was analysed with the chip's bumps placed as below, each rail's bumps on
@@ -234,15 +279,15 @@ pads. Each bump feeds its rail's M9 strap at five points along the pad
 The drop rests on the power below, in which the memories count with their typical view and
 the stated 3 mW and 1 mW, so it is an estimate. The sign-off check ir passes on both rails
 against the 3% limit. That limit holds for the block and the chip together, since their
-drops add, and the plan's aim for the block alone is 2%. The grid stage's M7 straps bring
+drops add, and the plan's aim for the block alone is 2%. The stronger M7 pattern brings
 the block's own drop under that aim on both rails. The drop falls from 2.07% to 1.925% on
 VDD and from 2.97% to 1.906% on VSS (sign-off runs on final-4 and final-6), against 1.92%
 and 1.91% in the sign-off run on final-5. That is 0.075% of VDD and 0.094% of VSS below
 the aim, and it leaves 1.075% of VDD and 1.094% of VSS to the chip's grid and package. The
 worst points have not moved since final-4, and the worst VSS point still lies at the south
 edge between the two pairs of statistics memories. runs/ir-grid-trial.rst gives the cause,
-and runs/grid-eco.rst the grid stage's estimate on final-4's cells (1.92% on VDD and 1.90%
-on VSS), which the sign-off run on final-6 matches within 0.01%.
+and runs/grid-eco.rst the estimate of the stronger pattern on final-4's cells (1.92% on VDD
+and 1.90% on VSS), which the sign-off run on final-6 matches within 0.01%.
 
 Routing over the block
 ----------------------
@@ -251,9 +296,9 @@ The chip may route its own signals over the block on M7, in the reserved bands. 
 42 bands across the die, each of 32 M7 tracks in every 128, and they run the full height of
 the block. M7 is vertical with a pitch of 0.064 um and a minimum width of 0.032 um. No M7
 shape of the block lies in a band or within 0.056 um of one (``flow/views_lef.py`` on the
-hand-off database of final-6, which checked its 145 M7 shapes, 125 of them supply straps).
-The product rule report on the hand-off database of final-6 (``make rules-report
-STAGE=trunk`` in ``make signoff``) finds no block wire in a reserved track.
+hand-off database of final-7, which checked its 149 M7 shapes, 126 of them supply straps).
+The product rule report on the hand-off database of final-7 (``make rules-report
+STAGE=final``, ``reports/rules_final.txt``) finds no block wire in a reserved track.
 
 .. list-table:: Reserved M7 bands (rule set of flow/rules.py on the installed kit)
    :header-rows: 1
@@ -306,6 +351,10 @@ output for both clocks. The chip's clock controller must hold both clocks low wh
      - 414.9 ps
      - 244.1 ps
      - sign-off run on final-6
+   * - mean arrival at the registers in the block's own timing of ``make views-compare``
+     - 429.2 ps
+     - 251.1 ps
+     - final-7 (the scripts of ``make views-compare``)
    * - skew, sign-off's measure (one figure for the run)
      - 60.9 ps
      -
@@ -315,22 +364,22 @@ output for both clocks. The chip's clock controller must hold both clocks low wh
      - 17.5 ps
      - sign-off run on final-6
    * - mean register insertion in the models' terms (no derate, no driver)
-     - 385.0 ps
-     - 231.6 ps
-     - final-6 (``make views``)
+     - 398.8 ps
+     - 238.6 ps
+     - final-7 (``make views``)
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the models, rising edge
-     - 356.8 ps and 433.5 ps
-     - 215.3 ps and 264.4 ps
-     - final-6 (``make views``)
+     - 367.5 ps and 447.8 ps
+     - 222.0 ps and 266.4 ps
+     - final-7 (``make views``)
    * - capacitance of the ``vclk`` pin
-     - 16.2 fF
-     - 16.3 fF
-     - final-6 (``make views``)
+     - 16.9 fF
+     - 17.0 fF
+     - final-7 (``make views``)
 
 The port budgets of the block (370 ps in, 460 ps out) count from the mean clock arrival at
 the block's registers. The chip must therefore clock the registers that talk to the block
 at that arrival, so that the block's ``vclk`` pin sees the clock earlier by the block's
-insertion delay. In the models' terms this is 385.0 ps at SS and 231.6 ps at FF (final-6).
+insertion delay. In the models' terms this is 398.8 ps at SS and 238.6 ps at FF (final-7).
 
 Port timing
 -----------
@@ -351,7 +400,7 @@ database and SPEF, with the sign-off run's functional SDC (5% derates, the chip'
 every input). Each row is the bit whose own timing is worst. The arc is the setup or hold
 constraint of an input, or the clock-to-output delay of an output at 5 fF.
 
-.. list-table:: Slack at the port budgets, final-6 (``make views-compare``), ps
+.. list-table:: Slack at the port budgets, final-7 (the scripts of ``make views-compare``), ps
    :header-rows: 1
 
    * - port
@@ -364,175 +413,175 @@ constraint of an input, or the clock-to-output delay of an output at 5 fF.
      - FF block
    * - ``s_axis_tdata``
      - setup
-     - -182.3
-     - 323.2
-     - 264.9
-     - -115.7
-     - 410.0
-     - 377.8
+     - -164.1
+     - 291.2
+     - 233.8
+     - -112.8
+     - 400.1
+     - 366.9
    * - ``s_axis_tdata``
      - hold
-     - 306.5
-     - 70.5
-     - 17.6
-     - 180.2
-     - 43.4
-     - 12.8
+     - 314.3
+     - 76.5
+     - 22.9
+     - 183.5
+     - 47.1
+     - 15.5
    * - ``s_axis_tvalid``
      - setup
-     - -238.4
-     - 379.3
-     - 325.0
-     - -150.8
-     - 445.1
-     - 414.2
+     - -235.9
+     - 363.0
+     - 307.8
+     - -146.2
+     - 433.5
+     - 401.2
    * - ``s_axis_tvalid``
      - hold
-     - 283.6
-     - 93.4
-     - 39.2
-     - 174.3
-     - 49.3
-     - 18.3
+     - 280.9
+     - 109.9
+     - 55.0
+     - 169.5
+     - 61.1
+     - 29.0
    * - ``s_axis_tuser``
      - setup
-     - -167.5
-     - 308.4
-     - 249.9
-     - -116.5
-     - 410.8
-     - 377.7
+     - -167.0
+     - 294.1
+     - 235.4
+     - -113.0
+     - 400.3
+     - 366.1
    * - ``s_axis_tuser``
      - hold
-     - 207.4
-     - 169.6
-     - 111.3
-     - 140.5
-     - 83.1
-     - 50.1
+     - 207.6
+     - 183.2
+     - 124.3
+     - 137.5
+     - 93.1
+     - 59.0
    * - ``s_axis_tlast``
      - setup
-     - -169.4
-     - 310.3
-     - 251.9
-     - -118.1
-     - 412.4
-     - 379.2
+     - -171.2
+     - 298.3
+     - 239.4
+     - -116.2
+     - 403.5
+     - 369.4
    * - ``s_axis_tlast``
      - hold
-     - 209.3
-     - 167.7
-     - 109.5
-     - 142.2
-     - 81.4
-     - 48.5
-   * - ``scan_in``
-     - setup
-     - -184.7
-     - 325.6
-     - 268.5
-     - -119.3
-     - 413.6
-     - 380.8
-   * - ``scan_in``
-     - hold
-     - 271.6
-     - 105.4
-     - 47.7
-     - 166.4
-     - 57.2
-     - 26.0
-   * - ``m_axis_tdata``
-     - setup
-     - 540.7
-     - 280.2
-     - 294.3
-     - 308.7
-     - 358.8
-     - 365.3
-   * - ``m_axis_tdata``
-     - hold
-     - 512.7
-     - 119.7
+     - 211.2
+     - 179.6
+     - 121.0
+     - 140.6
      - 90.0
-     - 297.8
-     - 58.2
-     - 42.6
+     - 56.1
+   * - ``scan_in``
+     - setup
+     - -189.4
+     - 316.5
+     - 260.5
+     - -112.3
+     - 399.6
+     - 366.5
+   * - ``scan_in``
+     - hold
+     - 285.2
+     - 105.6
+     - 47.3
+     - 177.3
+     - 53.3
+     - 20.5
+   * - ``m_axis_tdata``
+     - setup
+     - 534.2
+     - 300.5
+     - 314.8
+     - 304.5
+     - 370.0
+     - 377.4
+   * - ``m_axis_tdata``
+     - hold
+     - 512.2
+     - 105.4
+     - 76.1
+     - 296.1
+     - 49.5
+     - 34.6
    * - ``m_axis_tvalid``
      - setup
-     - 529.1
-     - 291.8
-     - 306.3
-     - 304.4
-     - 363.1
-     - 369.8
+     - 521.3
+     - 313.4
+     - 328.2
+     - 298.5
+     - 376.0
+     - 383.7
    * - ``m_axis_tvalid``
      - hold
-     - 525.9
-     - 132.9
-     - 103.0
-     - 303.5
-     - 63.9
-     - 48.1
+     - 517.0
+     - 110.2
+     - 81.3
+     - 298.2
+     - 51.6
+     - 37.0
    * - ``m_axis_tuser``
      - setup
-     - 517.8
-     - 303.1
-     - 318.2
-     - 298.0
-     - 369.5
-     - 376.4
+     - 524.3
+     - 310.4
+     - 325.1
+     - 299.5
+     - 375.0
+     - 382.4
    * - ``m_axis_tuser``
      - hold
-     - 512.8
-     - 119.8
-     - 90.5
-     - 297.8
-     - 58.2
-     - 42.5
+     - 519.4
+     - 112.6
+     - 83.3
+     - 299.4
+     - 52.8
+     - 37.9
    * - ``m_axis_tlast``
      - setup
-     - 534.1
-     - 286.8
-     - 301.3
-     - 305.2
-     - 362.3
-     - 368.8
+     - 524.0
+     - 310.7
+     - 325.4
+     - 299.2
+     - 375.3
+     - 382.6
    * - ``m_axis_tlast``
      - hold
-     - 527.7
-     - 134.7
-     - 104.5
-     - 305.0
-     - 65.4
-     - 49.3
+     - 518.3
+     - 111.5
+     - 82.0
+     - 299.0
+     - 52.4
+     - 37.4
    * - ``scan_out``
      - setup
-     - 656.6
-     - 164.3
-     - 170.9
-     - 382.0
-     - 285.5
-     - 288.4
+     - 666.0
+     - 168.7
+     - 174.8
+     - 385.0
+     - 289.5
+     - 292.8
    * - ``scan_out``
      - hold
-     - 539.4
-     - 146.4
-     - 113.2
-     - 306.6
-     - 67.0
-     - 50.4
+     - 562.4
+     - 155.6
+     - 121.7
+     - 317.6
+     - 71.0
+     - 54.9
 
 The worst bits are ``s_axis_tdata[20]`` (setup, SS), ``s_axis_tdata[3]`` (setup, FF) and
-``s_axis_tdata[6]`` (hold, both corners), ``scan_in[7]`` (setup) and ``scan_in[3]`` at SS or
-``scan_in[5]`` at FF (hold), ``m_axis_tdata[8]`` at SS or ``m_axis_tdata[20]`` at FF
-(setup) and ``m_axis_tdata[21]`` at SS or ``m_axis_tdata[16]`` at FF (hold), and
-``scan_out[7]`` (setup) and ``scan_out[3]`` (hold). The scan ports are timed in this mode
+``s_axis_tdata[5]`` (hold, both corners), ``scan_in[0]`` (setup) and ``scan_in[3]`` at SS or
+``scan_in[6]`` at FF (hold), ``m_axis_tdata[12]`` at SS or ``m_axis_tdata[1]`` at FF
+(setup) and ``m_axis_tdata[22]`` (hold, both corners), and ``scan_out[7]`` (setup) and
+``scan_out[3]`` (hold). The scan ports are timed in this mode
 with the video budgets while they idle. In shift mode every port has 2 ns each way on
 ``scan_clk``.
 
-Every port meets its budget by a wide margin in setup. On final-6 the models read the
-inputs 31 to 59 ps better than the block's own timing, and hold at the outputs 16 to 33 ps
+Every port meets its budget by a wide margin in setup. On final-7 the models read the
+inputs 32 to 59 ps better than the block's own timing, and hold at the outputs 15 to 34 ps
 better. ``write_timing_model`` sets the derates aside while it writes, so the models' arcs
 carry no on-chip variation, while the block's own timing derates the clock and data paths
 by 5% on both sides of the boundary. A model also has one clock-to-output delay, the
@@ -545,7 +594,8 @@ Hold at the boundary
 ~~~~~~~~~~~~~~~~~~~~
 
 The block's own timing leaves at least this much hold slack at its ports, against a
-minimum delay of 0 ps from the mean clock arrival (final-6, ``make views-compare``):
+minimum delay of 0 ps from the mean clock arrival (final-7, the scripts of ``make
+views-compare``):
 
 .. list-table::
    :header-rows: 1
@@ -554,30 +604,30 @@ minimum delay of 0 ps from the mean clock arrival (final-6, ``make views-compare
      - SS
      - FF
    * - video inputs
-     - 17.6 ps
-     - 12.8 ps
+     - 22.9 ps
+     - 15.5 ps
    * - scan inputs (video budget, mode func)
-     - 47.7 ps
-     - 26.0 ps
+     - 47.3 ps
+     - 20.5 ps
    * - video outputs
-     - 90.0 ps
-     - 42.5 ps
+     - 76.1 ps
+     - 34.6 ps
    * - scan outputs (video budget, mode func)
-     - 113.2 ps
-     - 50.4 ps
+     - 121.7 ps
+     - 54.9 ps
 
-The worst input is ``s_axis_tdata[6]`` at both corners, with ``s_axis_tvalid`` next
-(39.2 ps at SS, 18.3 ps at FF). On another design in this kit, flat timing across a
+The worst input is ``s_axis_tdata[5]`` at both corners, with ``s_axis_tvalid`` next
+(55.0 ps at SS, 29.0 ps at FF). On another design in this kit, flat timing across a
 hierarchy read hold inside a block 4 to 6 ps worse than the block alone (the sign-off
 command's notes). The chip's timing should therefore assume:
 
 - a minimum input delay of 0 ps at every input from the block's mean clock arrival, and
   hold at the inputs no better than the block's own figures above less 6 ps. That leaves
-  about 6.8 ps at the video inputs at FF and about 20.0 ps at the scan inputs, so no port
+  about 9.5 ps at the video inputs at FF and about 14.5 ps at the scan inputs, so no port
   needs a minimum delay of its own, but the video inputs have little to spare at FF;
 - at the inputs, hold from the models' arcs only with the missing variation added back, at
-  least the difference between the model and block columns above (up to 58.3 ps at SS and
-  33.0 ps at FF);
+  least the difference between the model and block columns above (up to 58.9 ps at SS and
+  34.1 ps at FF);
 - at the outputs, hold from the block's own figures, since the models use the latest
   clock-to-output delay for hold;
 - hold inside the block at FF with almost no margin. The worst path keeps 0.8 ps, on the
@@ -586,7 +636,9 @@ command's notes). The chip's timing should therefore assume:
   a memory keeps 1.6 ps, from ``u_line_buffer.bank[0].u_sram.data_pin[2]`` to the
   memory's ``wd_in[2]`` (the same run, ``timing/func/FF/hold.rpt``). That one rests on
   the memories' typical-only timing views, so it is an estimate. Flat timing can turn
-  either into a miss of up to about 5 ps.
+  either into a miss of up to about 5 ps. On final-7 the sign-off run's slack check
+  printed a miss of 5.9 ps at FF at the ``wd_in[10]`` input of the memory in
+  ``u_line_buffer.bank[2]`` (also an estimate), before any flat timing.
 
 A flat timing run with the netlist and SPEF of the views gives the chip the boundary
 without these allowances. It was not run.
@@ -608,8 +660,14 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop (``SDFHx*``), in 8 chains from ``scan_in[k]`` to
-``scan_out[k]``. The chains are stitched by location after placement, and neither the ECO
-nor the grid and trunk stages add a flip-flop to them.
+``scan_out[k]``. The chains are stitched by location after placement, and the tree stage
+stitches them again by clock leaf once the tree is built (``restitch_by_leaf`` in
+``flow/scan.tcl``, doc/flow.rst "Scan"). Each chain keeps its flip-flops, its first and
+its last flip-flop, so its length and ports stay as stitched, while the order inside the
+chain follows the clock leaves. The chip's scan patterns must therefore follow the chain
+order of the hand-off netlist (``catnip_itm.v``), not that of an earlier build. No later
+stage adds a flip-flop to a chain. Final-6 was built before the stitching by leaf, so its
+chain order is the order by location.
 
 .. list-table::
    :header-rows: 1
@@ -619,13 +677,13 @@ nor the grid and trunk stages add a flip-flop to them.
      - run
    * - chains
      - 8: chains 3 and 7 of 1,621 flip-flops and the other six of 1,620 (12,962 in all)
-     - final-6 (scan flush of the hand-off database in ``make signoff``, passes)
+     - final-7 (scan flush of ``final.odb`` in ``make signoff``, passes)
    * - shift clock
      - ``scan_clk``, 100 MHz, asynchronous to ``vclk``
      - specification
    * - shift time of one load
      - 1,621 cycles, 16.21 us
-     - final-6
+     - final-7
    * - port budgets in shift
      - 2 ns each way on ``scan_clk``, every port
      - constraints/catnip_itm.shift.sdc
@@ -640,9 +698,10 @@ The ``SDFH`` cells give only ``QN``, so each flip-flop inverts the chain's data,
 chain's buffers do not. Chains 3 and 7, of odd length, give their data back inverted, and
 the other six do not. The scan flush (``tests/scan/scan_flush.py``, run by ``make
 scan-flush`` on the placed database) traces the chains of a database in its netlist
-without physical cells and shifts patterns through every chain. In ``make signoff`` on
-final-6 it traced the 8 chains of ``trunk.odb`` and passed from two random initial
-states.
+without physical cells and shifts patterns through every chain. ``make signoff`` runs it
+on the hand-off database. In ``make signoff`` on final-7 (the one with
+``SIGNOFF_FLAGS=--release``) it traced the 8 chains of ``final.odb``, stitched by leaf, and
+passed from two random initial states, as it did on final-6's ``trunk.odb``.
 
 .. list-table:: Test controls by mode
    :header-rows: 1
@@ -736,10 +795,11 @@ Views and make targets
 ----------------------
 
 ``make views`` writes the views into ``build/catnip_itm/views/`` (``BUILD`` names another
-folder) from the hand-off database, which the Makefile names by ``HANDOFF`` (``trunk``,
-the database of ``make trunk``). It reads that database as it stands and never rebuilds
-it. A stamp over ``trunk.odb``, ``trunk.spef``, ``trunk.gds`` and ``rules.json`` decides
-which views are written again. The rules are in ``flow/views.mk``.
+folder) from the hand-off database, which the Makefile names by ``HANDOFF`` (``final``,
+the database of ``make final``). It reads that database as it stands and never rebuilds
+it. A stamp over ``final.odb``, ``final.spef``, ``final.gds`` and ``rules.json`` decides
+which views are written again. The rules are in ``flow/views.mk``. In final-6 the hand-off
+was ``trunk``, and the views were written from ``trunk.odb`` and its files.
 
 .. list-table::
    :header-rows: 1
@@ -750,7 +810,7 @@ which views are written again. The rules are in ``flow/views.mk``.
      - committed
    * - ``catnip_itm.gds``
      - layout, the kit's cells as instances, the memories as empty cells
-     - copy of ``trunk.gds``
+     - copy of ``final.gds``
      - no
    * - ``catnip_itm.lef``
      - abstract: pins, supply pins on M8 and M9, obstructions on M1 to M7 with the
@@ -766,14 +826,14 @@ which views are written again. The rules are in ``flow/views.mk``.
      - ``flow/views_netlist.tcl``
      - no
    * - ``catnip_itm.phys.v``
-     - netlist of every cell with VDD and VSS, the 1,127,622 fill cells and 9,183 taps
-       of final-6 included (the block has no decap cells)
+     - netlist of every cell with VDD and VSS, the 1,128,050 fill cells and 9,183 taps
+       of final-7 included (the block has no decap cells)
      - ``flow/views_netlist.tcl``
      - no
    * - ``catnip_itm_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the routed block for each sign-off corner (one extraction, since
        the kit has one set of rules)
-     - copy of ``trunk.spef`` (``flow/extract.tcl``)
+     - copy of ``final.spef`` (``flow/extract.tcl``)
      - no
    * - ``catnip_itm.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - constraints of each mode as the sign-off run reads them, with the port file
@@ -781,8 +841,8 @@ which views are written again. The rules are in ``flow/views.mk``.
      - ``flow/views_sdc.py``
      - no (constraints/ holds them)
 
-On final-6, ``trunk.spef`` equals the SPEF that the sign-off run extracted for each of its
-three corners, but for the date line.
+On final-7, ``final.spef`` equals the SPEF that the sign-off run extracted for each of its
+three corners, but for the date line, as ``trunk.spef`` did on final-6.
 
 The committed LEF and Liberty files carry a first line that names their generator.
 Sign-off's check ``rebuilt`` compares them with the ones just built: the LEF must be equal
@@ -819,24 +879,39 @@ SPEF, LVS with the physical netlist, and DRC of the GDS beyond the sign-off run 
 whose drc and lvs passed on ``trunk.gds``. Its DRC deck ran on 168 of the die's 840
 windows, and the memories are black boxes in both checks.
 
+What was run on final-7: the flow from synthesis to the route stage in a clean build of
+commit 3dca7b2, the final stage again at aea48d6 from that routed database, the GDS, the
+picture, the SPEF and ``make views`` on ``final.odb`` (about 4.6 min with 8 threads, the
+two models one after the other), then ``make signoff`` at 3662729, whose sign-off run had not ended
+when these notes were written. Sign-off's ``rebuilt`` passed on 3 of 3 items in that run:
+the LEF and both Liberty files committed at 3662729 equal the ones that ``make views``
+wrote. The LEF differs from final-6's in the VSS pins on M8 only. OpenROAD reads the LEF,
+with the kit's technology LEF, and both Liberty files of final-7 back without a warning.
+The scripts of ``make views-compare`` ran with 2 threads at each corner on final-7's files,
+with their output outside the build folder. ``flow/views_pins.py`` ran on final-7's
+abstract facts with a copy of this document as its target, and wrote the same pin table.
+Not run on final-7: ``make pin-table`` on this document itself, the stage summary
+(``reports/final_summary.txt``), and the rest of what was not run on final-6.
+
 Open items
 ----------
 
-- The product rule report on final-6 fails on clock trunks: 789 pieces of clock trunk
-  wire (488.0 um on 271 nets) lie below M5 beyond pin access on ``trunk.odb``, against 791
-  pieces (469.7 um on 274 nets) on final-5 (runs/final-6.rst). The longest is still
-  14.9 um of M4 on ``clknet_4_15_0_clk_regs``. The ``vclk`` port net has none, where
-  final-5 had seven. Seven pieces lie on the ``scan_clk`` port net, M4 jogs 6.5 to
-  32.9 um from its pins. That net failed the rule before the trunk stage with one piece
-  0.012 um from a pin, so the stage routed it again as a failing trunk. The pieces lie
-  inside the block, under the abstract's M1 to M6 obstruction, so the chip's routing does
-  not see them, but ``make signoff`` fails until they are gone.
-- Hold at FF inside the block: the worst path keeps 0.8 ps on a scan path between two line
-  buffer flip-flops, and the worst path into a memory 1.6 ps at a line buffer memory's
-  write data input (sign-off run on final-6, the second an estimate on the memories'
-  typical-only views). Both are less than the 4 to 6 ps that flat timing can take away.
-- The video inputs keep 12.8 ps of hold at FF at the boundary (``s_axis_tdata[6]``), about
-  6.8 ps after that allowance (final-6, ``make views-compare``).
+- Clock trunks: the product rule report on final-6 failed with 789 pieces of clock trunk
+  wire (488.0 um on 271 nets) below M5 beyond pin access on ``trunk.odb``
+  (runs/final-6.rst). On final-7, whose route stage lays the trunks before the detailed
+  route, ``make rules-report STAGE=final`` finds none (``reports/rules_final.txt``). The
+  rule report of final-7's ``make signoff`` had not run when these notes were written.
+- Hold at FF inside the block: on final-7 the sign-off run's slack check printed -5.9 ps on
+  2 of 26,687 endpoints, from ``u_line_buffer.bank[2].u_sram.data_pin[10]`` to the
+  memory's ``wd_in[10]`` (an estimate on the memories' typical-only views). On final-6 the
+  worst path kept 0.8 ps on a scan path between two line buffer flip-flops, and the worst
+  path into a memory 1.6 ps at a line buffer memory's write data input (sign-off run on
+  final-6). Both are less than the 4 to 6 ps that flat timing can take away.
+- Slew at SS on final-7: the sign-off run's electrical check printed 2 scan inputs over the
+  0.32 ns limit, 0.3596 ns at ``u_guided_filter.u_carry_delay.line.stage[23][13]`` and
+  0.323 ns at ``u_guided_filter.u_coef_buffer.bank[1].u_sram.enable_pin``.
+- The video inputs keep 15.5 ps of hold at FF at the boundary (``s_axis_tdata[5]``), about
+  9.5 ps after that allowance (final-7, the scripts of ``make views-compare``).
 - The drop of the block alone is 1.925% on VDD and 1.906% on VSS (sign-off run on
   final-6, estimates), under the 2% aim by 0.075% and 0.094%. The chip's grid and package
   get the other 1.075% and 1.094% of the 3% limit that holds for the block and the chip
@@ -846,9 +921,8 @@ Open items
   at its edge.
 - The Liberty models list VDD and VSS as plain input pins, as ``write_timing_model``
   writes them.
-- The route stage's layer rule for the clock port nets does not reach a net that the
-  trunk stage's detailed route lays again. The ``vclk`` port net was lost in this way in
-  final-5 as a blocking net, and the ``scan_clk`` port net in final-6 as a failing trunk.
-  The stage should leave the clock port nets out of the failing trunks that it routes
-  again, as it already leaves them out of the blockers. That change is not made yet
-  (runs/final-6.rst).
+- The trunk stage of the earlier flow routed a clock port net again without the route
+  stage's layer rule: the ``vclk`` port net in final-5 as a blocking net, and the
+  ``scan_clk`` port net in final-6 as a failing trunk (runs/final-6.rst). The present flow
+  has no trunk stage. The route stage's pre-route lays the port nets with the other trunks
+  and joins them to their M5 port pins directly (doc/flow.rst, "Product rules").
