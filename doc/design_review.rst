@@ -88,7 +88,9 @@ Findings on the first plan
      - Bumps 50 um apart per rail, arrays offset by 25 um, 16 um pads, source points along
        the M9 straps under each pad; the block aims at 2% of the 3% limit.
      - signoff ir check with those sources
-     - passes the 3% limit and the 2% aim on final-6: 13.3 mV (1.91%) on VSS and 13.5 mV
+     - passes the 3% limit on final-7 (VDD 16.4 mV, 2.34%; VSS 15.5 mV, 2.21%) but not the
+       2% aim, with the M7 straps in the power-grid stage; the rise is not traced.
+       Passed the 3% limit and the 2% aim on final-6: 13.3 mV (1.91%) on VSS and 13.5 mV
        (1.925%) on VDD at 105.8 mW of workload power, with the grid stage's M7 straps
        (sign-off run on final-6; 1.91% and 1.92% on final-5, 2.97% and 2.07% on final-4,
        2.92% and 1.75% on final-2).
@@ -210,8 +212,10 @@ are the runs that judge them.
      - tests/flow (a landing 0.01 um over the allowance fails; the pre-route's checker fails
        on a long landing, a via on a strap and two nets too close); the rule report on
        final-4 to final-6; trial dr1 (runs/trunk-preroute.rst)
-     - passes on trial dr1, final-6's tree routed with the pre-route: 0 pieces below M5
-       outside pin access, 0 router markers. Before: 928 pieces on final-4, 791 on final-5
+     - the rule passes on trial dr1 (final-6's tree) and on release build final-7: 0 pieces
+       below M5 outside pin access, 0 router markers. Sign-off's ``routing`` check fails on
+       final-7 with 36 V5 cut shorts on the laid trunks, which the pre-route's checker
+       passed (runs/final-7.rst); open. Before: 928 pieces on final-4, 791 on final-5
        and 789 on final-6 after the trunk stage, with 7 far M4 jogs on the scan_clk port
        net that the trunk stage had routed again (runs/trunk-trials.rst)
    * - CR-4
@@ -250,9 +254,11 @@ are the runs that judge them.
      - ``make signoff``: the block to GDS with its ECO, the views, the whole sign-off run
        with its own ``--out``, the scan flush on the final netlist, the four-state check,
        the rule report and the stage summary, with one verdict line.
-     - ``make signoff`` on final-4, final-5 and final-6 (a clean checkout)
+     - ``make signoff`` on final-4, final-5, final-6 and final-7 (clean checkouts)
      - runs; MAKE SIGNOFF FAIL on final-4, final-5 and final-6 with the rule report as the one
-       failed part (SIGNOFF PASS, scan flush, four-state check and stage summary pass)
+       failed part (SIGNOFF PASS, scan flush, four-state check and stage summary pass);
+       MAKE SIGNOFF FAIL on final-7 with the rule report at 0 and the sign-off run failing
+       routing, slack and electrical (runs/final-7.rst)
    * - CR-8
      - A clean checkout of f953fe8 built on a second machine missed hold at sign-off by
        5.7 ps at SS and TT and 10.0 ps at FF: its ECO stopped with RSZ-0064 at -2.5 ps on a
@@ -266,8 +272,11 @@ are the runs that judge them.
        the ECO.
      - runs/hold-trials.rst (hold-diag, scan-restitch, cts1, eco-margin-10); check
        ``slack`` of the release run final-7
-     - the tree stage needs 1,156 delay cells against 1,729 (cts1); the scan flush passes
-       on final-6's tree stitched by leaf. Release run: see runs/final-7.rst
+     - fails on final-7: hold -5.9 ps at FF on 2 memory write-data inputs, where the ECO read
+       +8.0 ps (gap not traced); +16.6 ps at SS and +13.4 ps at TT. The stitching by leaf
+       left two 180 um hops unbuffered, whose slew fails ``electrical``. The tree stage needs
+       1,134 delay cells against 1,729; the scan flush passes on final-6's tree stitched by
+       leaf (runs/final-7.rst)
    * - CR-9
      - The same rebuild failed ``rebuilt``: its Liberty files differed from the committed
        ones by more than 1% (scan_clk pin capacitance 18.38 against 17.30 fF, vclk 16.17
@@ -298,4 +307,5 @@ are the runs that judge them.
        would remove the cost at its cause; neither is in the flow.
      - trial dr1 (runs/trunk-preroute.rst); the ECO and check ``slack`` of the release run
        final-7
-     - see runs/final-7.rst
+     - on final-7's tree the route stage's extracted setup was +7.1 ps at SS, and the
+       ECO needed no setup repair; sign-off setup +7.0 ps at SS (runs/final-7.rst)

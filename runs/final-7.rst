@@ -71,3 +71,42 @@ Times on this machine: synthesis to placement 12 minutes, the tree stage 23 and 
 4, the route stage 93 (15 of them held while trial dr1's detailed route finished, so that
 two detailed routes never shared the memory), extraction 1, the final stage 58 (its first
 run 59 more), extraction, GDS and picture 4, views 5.
+
+Whole sign-off run
+------------------
+
+``make signoff`` at 3662729 found every stage up to date and ran the whole sign-off run
+(``-j 14``, 64 minutes; its routing check alone took 3,817 s) and the project's own checks.
+Verdict::
+
+    SIGNOFF FAIL catnip_itm (not signed off): 26 passed; failed: routing, slack, electrical;
+    not applicable: frozen, antenna, levels, faults, record
+
+The three failures, with their causes as far as they were traced:
+
+- ``slack``: hold at FF -5.9 ps in every mode, 2 of 26,687 endpoints, the memory input
+  ``u_line_buffer.bank[2].u_sram.u_macro/wd_in[10]`` from ``data_pin[10]``. The ECO read
+  +8.0 ps there on its own estimate. Hold at SS is +16.6 ps and at TT +13.4 ps. Setup is
+  +7.0 ps at SS (``u_highlight_seg.closed_set`` to ``u_calculator.global_peak[3]``),
+  +257.0 ps at TT and +366.1 ps at FF.
+- ``electrical``: slew at SS 0.3596 ns at
+  ``u_guided_filter.u_carry_delay.line.stage[23][13]`` ``SI`` and 0.323 ns at
+  ``u_guided_filter.u_coef_buffer.bank[1].u_sram.enable_pin`` ``SI``, against 0.32 ns. Their
+  drivers, the previous flops of their chains after the stitching by leaf, stand 179.2 um
+  and 181.7 um away and drive the hop unbuffered; the tree stage repairs no slew after the
+  stitching.
+- ``routing``: 36 cut shorts on V5, all on laid clock trunks (the first at
+  ``clknet_0_u_calculator.knot_clk``, 181.068 um, 45.136 um). The pre-route's checker, the
+  detailed router and the kit's deck (``drc`` passes) did not report them. Which shape each
+  cut touches was not looked up.
+
+Other figures: skew and port skew pass (port skew 36.1 ps at SS, at most 46.3 ps), clock
+slew 33.5 ps at TT; IR drop 2.34% (16.4 mV) on VDD and 2.21% (15.5 mV) on VSS, within the
+3% limit and over the plan's 2% aim (final-6: 1.925% and 1.906%; the worst instances are
+now a clock gate and a clock buffer; not traced); power 106.0 mW; DRC 0 markers beyond the
+95,608 stock ones on 168 of 840 windows; LVS, rtl, equiv, gatesim, bench (12 runs),
+coverage (99.7% of lines, 99.5% of branches) and mutants (28 of 30, 17 of 20) pass;
+``rebuilt`` passes; 54,963 placed cells; wire 284,856 um and 506,182 vias.
+
+runs/final-7-reports.rst gives the worst path of every mode and corner and the items of
+the checks.
