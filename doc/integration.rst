@@ -31,24 +31,25 @@ LEF and Liberty files were committed (3662729), and ``make signoff`` at that com
 every stage and view up to date and started the whole sign-off run with 14 threads. The
 route stage laid 815 trunk nets with 2,658 pins in one round, and its checker found 0
 violations (``logs/route.log``). The ECO found hold at -20.8 ps at SS and -13.9 ps at FF on
-the routed block's extracted parasitics (``reports/final_input_slacks.txt``), added 30 hold
-buffers and routed 1,999 nets again (``logs/final.log``). The views of final-7 come from
+the routed block's extracted parasitics (``reports/final_input_slacks.txt``), added 200 delay
+cells (``repair_timing`` reported 30 insertions) and routed 1,999 nets again (``logs/final.log``). The views of final-7 come from
 ``make views`` in the second ``make signoff``. Final-7's port timing comes from the scripts
 of ``make views-compare`` (``flow/views_compare.tcl`` with 2 threads at each corner, then
 ``flow/views_compare.py``), run on final-7's hand-off database and views with their output
 kept outside the build folder.
 
-The sign-off run on final-7 had not ended when these notes were written, so it gives no
-figure below, and the project's own checks that follow it in ``make signoff`` had not run.
-Of the checks that it had printed (``logs/signoff_run_output.txt``), two fail. Check slack
+The sign-off run on final-7 ended SIGNOFF FAIL: 26 checks passed, and routing, slack and
+electrical failed (runs/final-7.rst, runs/final-7-reports.rst). Its figures of setup, hold
+at SS and TT, IR and power are in those records and are not yet carried into every section
+below, which give final-6's where they name it. Routing finds 36 cut shorts on V5, all on
+laid clock trunks. IR is 2.34% on VDD and 2.21% on VSS, over the plan's 2% aim. Check slack
 misses hold at FF in every mode by 5.9 ps, from
 ``u_line_buffer.bank[2].u_sram.data_pin[10]`` to the memory's ``wd_in[10]``, on 2 of 26,687
 endpoints. That path rests on the memories' typical-only timing views, so the figure is an
 estimate. Check electrical finds 2 pins over the 0.32 ns slew limit at SS in every mode,
 the scan inputs of ``u_guided_filter.u_carry_delay.line.stage[23][13]`` (0.3596 ns) and
-``u_guided_filter.u_coef_buffer.bank[1].u_sram.enable_pin`` (0.323 ns). The other 25
-printed checks passed, ir, drc and lvs among them, and antenna and frozen did not apply.
-The routing check and the checks after it had not ended. An earlier ``make signoff`` at the
+``u_guided_filter.u_coef_buffer.bank[1].u_sram.enable_pin`` (0.323 ns). The 26 other
+checks passed, ir, drc and lvs among them. An earlier ``make signoff`` at the
 same commit, with ``SIGNOFF_FLAGS=--release``, stopped in its sign-off part at once, since
 ``flow/signoff_all.sh`` always passes ``--record`` and the sign-off command refuses
 ``--record`` with ``--release``. Its scan flush and four-state check ran on final-7's
