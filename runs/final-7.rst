@@ -110,3 +110,26 @@ coverage (99.7% of lines, 99.5% of branches) and mutants (28 of 30, 17 of 20) pa
 
 runs/final-7-reports.rst gives the worst path of every mode and corner and the items of
 the checks.
+
+The project's own checks in the same ``make signoff``: the scan flush through all eight
+chains of ``final.odb`` passes, the four-state check passes, the rule report passes (0 in
+each class), and the stage summary passes on skew, SLVT share and utilization. The verdict
+line is ``MAKE SIGNOFF FAIL: signoff``. The stage summary, each mode and corner in a session
+of its own on ``final.spef``::
+
+    mode     corner   WNS ps     TNS ps  hold ps   hold TNS  sinks  ins mean  ins min  ins max  skew ps
+    func     ss          7.0        0.0     16.6        0.0  12975     457.7    431.3    501.8     70.4
+    func     ff        299.4        0.0     -5.9       -7.7  12975     267.5    254.0    292.6     38.6
+    shift    ss        255.9        0.0     16.6        0.0  12975     461.0    434.6    505.0     70.4
+    shift    ff        563.4        0.0     -5.9       -7.7  12975     268.2    254.6    293.3     38.6
+    capture  ss          7.0        0.0     16.6        0.0  12975     457.7    431.3    501.8     70.4
+    capture  ff        299.4        0.0     -5.9       -7.7  12975     267.5    254.0    292.6     38.6
+
+       cells  SLVT %   cell um2  macro um2   core um2  utilization %
+       54963     6.7     9385.3    33291.8    79201.1           53.9
+    final summary of skew, SLVT share and utilization (timing shown, not judged): PASS
+
+The flow's own timing on the extracted parasitics reads the same -5.9 ps at FF as sign-off,
+so the gap lies between the ECO's estimate (+8.0 ps, new nets estimated from their global
+route) and the extracted block, not between the flow and sign-off. Skew over all 12,975
+sinks is 70.4 ps at SS and 38.6 ps at FF (final-6: 66.9 and 44.1 ps).
