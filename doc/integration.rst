@@ -712,8 +712,8 @@ passed from two random initial states, as it did on final-6's ``trunk.odb``.
      - 0
      - ``vclk``
 
-``scan_en`` also drives the test enable of every clock gate, so it must be held at 0 in
-the functional mode.
+``scan_en`` is the scan enable of every flip-flop and the test enable of every clock gate,
+so it must be 0 in the functional mode (interface specification, "Modes").
 
 Power
 -----

@@ -112,7 +112,7 @@ Modes
      - clock of every register
    * - ``func``
      - 0
-     - don't care
+     - 0
      - ``vclk``
    * - ``capture``
      - 1
@@ -123,9 +123,12 @@ Modes
      - 1
      - ``scan_clk``
 
-In functional mode ``scan_en`` only enables the clock gates' test input, so it must be held
-at 0. The chip's clock controller holds both clocks low while ``test_mode`` or ``scan_en``
-changes.
+After scan insertion ``scan_en`` is the scan enable of every flip-flop as well as the test
+enable of every clock gate, so it must be 0 in functional mode. The chip's clock controller
+holds both clocks low while ``test_mode`` or ``scan_en`` changes.
+
+With ``rst_n`` high, capture mode processes beats as functional mode does. Only the reset
+differs: in test mode ``rst_n`` acts directly, without the synchronizer (see "Reset").
 
 Beat formats
 ------------
