@@ -352,10 +352,9 @@ Minimums
 
 An acknowledge is created at its packet's last beat and waits until its last beat leaves.
 A packet whose header beat arrives at cycle t is dropped when 16 acknowledges are waiting
-at t, that is, created before t and with a last beat leaving at or after t. Since an
-acknowledge waits about L cycles, the queue holds the packets whose headers arrived in
-the last L cycles. With 2-beat packets sent back to back, 16 packets take 32 cycles, so a
-controller may send up to 16 packets in any L cycles.
+at t, that is, created before t and with a last beat leaving at or after t. The last beat
+of an acknowledge leaves at most L + 1 cycles after its packet's header beat, so a
+controller may send up to 16 packets in any L + 2 cycles.
 
 Start of frame
 ~~~~~~~~~~~~~~
