@@ -267,19 +267,21 @@ outcomes").
    * - 3
      - rejected: malformed (length not that of its type, or cut by TUSER)
    * - 4
-     - a packet was dropped since the previous acknowledge, because the queue was full
+     - a packet was dropped because the queue was full
    * - 5
-     - a start of frame was ignored since the previous acknowledge
+     - a start of frame was ignored
    * - 6
-     - a cadence error was seen since the previous acknowledge
+     - a cadence error was seen
    * - 7
-     - a packet was ignored inside an open frame since the previous acknowledge
+     - a packet was ignored inside an open frame
    * - 15 to 8
      - 0
 
-Bits 4 to 7 are sticky event flags. They are copied into the acknowledge of the next packet
-that is parsed (on its last beat) and cleared at that cycle. An event in the same cycle as
-the copy is reported in the following acknowledge.
+Bits 4 to 7 are sticky event flags. Each reports an event since the previous acknowledge
+was created or the last packet longer than 4P ended, whichever came later. They are copied
+into the acknowledge of the next packet that is parsed (on its last beat) and cleared at
+that cycle. An event in the same cycle as the copy is reported in the following
+acknowledge.
 
 Stream timing
 -------------
