@@ -265,7 +265,7 @@ outcomes").
    * - 2
      - rejected: unknown type (0, or 6 to 15)
    * - 3
-     - rejected: malformed (length not that of its type, or cut by TUSER)
+     - rejected: malformed (known type, with the wrong length or cut by TUSER)
    * - 4
      - a packet was dropped because the queue was full
    * - 5
@@ -376,12 +376,13 @@ expansion curve and region gains become active.
 
 A TUSER beat that arrives while a packet is being received ends that packet, whether the
 start of frame is accepted or ignored. The TUSER beat is not a beat of the packet, so ``n``
-counts the beats before it. The packet is answered as malformed (bit 3), and none of its
-fields takes effect, even when every beat of its type has arrived. Its acknowledge is
-created in the cycle of the TUSER beat, before the start of frame is decided. It carries
-the sticky flags set before that cycle and the frame count before that start of frame, and
-it counts as waiting in condition 2. When the pending P lowers L, it can therefore block
-the start of frame that ended its packet.
+counts the beats before it. The packet is answered as malformed (bit 3), or as of unknown
+type (bit 2) if its type is 0 or 6 to 15, and none of its fields takes effect, even when
+every beat of its type has arrived. Its acknowledge is created in the cycle of the TUSER
+beat, before the start of frame is decided. It carries the sticky flags set before that
+cycle and the frame count before that start of frame, and it counts as waiting in
+condition 2. When the pending P lowers L, it can therefore block the start of frame that
+ended its packet.
 
 Beats outside the cadence
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,7 +421,7 @@ beat, or with a TUSER beat. A header beat whose TLAST is set is a one-beat packe
      - rejected (bit 1)
    * - type 0 or 6 to 15
      - rejected (bit 2), whatever its length
-   * - known type, length wrong, or cut by TUSER
+   * - known type, length wrong or cut by TUSER
      - rejected (bit 3)
    * - 17th packet with 16 acknowledges waiting
      - dropped without acknowledge, bit 4 in the next acknowledge
