@@ -637,13 +637,15 @@ Reset
 
 ``rst_n`` is active low and asynchronous at the pin. ``u_reset_sync`` synchronizes it to
 ``vclk`` with two flip-flops, and every control register takes the synchronous internal
-reset. The reset takes effect two edges after ``rst_n`` is first sampled low, and must be
-held low for at least three ``vclk`` cycles. With edge 0 the first rising edge at which
-``rst_n`` is sampled high, beats at edges 0 and 1 are ignored and the beat sampled at
-edge 2 is the first accepted. The block is ready for a start of frame from edge 2, and the
-output is idle from the first edge of the internal reset to the first output beat after it
-(doc/interface.rst, "Reset"). In test mode (``test_mode`` = 1) the pin drives the internal
-reset directly, and the tester changes it while the clocks stand.
+reset. With edge e the first rising edge at which ``rst_n`` is sampled low, the reset takes
+effect at edge e+2, and the output is idle from edge e+3 to the first output beat after the
+reset. ``rst_n`` must be held low for at least three ``vclk`` cycles. With edge 0 the first
+rising edge at which ``rst_n`` is sampled high, beats at edges 0 and 1 are ignored and the
+beat sampled at edge 2 is the first accepted. The block is ready for a start of frame from
+edge 2. In test mode (``test_mode`` = 1) the pin drives the internal reset directly, and the
+tester changes it while the clocks stand. A reset given in test mode needs at least two
+``vclk`` edges with ``rst_n`` low, and edges 0 and 1 are then the first two ``vclk`` edges
+after ``test_mode`` falls (interface specification, "Reset").
 
 Scan
 ----

@@ -446,14 +446,23 @@ pixel. The format-change rule keeps this true when L changes.
 Reset
 -----
 
-``rst_n`` is synchronized to ``vclk`` by two flip-flops. Let edge 0 be the first rising
-edge of ``vclk`` at which ``rst_n`` is sampled high after a reset. Beats sampled at edges 0
-and 1 are ignored. The beat sampled at edge 2 is the first accepted. The reset takes
-effect two edges after ``rst_n`` is first sampled low. It must be held low for at least
-three ``vclk`` cycles.
+``rst_n`` is synchronized to ``vclk`` by two flip-flops. Let edge e be the first rising
+edge of ``vclk`` at which ``rst_n`` is sampled low. The reset takes effect at edge e+2. The
+output sampled at edge e+2 is still that of normal operation, and the output is idle
+(``m_axis_tvalid`` 0) from edge e+3 until the first output beat after the reset. ``rst_n``
+must be held low for at least three ``vclk`` cycles. Let edge 0 be the first rising edge of
+``vclk`` at which ``rst_n`` is sampled high after a reset. Beats sampled at edges 0 and 1
+are ignored. The beat sampled at edge 2 is the first accepted.
 
-From the first edge at which the internal reset is active until the first output beat
-after it, the output is idle (``m_axis_tvalid`` 0). A reset:
+In test mode ``rst_n`` drives the internal reset directly. A reset given in test mode needs
+at least two ``vclk`` edges with ``rst_n`` low, and ``rst_n`` is then raised while the
+clocks stand. Edges 0 and 1 are then the first two ``vclk`` edges after ``test_mode``
+falls, and the beat sampled at edge 2 is the first accepted. A reset in test mode with
+fewer than two such edges is not allowed. With one edge, the synchronizer still holds an
+earlier value of ``rst_n`` when ``test_mode`` falls, so the block can run at the first edge
+and be reset again at the second.
+
+A reset:
 
 - returns every parameter, pending and active, to its value after reset, the curve to the
   identity and every region gain to 1.0;
