@@ -296,9 +296,10 @@ its last beat carries TLAST. TUSER is 1 only on pixel (0, 0). The frame is *open
 ``t0`` to ``t0 + (H-1)*P + W - 1``.
 
 The block samples TDATA at each of these cycles as the pixel of that column. If TVALID is 0
-there, the pixel is the last pixel accepted in the same line (column 0 then takes the
-value of the previous accepted beat, whatever it was). This rule makes every line exactly W
-pixels long at the output, whatever arrives.
+there, the pixel takes TDATA[19:0] of the last beat with TVALID high, of any kind: a pixel,
+a stray beat between the lines, or a beat of an ignored packet (see "Beats outside the
+cadence"). This rule makes every line exactly W pixels long at the output, whatever
+arrives.
 
 After row H-1 the block processes four phantom rows, H to H+3, at the same period, then a
 fifth row period H+4 for its pipeline to drain, then the calculator window of
@@ -387,18 +388,26 @@ ended its packet.
 Beats outside the cadence
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside an open frame, the following set the sticky cadence flag (status bit 6) and
-otherwise change nothing:
+Inside an open frame, the following set the sticky cadence flag (status bit 6):
 
 - TVALID 0 at a pixel cycle of the frame;
 - TLAST not equal to (c = W-1) on a beat at a pixel cycle;
 - TUSER on a beat at a pixel cycle other than (0, 0);
-- a beat without the header code between the lines of the frame.
+- a beat without the header code between the lines of the frame, other than a payload
+  beat of an ignored packet.
 
-A header beat between the lines of an open frame, and the beats of its packet, are
-ignored, and the sticky flag of status bit 7 is set. No acknowledge is sent for it. A
-short line (TLAST early, TVALID 0 afterwards) is thus padded with its last accepted pixel,
-and a long line (TVALID after column W-1) loses its extra beats.
+Apart from the flag they change nothing, except that a beat among them can give the value
+of a later pixel with TVALID 0 (see "Frames and lines"). A short line (TLAST early, TVALID
+0 afterwards) is thus padded with its last accepted pixel, and a long line (TVALID after
+column W-1) loses its extra beats.
+
+A header beat between the lines of an open frame starts an *ignored* packet. It sets the
+sticky flag of status bit 7, and no acknowledge is sent. The ignored packet ends at its
+TLAST beat, at the next beat with TUSER, or at the next pixel cycle, whichever comes
+first. Its payload beats set no cadence flag and change nothing else, apart from the
+value of a later pixel with TVALID 0. A beat with TUSER that ends it counts as any other
+beat between the lines (bit 6 without the header code). The beat at the pixel cycle is
+taken as a pixel, with the checks above.
 
 Outside an open frame, beats are parsed as packets. A beat without the header code that
 is not part of a packet is ignored without a flag. This covers the rest of a frame after
