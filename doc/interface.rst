@@ -433,7 +433,8 @@ beat, or with a TUSER beat. A header beat whose TLAST is set is a one-beat packe
    * - known type, length wrong or cut by TUSER
      - rejected (bit 3)
    * - 17th packet with 16 acknowledges waiting
-     - dropped without acknowledge, bit 4 in the next acknowledge
+     - dropped without acknowledge, and changes nothing. Bit 4 is set in the next
+       acknowledge.
    * - two packets of one type in one blanking
      - both answered in arrival order; the later accepted value wins
    * - packet during the calculator window
