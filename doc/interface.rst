@@ -144,10 +144,10 @@ Pixel beats
      - output pixel
    * - [9:0]
      - luma Y' code, BT.709, 10 bit
-     - HLG luma code, 12 bit, in [11:0]
+     - HLG luma code, 12 bit, 256 to 3760, in [11:0]
    * - [19:10]
      - Cb on even columns, Cr on odd columns, 10 bit
-     - [23:12]: Cb on even columns, Cr on odd columns, 12 bit
+     - [23:12]: Cb on even columns, Cr on odd columns, 12 bit, 16 to 4079
    * - [23:20]
      - padding, must be 0
      -
