@@ -849,8 +849,41 @@ def run_region_min():
     return finish(stream)
 
 
+def saturated_chroma(stream):
+    """After a reset, the first frame at peak level 65535 and detail gain 0: luma code 400
+    and chroma 960 and 64 take the ratio 612, which moves chroma past 16 to 4079."""
+    release = stream.reset()
+    stream.until(release + 2)
+    stream.frame_size(252, 10, 313)
+    stream.packet(5, (65535,))
+    stream.packet(3, (0,))
+    return next_frame(stream, uniform(252, 10, 400, 960, 64), 313)
+
+
+def three_bins_picture(width, height):
+    """Luma in bins 0, 4 and 5 of the histogram, with a near-white peak in two columns."""
+    column = np.arange(width)
+    luma = np.where(column < 162, 64 + (column * 239 + 80) // 161,
+                    np.where(column < 360, 700 + ((column - 162) * 99 + 98) // 197, 1023))
+    chroma = np.where(column % 2 == 0, 515, 509)
+    ones = np.ones((height, 1), dtype=np.int64)
+    return pack(luma[None, :] * ones, chroma[None, :] * ones)
+
+
+def three_bins(stream):
+    """After a reset, a frame whose base occupies three histogram bins, then a frame that
+    takes its curve: the knots are the thresholded histogram projection."""
+    release = stream.reset()
+    stream.until(release + 2)
+    stream.frame_size(362, 17, 404)
+    first = next_frame(stream, three_bins_picture(362, 17), 404)
+    next_frame(stream, textured(362, 17, 84), 404)
+    return first
+
+
 def run_uniform():
-    """Uniform and letterboxed frames."""
+    """Uniform and letterboxed frames; then, each after its own reset, saturated chroma under
+    a large ratio and a frame of three occupied histogram bins."""
     stream = Stream()
     size = (128, 16, 160)
     first = start(stream, size, [(4, 10000)])
@@ -860,6 +893,10 @@ def run_uniform():
     next_frame(stream, letterboxed(128, 16, 82, 3), 160)
     stream.idle(20)
     settings(stream, [(4, 12288)])
+    finish(stream)
+    saturated_chroma(stream)
+    finish(stream)
+    three_bins(stream)
     return finish(stream)
 
 

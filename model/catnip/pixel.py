@@ -201,7 +201,7 @@ def calculate(statistics):
         projection = [2048 * k for k in range(9)]
     else:
         recip = tables.PROJECTION_RECIP[occupied_count]
-        projection = [(((cumulative[k] * recip) >> 4) + 2048 * k + 1) >> 1 for k in range(9)]
+        projection = [(cumulative[k] * recip) >> 4 for k in range(9)]
     scale = min(16383, (16383 << 12) // max(peak, 4096))
     knots = [min(16384, (value * scale + 2048) >> 12) for value in projection]
     result = Tables(knots, as_int(gains), statistics.region_cols)
@@ -278,7 +278,7 @@ def expand(luma, chroma, base, detail, parameters, active_tables):
     ratio = np.where(sdr_code < 80, 256,
                      np.minimum(4095, (hlg_code << 6) // np.maximum(sdr_code - 64, 1)))
     ratio_even = np.repeat(ratio[:, 0::2], 2, axis=1)[:, :width]
-    chroma_out = np.clip(2048 + (((as_int(chroma) - 512) * ratio_even + 32) >> 6), 0, 4095)
+    chroma_out = np.clip(2048 + (((as_int(chroma) - 512) * ratio_even + 32) >> 6), 16, 4079)
     luma_out = 256 + hlg_code
     stages.update(v_c=curve, gain=gain, gain_geometry=gain_debug, e=expanded, d=boost,
                   Y=hdr, Yh=hlg_code, v=sdr_code, R=ratio, R_even=ratio_even,

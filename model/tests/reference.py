@@ -141,7 +141,7 @@ def frame(data, epsilon, detail_gain, threshold, peak_level, knots, gains, regio
         projection = [2048 * k for k in range(9)]
     else:
         recip = tables.round_half_up(2 ** 18 / count)
-        projection = [(((cumulative[k] * recip) >> 4) + 2048 * k + 1) >> 1 for k in range(9)]
+        projection = [(cumulative[k] * recip) >> 4 for k in range(9)]
     scale = min(16383, (16383 << 12) // max(global_peak, 4096))
     next_knots = [min(16384, (value * scale + 2048) >> 12) for value in projection]
 
@@ -175,7 +175,7 @@ def frame(data, epsilon, detail_gain, threshold, peak_level, knots, gains, regio
     for r in range(height):
         for c in range(width):
             ratio = ratios[r][c & ~1]
-            chroma_out = clamp(2048 + (((chroma[r][c] - 512) * ratio + 32) >> 6), 0, 4095)
+            chroma_out = clamp(2048 + (((chroma[r][c] - 512) * ratio + 32) >> 6), 16, 4079)
             out[r][c] |= chroma_out << 12
     return {"base": base, "tdata": out, "knots": next_knots, "gains": next_gains,
             "histogram": histogram}

@@ -333,8 +333,8 @@ def coverage(case, frames):
         counts["luma_saturated"] += int(np.sum(stages["Y"] == 65535))
         counts["dark"] += int(np.sum(stages["v"] < 80))
         counts["ratio_clamped"] += int(np.sum((stages["v"] >= 80) & (stages["R"] == 4095)))
-        counts["chroma_low"] += int(np.sum(stages["C_out"] == 0))
-        counts["chroma_high"] += int(np.sum(stages["C_out"] == 4095))
+        counts["chroma_low"] += int(np.sum(stages["C_out"] == 16))
+        counts["chroma_high"] += int(np.sum(stages["C_out"] == 4079))
         ratio = stages["R"]
         counts["pair_ratio_differs"] += int(np.sum(ratio[:, 0::2] != ratio[:, 1::2]))
     return counts
