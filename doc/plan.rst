@@ -165,7 +165,8 @@ Then the curve, by thresholded histogram projection (reference, section II):
 - ``occupied[k] = G[k] > (W * H) >> 6``; ``cum[0] = 0``, ``cum[k+1] = cum[k] + occupied[k]``;
   ``n = cum[8]``;
 - if n = 0: ``proj[k] = 2048 k``; otherwise
-  ``proj[k] = (((cum[k] * R[n]) >> 4) + 2048 k + 1) >> 1`` with ``R[n] = round(2^18 / n)``;
+  ``proj[k] = (cum[k] * R[n]) >> 4`` (at most 16384) with ``R[n] = round(2^18 / n)``: the
+  cumulative sum of the thresholded histogram normalized by the number of occupied bins;
 - ``s = min(16383, floor((16383 << 12) / max(peak, 4096)))``;
 - knots ``K[k] = min(16384, (proj[k] * s + 2048) >> 12)`` for k = 0 to 8.
 
@@ -206,7 +207,9 @@ For each output pixel (r, c) with base, detail, I and chroma ``C`` (10 bit):
 8. Ratio with 8 fraction bits: ``R = 256`` if ``v < 80``, else
    ``R = min(4095, floor((Yh << 6) / (v - 64)))``.
 9. Chroma: the ratio of the even column of each pair scales both Cb (even) and Cr (odd)
-   of the pair: ``C_out = clamp(2048 + (((C - 512) * R_even + 32) >> 6), 0, 4095)``.
+   of the pair: ``C_out = clamp(2048 + (((C - 512) * R_even + 32) >> 6), 16, 4079)``,
+   the 12-bit video range of Recommendation ITU-R BT.2100 (codes 0 to 15 and 4080 to 4095
+   are timing references).
 
 Log-segment tables. ``HLG`` (16-bit input) and ``INV709`` (14-bit input) are
 piecewise-linear over segments of 1/8 octave:
@@ -463,6 +466,33 @@ Changes after the freeze:
     cycles for the one undecided register (``u_calculator.region_column[4]``). points.txt
     holds that one register. The check's one failed item asks for the removal of the rtl
     row of signoff/pending, which nothing fails under any more.
+
+- Output chroma within the video range, and the curve without an identity term.
+
+  Failing test: bench run ``uniform``, extended by two cases that each start from a reset.
+  Case one: frame size 252 x 10 with P = 313 at edges 2 to 4, peak level 65535 at edges 5
+  and 6, detail gain 0 at edges 7 and 8, then a frame of luma code 400 with Cb = 960 on
+  the even columns and Cr = 64 on the odd ones. The ratio is 612, so the frozen RTL gave
+  TDATA ``0xFFFD91`` and ``0x000D91`` (chroma 4095 and 0), where the output must read
+  ``0xFEFD91`` and ``0x010D91`` (chroma 4079 and 16). Case two: a frame of 362 x 17
+  (P = 404) whose base occupies histogram bins 0, 4 and 5, then a frame that takes its
+  curve. The frozen RTL expanded it with the knots of ``(proj + 2048 k + 1) >> 1``, the
+  mean of the projection and the identity, and differed from the model from the frame's
+  first pixel (cycle 31216 of the case alone: ``0x84449B`` for ``0x853561``).
+
+  Reason: Recommendation ITU-R BT.2100, table of the 10- and 12-bit digital
+  representation, keeps 12-bit video data within 16 to 4079, and the interface
+  specification ("Beat formats") gives a 12-bit HLG BT.2100 output. The requirements
+  (Function) ask for the thresholded histogram projection as in the reference documents;
+  "Implement Detail Enhancement Algorithm on FPGA for Real-Time and Energy-Efficient
+  Embedded Systems", section II, normalizes the cumulative sum of the thresholded
+  histogram by the number of occupied bins, with no identity term.
+
+  Change: rtl/catnip_chroma_scale.sv clamps the scaled chroma to 16 to 4079;
+  rtl/catnip_calculator.sv loads ``projection <= cumulative[18:4]`` for n >= 1. The model
+  (model/catnip/pixel.py), the scalar reference of its tests and the cases in tests/cases/
+  follow; output luma already lies within 256 to 3760 (Expander, step 6), and no other
+  path reaches TDATA with video data.
 
 The nine ``fakeram7_2048x39`` (20.3 x 166.6 um) stand upright, flush with the north core
 edge: line buffer 1 from the west core edge, line buffer 2 ending one channel short of the

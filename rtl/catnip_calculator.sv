@@ -405,7 +405,7 @@ module catnip_calculator
     end
   end
 
-  // projection: cumulative holds cum[k] * R[n]
+  // projection: cumulative holds cum[k] * R[n]; the knot takes (cum[k] * R[n]) >> 4 (at most 16384)
   always_ff @(posedge pass_clk) begin
     if (state == HISTOGRAM) begin
       cumulative <= '0;
@@ -416,7 +416,7 @@ module catnip_calculator
       if (occupied_count == 4'd0) begin
         projection <= {knot_index, 11'd0};
       end else begin
-        projection <= 15'((19'(cumulative[18:4]) + 19'({knot_index, 11'd0}) + 19'd1) >> 1);
+        projection <= cumulative[18:4];
       end
     end
   end

@@ -61,12 +61,12 @@ module catnip_chroma_scale (
     scaled_q <= high_product_q + 17'(low_product_q >>> 6);
   end
 
-  // clamp to 12 bits
+  // clamp to the 12-bit video range of BT.2100, 16 to 4079
   always_ff @(posedge clk) begin
-    if (scaled_q < 17'sd0) begin
-      out_chroma <= '0;
-    end else if (scaled_q > 17'sd4095) begin
-      out_chroma <= 12'd4095;
+    if (scaled_q < 17'sd16) begin
+      out_chroma <= 12'd16;
+    end else if (scaled_q > 17'sd4079) begin
+      out_chroma <= 12'd4079;
     end else begin
       out_chroma <= scaled_q[11:0];
     end
