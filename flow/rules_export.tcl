@@ -7,8 +7,9 @@ read_stage $::env(STAGE)
 set block [ord::get_db_block]
 set out [open $::env(FACTS) w]
 
-# every m7 shape: signal wires and power straps
+# every m7 shape: signal wires, power straps and the m7 boxes of vias
 set m7_shapes {}
+set m7_via_shapes 0
 foreach net [$block getNets] {
   foreach segment [net_segments $net] {
     if {[lindex $segment 0] eq "M7"} {
@@ -21,6 +22,11 @@ foreach net [$block getNets] {
         lappend m7_shapes "{\"net\": [json_string [$net getName]], \"rect\": [json_rect $box]}"
       }
     }
+  }
+  foreach item [net_via_shapes $net M7] {
+    lassign $item via rect
+    lappend m7_shapes "{\"net\": [json_string [$net getName]], \"via\": [json_string $via], \"rect\": $rect}"
+    incr m7_via_shapes
   }
 }
 
@@ -51,4 +57,4 @@ puts $out "\"clock_nets\": [json_list $clock_nets],"
 puts $out "\"cells\": [json_list $cells]"
 puts $out "}"
 close $out
-puts "rules_export: [llength $m7_shapes] M7 shapes, [llength $clock_nets] clock nets, [llength $cells] cells"
+puts "rules_export: [llength $m7_shapes] M7 shapes ($m7_via_shapes of vias), [llength $clock_nets] clock nets, [llength $cells] cells"

@@ -1,6 +1,6 @@
-# facts of a routed block for flow/rules.py: json writers, the wire pieces of a net and the
-# clock nets traced from the clock ports with their pins and wires. flow/rules_export.tcl
-# writes the whole report's facts with them
+# facts of a routed block for flow/rules.py: json writers, the wire pieces and via boxes of a
+# net and the clock nets traced from the clock ports with their pins and wires.
+# flow/rules_export.tcl writes the whole report's facts with them
 proc json_rect {box} {
   return [format {[%.4f, %.4f, %.4f, %.4f]} [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
@@ -50,6 +50,74 @@ proc net_segments {net} {
     }
   }
   return $segments
+}
+
+# boxes of a via on one layer as json rects. a tech via and a block via both hold their
+# boxes about the via's origin, which lies at x y (dbu). each via's boxes are read once
+proc via_layer_rects {via x y layer} {
+  if {![info exists ::via_layer_boxes($via,$layer)]} {
+    set ::via_layer_boxes($via,$layer) {}
+    foreach box [$via getBoxes] {
+      set box_layer [$box getTechLayer]
+      if {$box_layer ne "NULL" && [$box_layer getName] eq $layer} {
+        lappend ::via_layer_boxes($via,$layer) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set rects {}
+  foreach box $::via_layer_boxes($via,$layer) {
+    lassign $box x0 y0 x1 y1
+    lappend rects [format {[%.4f, %.4f, %.4f, %.4f]} [microns [expr {$x + $x0}]] [microns [expr {$y + $y0}]] \
+      [microns [expr {$x + $x1}]] [microns [expr {$y + $y1}]]]
+  }
+  return $rects
+}
+
+# the boxes on one layer of every via of a net, in its routing and its special wiring, as
+# {via rect}. net_segments leaves vias out, and a via's enclosure can reach past the wire it
+# lands on, or lie where no wire of that layer is
+proc net_via_shapes {net layer} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {![$box isVia]} {
+          continue
+        }
+        # the shape is the via's bounding box over all its layers; the point is its origin
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        set point [$shape cget -point]
+        foreach rect [via_layer_rects $via [$point getX] [$point getY] $layer] {
+          lappend shapes [list [$via getName] $rect]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach rect [via_layer_rects $via $x $y $layer] {
+        lappend shapes [list [$via getName] $rect]
+      }
+    }
+  }
+  return $shapes
 }
 
 # routing layers of the technology, lowest first, as json strings

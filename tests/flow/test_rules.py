@@ -1,6 +1,7 @@
 import copy
 import json
 import pathlib
+import subprocess
 import sys
 
 import pytest
@@ -202,6 +203,17 @@ def test_signal_in_reserved_band_fails(rule_set, clean):
     assert rules.check_reserved(rule_set, bad)
 
 
+def test_via_enclosure_in_reserved_band_fails(rule_set, clean):
+    # a two by two grid via of 0.132 um on track 80, the first free track, reaches 0.034 um
+    # into the band 3.056 to 5.104 um; its own wire on that track would stay clear
+    bad = copy.deepcopy(clean)
+    bad["m7_shapes"].append({"net": "VSS", "via": "M6_M7_2x2", "rect": [5.07, 20.0, 5.202, 20.132]})
+    assert rules.check_reserved(rule_set, bad) == [
+        "reserved M7 band 3.056..5.104 um holds a wire of VSS at [5.07, 20.0, 5.202, 20.132]"]
+    bad["m7_shapes"][-1]["rect"] = [5.104, 20.0, 5.236, 20.132]
+    assert rules.check_reserved(rule_set, bad) == []
+
+
 def test_strap_edge_in_reserved_band_fails(rule_set, clean):
     bad = copy.deepcopy(clean)
     bad["m7_shapes"][0]["rect"] = [4.9, 0.0, 5.444, 50.0]
@@ -293,3 +305,36 @@ def test_no_clock_net_fails(rule_set, clean):
     bad = copy.deepcopy(clean)
     bad["clock_nets"] = []
     assert rules.check_trunks(rule_set, bad)
+
+
+# the rule report as make runs it (flow/rules_export.tcl, then rules.py check) on the routed
+# block of tests/cases/rules/via_block.tcl. its vias are data_a's V6 via, where the net's M6
+# wire ends with no M7 wire over it, and a grid via of VSS; only their M7 enclosures can
+# enter a band of 3.056 to 5.104 or 11.248 to 13.296 um
+
+def rules_report(via_block, openroad, tmp_path, name, signal_via_x, supply_via_x):
+    env = via_block(name, signal_via_x, supply_via_x)
+    facts = tmp_path / f"{name}_facts.json"
+    env.update(STAGE=name, FACTS=str(facts), CLOCK_PORTS="vclk scan_clk")
+    log = openroad(ROOT / "flow" / "rules_export.tcl", env, f"{name}_export")
+    report = subprocess.run([sys.executable, str(ROOT / "flow" / "rules.py"), "check", "--rules", str(CASES / "rules.json"),
+                             "--facts", str(facts)], capture_output=True, text=True, timeout=60)
+    return json.loads(facts.read_text()), log, report.stdout.splitlines()
+
+
+def test_report_via_in_reserved_band_fails(via_block, openroad, tmp_path):
+    facts, log, report = rules_report(via_block, openroad, tmp_path, "band", 4.0, 12.0)
+    assert "reserved_m7: FAIL (2 violations)" in report
+    assert "  reserved M7 band 3.056..5.104 um holds a wire of data_a at [3.984, 2.973, 4.016, 3.027]" in report
+    assert "  reserved M7 band 11.248..13.296 um holds a wire of VSS at [11.918, 8.418, 12.082, 8.582]" in report
+    assert "rules_export: 4 M7 shapes (3 of vias), 0 clock nets, 0 cells" in log
+    # both are via boxes, with no M7 wire of their nets in the bands
+    in_bands = [shape for shape in facts["m7_shapes"] if shape["net"] in ("data_a", "VSS")]
+    assert [shape["via"] for shape in in_bands] == ["M6_M7_2x2", "VIA67"]
+
+
+def test_report_vias_clear_of_bands_pass(via_block, openroad, tmp_path):
+    facts, log, report = rules_report(via_block, openroad, tmp_path, "clear", 6.0, 10.0)
+    assert "reserved_m7: pass (0 violations)" in report
+    assert sorted((shape["net"], shape.get("via", "")) for shape in facts["m7_shapes"]) == [
+        ("VSS", "M6_M7_2x2"), ("data_a", "VIA67"), ("data_b", ""), ("data_b", "VIA67")]
