@@ -62,9 +62,10 @@ def check(facts, windows):
     failures = []
     for shape in facts["m7_shapes"]:
         x_low, _, x_high, _ = shape["rect"]
+        owner = f"{shape['net']} (via {shape['via']})" if "via" in shape else shape["net"]
         for left, right in windows:
             if x_high > left and x_low < right:
-                failures.append(f"M7 shape of {shape['net']} at {shape['rect']} lies in the open band {um(left)}..{um(right)} um")
+                failures.append(f"M7 shape of {owner} at {shape['rect']} lies in the open band {um(left)}..{um(right)} um")
     for pin in facts["pins"]:
         if edge_of(pin["rect"], facts["die"]) is None:
             failures.append(f"pin {pin['name']} at {pin['rect']} is not on one edge of the die")
