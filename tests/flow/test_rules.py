@@ -204,13 +204,13 @@ def test_signal_in_reserved_band_fails(rule_set, clean):
 
 
 def test_via_enclosure_in_reserved_band_fails(rule_set, clean):
-    # a two by two grid via of 0.132 um on track 80, the first free track, reaches 0.034 um
+    # a two by two grid via of 0.164 um on track 80, the first free track, reaches 0.05 um
     # into the band 3.056 to 5.104 um; its own wire on that track would stay clear
     bad = copy.deepcopy(clean)
-    bad["m7_shapes"].append({"net": "VSS", "via": "M6_M7_2x2", "rect": [5.07, 20.0, 5.202, 20.132]})
+    bad["m7_shapes"].append({"net": "VSS", "via": "M6_M7_2x2", "rect": [5.054, 20.0, 5.218, 20.164]})
     assert rules.check_reserved(rule_set, bad) == [
-        "reserved M7 band 3.056..5.104 um holds a wire of VSS at [5.07, 20.0, 5.202, 20.132]"]
-    bad["m7_shapes"][-1]["rect"] = [5.104, 20.0, 5.236, 20.132]
+        "reserved M7 band 3.056..5.104 um holds a wire of VSS at [5.054, 20.0, 5.218, 20.164]"]
+    bad["m7_shapes"][-1]["rect"] = [5.104, 20.0, 5.268, 20.164]
     assert rules.check_reserved(rule_set, bad) == []
 
 
