@@ -251,8 +251,10 @@ more inputs and a function that is not a single AND or OR term). The M7 bands ho
 32 tracks in every 128, on the kit's M7 track grid, and are routing obstructions for
 every block wire. Clock trunks run on M5 and M6. ``make rules-report`` exports the
 routed block's M7 shapes, clock wires and cell rows, and ``flow/rules.py check``
-fails on any wire in a reserved band, any trunk wire below M5 outside the pin access of
-its net, and any padded cell with a neighbour within one site. The plan's section "Clock
+fails on any M7 shape in a reserved band, any trunk wire below M5 outside the pin access of
+its net, and any padded cell with a neighbour within one site. The M7 shapes are the
+wires, the straps and the M7 enclosures of vias, and ``make views`` writes the abstract
+only when the same shapes lie under its M7 obstruction. The plan's section "Clock
 pin access" defines pin access from the kit's geometry: the via stack from a pin up to
 M5, with landings on M2, M3 and M4 whose lengths follow from the track grids, via pads
 and cut spacings (and from the block's own M5 straps), counted from the footprint of the
