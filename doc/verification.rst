@@ -45,7 +45,10 @@ Runs
    * - ``region_min``
      - W = 8 x ``REGION_COLS`` and a frame-size packet below it (DR-6)
    * - ``uniform``
-     - uniform and letterboxed frames (DR-5)
+     - uniform and letterboxed frames (DR-5); then, each after its own reset, saturated
+       chroma (Cb 960, Cr 64) at luma code 400 under peak level 65535, whose ratio of 612
+       takes chroma to the clamp at 16 and 4079, and a frame of 362 x 17 whose base
+       occupies histogram bins 0, 4 and 5, followed by a frame that takes its curve
    * - ``dr4``
      - black, peak white, dark gradients, epsilon 1 and 65535 (DR-4)
    * - ``random``
