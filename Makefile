@@ -333,6 +333,25 @@ scan-flush:
 # hand-off views: make views, make views-compare, make pin-table
 include $(FLOW_DIR)/views.mk
 
+# settle time of the test controls: the latest arrival of test_mode and scan_en at each class of
+# pin that they reach, on the hand-off block with its extracted parasitics at SS, and the time
+# that the clocks must stand after a change (flow/settle.tcl, flow/settle.py). like the views, it
+# reads the hand-off block as it stands and never starts a stage of the flow. the margin is the
+# largest setup time of a reached pin in the kit's SS tables (116.5 ps at the clock gates' SE);
+# the clock's insertion delay from the port to those pins is not counted against it
+SETTLE_MARGIN_PS := 120
+$(BUILD)/settle_handoff.hash: FORCE
+	@$(STAMP) $@ --files $(BUILD)/$(HANDOFF).odb $(BUILD)/$(HANDOFF).spef
+$(REPORTS)/settle_ss.txt: $(BUILD)/settle_handoff.hash $(FLOW_DIR)/settle.tcl $(FLOW_DIR)/settle.py constraints/$(TOP).ports.sdc $(LIBRARY) $(KIT_VIEWS)
+	@mkdir -p $(LOGS) $(REPORTS)
+	STAGE=$(HANDOFF) CORNER=ss SETTLE_REPORT=$(REPORTS)/settle_arrivals_ss.txt THREADS=$(POST_PLACE_THREADS) \
+	  $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/settle.tcl > $(LOGS)/settle_ss.log 2>&1 || (tail -20 $(LOGS)/settle_ss.log; exit 1)
+	$(PYTHON) $(FLOW_DIR)/settle.py --report $(REPORTS)/settle_arrivals_ss.txt --margin-ps $(SETTLE_MARGIN_PS) > $@.tmp; status=$$?; cat $@.tmp; \
+	  if [ $$status -eq 0 ]; then mv $@.tmp $@; else mv $@.tmp $@.failed; exit 1; fi
+
+.PHONY: settle
+settle: $(REPORTS)/settle_ss.txt
+
 # make signoff: the block rebuilt to GDS (the ECO included) and its hand-off views, which the
 # check rebuilt compares with the committed ones, then the whole sign-off run in a
 # folder of its own, with its figures recorded in runs/signoff.csv, and the project's own
