@@ -117,7 +117,10 @@ proc slew_violators {limit_ps} {
 }
 
 # a buffer at the driver of each net whose loads' slew lies above the limit (ps), driving
-# those loads: the driver then sees a short wire, and the buffer drives the long one.
+# all of those loads: the driver then sees a short wire, and the buffer drives the long one.
+# a weak driver on a long net puts every load over the limit (release build final-9: a
+# memory enable register's QN with a scan input 372 ps and two gates 299 ps), so one
+# buffer takes every load of the net that is over.
 # returns the number of buffers
 proc buffer_slew_violators {limit_ps buffer_cell} {
   set loads [dict create]
@@ -135,11 +138,8 @@ proc buffer_slew_violators {limit_ps buffer_cell} {
     if {$driver eq ""} {
       error "eco: the net $net_name of a slew violator has no driving pin"
     }
-    if {[llength $pins] != 1} {
-      error "eco: [llength $pins] loads of $net_name above the slew limit; one buffer serves one load"
-    }
     incr count
-    add_cell_before_pin [lindex $pins 0] $buffer_cell eco_slew_$count [place_before_pin [sta::sta_to_db_pin $driver]]
+    add_cell_before_pin $pins $buffer_cell eco_slew_$count [place_before_pin [sta::sta_to_db_pin $driver]]
     puts "eco: buffer at the driver [get_full_name $driver] for [llength $pins] loads of $net_name"
   }
   return $count
@@ -183,22 +183,29 @@ proc open_legaliser {} {
   }
 }
 
-# a cell of the given master in front of a load pin, which moves to a new net that the cell
-# drives, placed at the location (um); the ECO's legalisation moves it to a free site. the
-# pin's new net is read back from the database: its driver must be a cell of the master
-proc add_cell_before_pin {pin master_name name location} {
-  set load [sta::sta_to_db_pin $pin]
-  set old_net [$load getNet]
-  insert_buffer -buffer_cell $master_name -load_pins $pin -location $location -buffer_name $name -net_name ${name}_net
-  set new_net [$load getNet]
+# a cell of the given master in front of load pins of one net, which move to a new net that
+# the cell drives, placed at the location (um); the ECO's legalisation moves it to a free
+# site. the pins' new net is read back from the database: each pin must be on it, and its
+# driver must be a cell of the master
+proc add_cell_before_pin {pins master_name name location} {
+  set old_nets {}
+  foreach pin $pins {
+    lappend old_nets [[sta::sta_to_db_pin $pin] getNet]
+  }
+  insert_buffer -buffer_cell $master_name -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+  # every load must now hang on one new net, driven by the new cell alone
+  set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   set drivers {}
   foreach iterm [$new_net getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend drivers [[[$iterm getInst] getMaster] getName]
     }
   }
-  if {$new_net eq $old_net || $drivers ne [list $master_name]} {
-    error "eco: no $master_name in front of [get_full_name $pin] (drivers: $drivers)"
+  foreach pin $pins old_net $old_nets {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne $new_net || $net eq $old_net || $drivers ne [list $master_name]} {
+      error "eco: no $master_name in front of [get_full_name $pin] (drivers: $drivers)"
+    }
   }
 }
 
