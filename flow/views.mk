@@ -25,20 +25,39 @@ $(VIEWS)/$(TOP).lef: $(VIEWS_WORK)/handoff.hash $(FLOW_DIR)/views_lef.tcl $(FLOW
 	$(PYTHON) $(FLOW_DIR)/views_lef.py --raw $(VIEWS_WORK)/abstract.lef --facts $(VIEWS_WORK)/lef_facts.json --rules $(BUILD)/rules.json --out $@.tmp
 	mv $@.tmp $@
 
-# the sdc of each mode as signed off, in one file each
-$(VIEWS)/$(TOP).%.sdc: constraints/$(TOP).%.sdc constraints/$(TOP).ports.sdc $(FLOW_DIR)/views_sdc.py
-	@mkdir -p $(VIEWS)
-	$(PYTHON) $(FLOW_DIR)/views_sdc.py $< --out $@
+# the mode sdcs take their port delays' reference register from the sign-off helper, which
+# picks it in the session that reads them. each mode's register is chosen here on the
+# hand-off block, with its spef and that mode's case analysis, and the view names it
+SDC_HELPER := /opt/signoff/sdc.tcl
+STA ?= sta
+LIBS_TT := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT)
+$(VIEWS_WORK)/reference.%.txt: $(VIEWS_WORK)/handoff.hash constraints/$(TOP).%.sdc constraints/$(TOP).ports.sdc $(FLOW_DIR)/views_reference.tcl $(LIBRARY) $(KIT_VIEWS) $(LIBS_TT) $(LIBS_FF)
+	@mkdir -p $(VIEWS_WORK) $(LOGS)
+	MODE=$* REFERENCE=$@.tmp LIBS_TT="$(LIBS_TT)" THREADS=$(POST_PLACE_THREADS) \
+	  $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/views_reference.tcl > $(LOGS)/views_reference_$*.log 2>&1 || (tail -20 $(LOGS)/views_reference_$*.log; exit 1)
+	mv $@.tmp $@
+.SECONDARY: $(foreach mode,$(MODES),$(VIEWS_WORK)/reference.$(mode).txt)
+
+# the sdc of each mode as signed off, in one file each, with its reference register named.
+# opensta then reads it without the helper on the hand-off netlist, and the view is kept only
+# if that read has no error or warning
+$(VIEWS)/$(TOP).%.sdc: constraints/$(TOP).%.sdc constraints/$(TOP).ports.sdc $(VIEWS_WORK)/reference.%.txt $(FLOW_DIR)/views_sdc.py $(FLOW_DIR)/views_reference_read.tcl $(VIEWS)/$(TOP).v
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(PYTHON) $(FLOW_DIR)/views_sdc.py $< --reference $(VIEWS_WORK)/reference.$*.txt --helper $(SDC_HELPER) --out $@.tmp
+	READ_SDC=$@.tmp READ_NETLIST=$(VIEWS)/$(TOP).v READ_REFERENCE=$(VIEWS_WORK)/reference.$*.txt \
+	  $(STA) -no_init -exit $(FLOW_DIR)/views_reference_read.tcl > $(LOGS)/views_read_$*.log 2>&1 || (tail -20 $(LOGS)/views_read_$*.log; exit 1)
+	tail -1 $(LOGS)/views_read_$*.log
+	mv $@.tmp $@
 
 # timing models: functional mode, one corner a session, from the routed SPEF (the kit has one
 # set of extraction rules), without a driver on the clock port
-$(VIEWS_WORK)/model.sdc: constraints/$(TOP).func.sdc constraints/$(TOP).ports.sdc $(FLOW_DIR)/views_sdc.py
+$(VIEWS_WORK)/model.sdc: constraints/$(TOP).func.sdc constraints/$(TOP).ports.sdc $(VIEWS_WORK)/reference.func.txt $(FLOW_DIR)/views_sdc.py
 	@mkdir -p $(VIEWS_WORK)
-	$(PYTHON) $(FLOW_DIR)/views_sdc.py constraints/$(TOP).func.sdc --no-clock-driver --out $@
+	$(PYTHON) $(FLOW_DIR)/views_sdc.py constraints/$(TOP).func.sdc --reference $(VIEWS_WORK)/reference.func.txt --helper $(SDC_HELPER) --no-clock-driver --out $@
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS_WORK)/handoff.hash $(VIEWS_WORK)/model.sdc $(FLOW_DIR)/views_model.tcl $(LIBRARY) $(KIT_VIEWS) $(LIBS_FF)
 	@mkdir -p $(VIEWS) $(LOGS) $(REPORTS)
-	CORNER=$* MODEL=$@.tmp MODEL_SDC=$(VIEWS_WORK)/model.sdc MODEL_CLOCK=$(REPORTS)/views_model_$*.txt THREADS=$(POST_PLACE_THREADS) \
+	CORNER=$* MODEL=$@.tmp MODEL_SDC=$(VIEWS_WORK)/model.sdc SDC_HELPER=$(SDC_HELPER) MODEL_CLOCK=$(REPORTS)/views_model_$*.txt THREADS=$(POST_PLACE_THREADS) \
 	  $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/views_model.tcl > $(LOGS)/views_model_$*.log 2>&1 || (tail -20 $(LOGS)/views_model_$*.log; exit 1)
 	mv $@.tmp $@
 
@@ -64,9 +83,10 @@ views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
 # the models' port arcs at the port budgets beside the block's own timing at its port
-# registers, on the same database and SPEF, one corner a session
-$(REPORTS)/views_compare_%.txt: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP).func.sdc $(FLOW_DIR)/views_compare.tcl $(LIBRARY)
-	CORNER=$* COMPARE_SDC=$(VIEWS)/$(TOP).func.sdc COMPARE_FACTS=$@.tmp THREADS=$(POST_PLACE_THREADS) \
+# registers, on the same database and SPEF, one corner a session. the block's own timing
+# reads the signed-off sdc, whose helper also gives the mean arrival that the report prints
+$(REPORTS)/views_compare_%.txt: $(VIEWS)/$(TOP)_%.lib constraints/$(TOP).func.sdc constraints/$(TOP).ports.sdc $(FLOW_DIR)/views_compare.tcl $(LIBRARY)
+	CORNER=$* COMPARE_SDC=constraints/$(TOP).func.sdc COMPARE_FACTS=$@.tmp THREADS=$(POST_PLACE_THREADS) \
 	  $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/views_compare.tcl > $(LOGS)/views_compare_$*.log 2>&1 || (tail -20 $(LOGS)/views_compare_$*.log; exit 1)
 	mv $@.tmp $@
 

@@ -11,10 +11,18 @@ foreach lib [concat [dict get $libraries $corner] $::env(MACRO_LIBS)] {
 }
 read_db $::env(BUILD)/$::env(HANDOFF).odb
 
-# the routed parasitics first, so that the port budgets count from the extracted tree
+# the routed parasitics, then the constraints
 read_spef $::env(BUILD)/$::env(HANDOFF).spef
-set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
+# the sdc names its reference register and leaves the clocks ideal, as sign-off propagates
+# them itself
+set_propagated_clock [all_clocks]
+
+# timing is updated before the model is written, as the helper's call in the sdc did before
+# the sdc named its register. without it write_timing_model gives the vclk pin 0.49 fF in
+# place of 5.00 fF (a clock tree database with an empty spef), and the rebuilt models are
+# compared with the committed ones
+sta::worst_slack_cmd max
 
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $model.tmp
 set handle [open $model w]
@@ -26,8 +34,10 @@ close $handle
 file delete $model.tmp
 
 # the model's arcs count from the clock port without derates, so the insertion delay that
-# goes with them is taken the same way
+# goes with them is taken the same way, by the helper that the sign-off sdcs use
 unset_timing_derate
+set ::clock_tree_built 1
+source $::env(SDC_HELPER)
 set file $::env(MODEL_CLOCK)
 set handle [open $file w]
 foreach clock [all_clocks] {

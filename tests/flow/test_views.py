@@ -2,7 +2,9 @@
 small inputs of tests/cases/views, once on a good input and once or more on a bad one."""
 
 import json
+import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -162,7 +164,19 @@ def test_lef_abstract_lacks_pin(tmp_path):
 
 
 # views_sdc.py reads constraints/NAME.sdc from the folder it runs in, as make runs it from the
-# repository; here it runs in tests/cases/views, whose constraints folder holds the fixtures
+# repository; here it runs in tests/cases/views, whose constraints folder holds the fixtures.
+# reference.func.txt names the clock pin of u_input_stage.beat_data[1] as vclk's reference
+
+REFERENCE = CASES / "reference.func.txt"
+PIN_WORDS = "-clock vclk -reference_pin [get_pins {u_input_stage.beat_data[1]/CLK}]"
+REFERENCE_COMMENT = ("# port delays on vclk count from u_input_stage.beat_data[1]/CLK, the register clock pin nearest"
+                     " the mean vclk arrival at every corner on the hand-off block"
+                     " (mean and this pin: ss 398.8 and 399.1 ps, tt 301.2 and 301.0 ps, ff 238.6 and 238.4 ps)")
+
+
+def run_sdc(out, *args, sdc="constraints/blk.func.sdc", reference=REFERENCE, cwd=CASES):
+    return run("views_sdc.py", sdc, "--reference", reference, "--out", out, *args, cwd=cwd)
+
 
 def expected_sdc(header, driver):
     return "\n".join([
@@ -174,28 +188,33 @@ def expected_sdc(header, driver):
         "# constraints/blk.ports.sdc",
         first_line("constraints/blk.ports.sdc"),
         "set video_inputs [get_ports {s_axis_tdata[*]}]",
+        "set video_outputs [get_ports {m_axis_tvalid}]",
         *driver,
         "set_load 5 [all_outputs]",
         "# end of constraints/blk.ports.sdc",
         "",
-        "source /opt/signoff/sdc.tcl",
-        "set_input_delay -clock vclk -max 370 $video_inputs",
+        REFERENCE_COMMENT,
+        f"set_input_delay {PIN_WORDS} -max 370 $video_inputs",
+        f"set_output_delay {PIN_WORDS} -max 460 $video_outputs",
     ]) + "\n"
 
 
 def test_sdc_signed_off(tmp_path):
     out = tmp_path / "blk.func.sdc"
-    result = run("views_sdc.py", "constraints/blk.func.sdc", "--out", out, cwd=CASES)
-    assert result.returncode == 0, result.stderr
+    result = run_sdc(out)
+    assert result.returncode == 0, result.stdout + result.stderr
     assert out.read_text() == expected_sdc(
-        "# constraints/blk.func.sdc as signed off, with the port file in place; written by make views (flow/views_sdc.py)",
+        "# constraints/blk.func.sdc as signed off, with the port file and the port delays' reference register in place;"
+        " written by make views (flow/views_sdc.py)",
         ["set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]"])
+    check = run("views_sdc.py", out, "--check")
+    assert check.returncode == 0, check.stdout + check.stderr
 
 
 def test_sdc_no_clock_driver(tmp_path):
     out = tmp_path / "model.sdc"
-    result = run("views_sdc.py", "constraints/blk.func.sdc", "--no-clock-driver", "--out", out, cwd=CASES)
-    assert result.returncode == 0, result.stderr
+    result = run_sdc(out, "--no-clock-driver")
+    assert result.returncode == 0, result.stdout + result.stderr
     assert out.read_text() == expected_sdc(
         "# constraints/blk.func.sdc for the timing models, without a driver on the clock port; written by make views (flow/views_sdc.py)",
         ["# the clock port takes no driver: write_timing_model would count it into every arc",
@@ -205,9 +224,11 @@ def test_sdc_no_clock_driver(tmp_path):
 def test_sdc_second_driver_left_on_clock(tmp_path):
     # a second driver on all inputs would stay on the clock port of the model's SDC
     out = tmp_path / "model.sdc"
-    result = run("views_sdc.py", "constraints/blk.two_drivers.sdc", "--no-clock-driver", "--out", out, cwd=CASES)
+    reference = tmp_path / "reference.txt"
+    reference.write_text(REFERENCE.read_text().replace("constraints/blk.func.sdc", "constraints/blk.two_drivers.sdc"))
+    result = run_sdc(out, "--no-clock-driver", sdc="constraints/blk.two_drivers.sdc", reference=reference)
     assert result.returncode != 0
-    assert "has 2 set_driving_cell lines on [all_inputs], expected 1" in result.stderr
+    assert "has 2 set_driving_cell lines on [all_inputs], expected 1" in result.stdout + result.stderr
     assert not out.exists()
 
 
@@ -218,18 +239,141 @@ def test_sdc_no_driver_to_change(tmp_path):
     (tmp_path / "constraints" / "blk.ports.sdc").write_text(ports)
     shutil.copy(CASES / "constraints" / "blk.func.sdc", tmp_path / "constraints")
     out = tmp_path / "model.sdc"
-    result = run("views_sdc.py", "constraints/blk.func.sdc", "--no-clock-driver", "--out", out, cwd=tmp_path)
+    result = run_sdc(out, "--no-clock-driver", cwd=tmp_path)
     assert result.returncode != 0
-    assert "has 0 set_driving_cell lines on [all_inputs], expected 1" in result.stderr
+    assert "has 0 set_driving_cell lines on [all_inputs], expected 1" in result.stdout + result.stderr
     assert not out.exists()
 
 
 def test_sdc_missing_port_file(tmp_path):
     out = tmp_path / "blk.no_ports.sdc"
-    result = run("views_sdc.py", "constraints/blk.no_ports.sdc", "--out", out, cwd=CASES)
+    reference = tmp_path / "reference.txt"
+    reference.write_text(REFERENCE.read_text().replace("constraints/blk.func.sdc", "constraints/blk.no_ports.sdc"))
+    result = run_sdc(out, sdc="constraints/blk.no_ports.sdc", reference=reference)
     assert result.returncode != 0
-    assert "constraints/blk.missing_ports.sdc" in result.stderr
+    assert "constraints/blk.missing_ports.sdc" in result.stdout + result.stderr
     assert not out.exists()
+
+
+def test_sdc_reference_of_another_mode(tmp_path):
+    out = tmp_path / "blk.func.sdc"
+    reference = tmp_path / "reference.txt"
+    reference.write_text(REFERENCE.read_text().replace("constraints/blk.func.sdc", "constraints/blk.shift.sdc"))
+    result = run_sdc(out, reference=reference)
+    assert result.returncode != 0
+    assert "was chosen for constraints/blk.shift.sdc, not constraints/blk.func.sdc" in result.stdout + result.stderr
+    assert not out.exists()
+
+
+# a mode SDC whose helper calls make views can't resolve: the view is refused, never written
+# with the call left in
+@pytest.mark.parametrize("change, fault", [
+    (("set outside [at_mean_arrival vclk]", "set outside [at_mean_arrival scan_clk]"), "calls at_mean_arrival"),
+    (("set_input_delay {*}$outside -max 370", "set_input_delay {*}$scan_side -max 370"), "expands a Tcl list"),
+    (("-max 460 $video_outputs", "-max [expr {460 + [mean_clock_arrival vclk]}] $video_outputs"), "calls mean_clock_arrival"),
+    (("source /opt/signoff/sdc.tcl", "source /opt/signoff/other.tcl"), "sources another file"),
+], ids=["clock_without_reference", "unknown_variable", "mean_clock_arrival", "other_source"])
+def test_sdc_helper_left(tmp_path, change, fault):
+    (tmp_path / "constraints").mkdir()
+    shutil.copy(CASES / "constraints" / "blk.ports.sdc", tmp_path / "constraints")
+    text = (CASES / "constraints" / "blk.func.sdc").read_text()
+    assert change[0] in text
+    (tmp_path / "constraints" / "blk.func.sdc").write_text(text.replace(change[0], change[1]))
+    out = tmp_path / "blk.func.sdc"
+    result = run_sdc(out, cwd=tmp_path)
+    assert result.returncode != 0
+    assert fault in result.stdout
+    assert "needs the sign-off helper" in result.stdout + result.stderr
+    assert not out.exists()
+
+
+# a written view that still needs the helper fails the check
+@pytest.mark.parametrize("line, fault", [
+    ("source /opt/signoff/sdc.tcl", "sources another file"),
+    ("set_input_delay {*}$outside -max 370 $video_inputs", "expands a Tcl list"),
+    ("set outside [at_mean_arrival vclk]", "calls at_mean_arrival"),
+    ("set_output_delay -clock vclk -max [mean_clock_arrival vclk] $video_outputs", "calls mean_clock_arrival"),
+    ("lassign [::clock_arrival::measure vclk] name pins means", "calls clock_arrival::measure"),
+], ids=["source", "expansion", "at_mean_arrival", "mean_clock_arrival", "namespace"])
+def test_sdc_check_view_needs_helper(tmp_path, line, fault):
+    view = tmp_path / "blk.func.sdc"
+    assert run_sdc(view).returncode == 0
+    view.write_text(view.read_text() + line + "\n")
+    result = run("views_sdc.py", view, "--check")
+    assert result.returncode != 0
+    assert fault in result.stdout
+    assert "needs the sign-off helper (1 faults)" in result.stdout + result.stderr
+
+
+# views_reference_read.tcl: the view in plain OpenSTA on the fixture netlist, with the kit's
+# slow liberty of the three cells that it uses
+
+def make_value(name):
+    result = subprocess.run(["make", "-s", "--no-print-directory", "--eval", f"print-value: ; @echo $({name})", "print-value"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0 and result.stdout.strip(), f"make gives no {name}: {result.stderr}"
+    return result.stdout.split()
+
+
+@pytest.fixture(scope="module")
+def fixture_libs():
+    libs = [lib for lib in make_value("LIBS_SS") if re.search(r"_(SEQ|SIMPLE|INVBUF)_LVT_SS_", lib)]
+    assert len(libs) == 3, libs
+    return " ".join(libs)
+
+
+def read_in_sta(tmp_path, libs, view, reference=REFERENCE):
+    env = dict(os.environ, LIBS_SS=libs, LIBS_SS_SLVT="", MACRO_LIBS="", TOP="blk", READ_SDC=str(view),
+               READ_NETLIST=str(CASES / "blk.v"), READ_REFERENCE=str(reference))
+    result = subprocess.run(["sta", "-no_init", "-exit", str(FLOW / "views_reference_read.tcl")], cwd=ROOT, env=env,
+                            capture_output=True, text=True, timeout=120)
+    (tmp_path / "sta.log").write_text(result.stdout + result.stderr)
+    return result
+
+
+def test_read_view_in_sta(tmp_path, fixture_libs):
+    view = tmp_path / "blk.func.sdc"
+    assert run_sdc(view).returncode == 0
+    result = read_in_sta(tmp_path, fixture_libs, view)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.splitlines()[-1] == (f"views_reference_read: {view} read without the sign-off helper,"
+                                              f" 1 reference pins found in {CASES / 'blk.v'}")
+
+
+# the signed-off SDC itself, with the helper's source line, fails in plain OpenSTA: the helper
+# is found loaded. without it, the list expansion finds no variable
+def test_read_mode_sdc_in_sta(tmp_path, fixture_libs):
+    view = tmp_path / "blk.func.sdc"
+    ports = (CASES / "constraints" / "blk.ports.sdc").read_text()
+    view.write_text(ports + (CASES / "constraints" / "blk.func.sdc").read_text().replace("source constraints/blk.ports.sdc", ""))
+    result = read_in_sta(tmp_path, fixture_libs, view)
+    assert result.returncode != 0
+    assert "loaded the sign-off helper" in result.stdout + result.stderr
+
+    view.write_text(view.read_text().replace("source /opt/signoff/sdc.tcl", ""))
+    result = read_in_sta(tmp_path, fixture_libs, view)
+    assert result.returncode != 0
+    assert "invalid command name \"at_mean_arrival\"" in result.stdout + result.stderr
+
+
+def test_read_view_pin_not_in_netlist(tmp_path, fixture_libs):
+    reference = tmp_path / "reference.txt"
+    reference.write_text(REFERENCE.read_text().replace("beat_data[1]", "beat_data[2]"))
+    view = tmp_path / "blk.func.sdc"
+    assert run_sdc(view, reference=reference).returncode == 0
+    result = read_in_sta(tmp_path, fixture_libs, view, reference)
+    assert result.returncode != 0
+    assert "pin 'u_input_stage.beat_data[2]/CLK' not found" in result.stderr + result.stdout
+
+
+def test_read_view_reference_not_a_register(tmp_path, fixture_libs):
+    reference = tmp_path / "reference.txt"
+    reference.write_text(REFERENCE.read_text().replace("u_input_stage.beat_data[1]/CLK", "u_output/A"))
+    view = tmp_path / "blk.func.sdc"
+    assert run_sdc(view, reference=reference).returncode == 0
+    result = read_in_sta(tmp_path, fixture_libs, view, reference)
+    assert result.returncode != 0
+    assert "reference pin u_output/A of vclk is not one register clock pin" in result.stdout + result.stderr
 
 
 # views_compare.py. with the script's defaults (period 925.9 ps, uncertainty 30 ps setup and
