@@ -828,9 +828,22 @@ was ``trunk``, and the views were written from ``trunk.odb`` and its files.
      - no
    * - ``catnip_itm.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
      - constraints of each mode as the sign-off run reads them, with the port file
-       (``catnip_itm.ports.sdc``) in place
-     - ``flow/views_sdc.py``
+       (``catnip_itm.ports.sdc``) in place and the port delays' reference register named
+     - ``flow/views_reference.tcl``, ``flow/views_sdc.py``
      - no (constraints/ holds them)
+
+The mode SDCs in constraints/ take the reference of their port delays from the sign-off
+command's SDC helper, which picks the register clock pin whose clock arrival lies nearest
+the mean in the session that reads them. The SDC views name that pin instead, so they
+source no file and call no command of the helper. ``make views`` chooses it for each mode
+on the hand-off database and its SPEF, with the mode's case analysis and the sign-off
+corners SS, TT and FF in one session: the pin's largest distance from the mean over the
+three corners is the least. Each port delay is then written in plain SDC, for example
+``set_input_delay -clock vclk -reference_pin [get_pins {NAME/CLK}] -max 370 $video_inputs``,
+and a comment above it gives the mean and the pin's arrival at each corner. The pin names
+are those of ``catnip_itm.v``, relative to the block's top level. A view is kept only after
+OpenSTA has read it without the helper on ``catnip_itm.v`` and the slow Liberty with no
+error or warning, and has found each reference pin as a register clock pin.
 
 On final-7, ``final.spef`` equals the SPEF that the sign-off run extracted for each of its
 three corners, but for the date line, as ``trunk.spef`` did on final-6.
