@@ -273,7 +273,7 @@ export ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
 export ECO_MEND_SETUP_PS := 100
 ECO_SETTINGS := $(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_BUFFER) $(ECO_MEND_SETUP_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_NEIGHBOUR_UM) $(ROUTE_CLOSE_STRAP_BANDS) $(DETAILED_ROUTE_ITERATIONS) $(FILL_CELLS) $(HOLD_BUFFERS) $(POST_PLACE_THREADS)
 $(BUILD)/eco.hash: FORCE $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/rules.json
-	@$(STAMP) $@ --files $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/route_trunks.json $(BUILD)/rules.json $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/trunk_vias.py $(FLOW_DIR)/clock_route.tcl $(TRUNK_ROUTE_FILES) $(LIBRARY) $(CORNER_VIEWS) $(SDC_FILES) $(KIT_VIEWS) --settings $(ECO_SETTINGS)
+	@$(STAMP) $@ --files $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/route_trunks.json $(BUILD)/rules.json $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/spef_without.py $(FLOW_DIR)/final.tcl $(FLOW_DIR)/trunk_vias.py $(FLOW_DIR)/clock_route.tcl $(TRUNK_ROUTE_FILES) $(LIBRARY) $(CORNER_VIEWS) $(SDC_FILES) $(KIT_VIEWS) --settings $(ECO_SETTINGS)
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	ECO_FROM=final ECO_TO=eco THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -30 $(LOGS)/eco.log; exit 1)

@@ -209,12 +209,41 @@ proc add_cell_before_pin {pins master_name name location} {
   }
 }
 
+# the names of the nets whose pins changed since the snapshot, new nets included
+proc changed_net_names {snapshot} {
+  lassign $snapshot cells_before nets_before
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # the resizer's estimates again after the inserted cells, as in the probe that passed;
-# the extracted parasitics then replace the estimate on every net that they hold
-proc estimate_again {} {
+# the extracted parasitics then replace the estimate on every net whose pins did not change.
+# a net whose pins changed keeps its name, and the input's SPEF would give it the wire and
+# loads that it had before the edit: on final-9 a slew buffer took a long scan hop off a
+# memory enable register's output, the stale SPEF kept the hop's load on it, and the round
+# read hold at the memory's ce_in at +8.0 ps where the extraction after it read -13.3 ps
+# at FF. such nets keep the estimate from their global route (flow/spef_without.py)
+proc estimate_again {snapshot} {
+  global build from
   estimate_parasitics -placement
   estimate_parasitics -global_routing
-  read_extracted
+  set names [changed_net_names $snapshot]
+  set list_file $build/${from}_changed_nets.txt
+  set handle [open $list_file w]
+  puts $handle [join $names \n]
+  close $handle
+  set spef $build/${from}_unchanged.spef
+  exec $::env(PYTHON) $::env(FLOW_DIR)/spef_without.py $build/$from.spef --nets $list_file --out $spef
+  puts "eco: [llength $names] changed nets keep their estimate"
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
 }
 
 # worst setup slack (ps) of the paths that end at a pin
@@ -341,7 +370,7 @@ proc closing_round {trunk_file} {
   mend_extracted_hold $to $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS)
   set_flow_dont_use
   buffer_slew_violators $::env(ECO_SLEW_LIMIT_PS) $::env(ECO_SLEW_BUFFER)
-  estimate_again
+  estimate_again $snapshot
   if {[sta::worst_slack -corner ss -max] < 0 || [sta::worst_slack -corner ff -max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_last_gasp
   }
