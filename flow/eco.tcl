@@ -209,13 +209,14 @@ proc add_cell_before_pin {pins master_name name location} {
   }
 }
 
-# the names of the nets whose pins changed since the snapshot, new nets included
+# the names of the nets that the snapshot holds and whose pins changed since; a new net has
+# no section in the input's SPEF
 proc changed_net_names {snapshot} {
   lassign $snapshot cells_before nets_before
   set names {}
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] != [llength [$net getITerms]]} {
       lappend names $name
     }
   }
