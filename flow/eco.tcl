@@ -212,11 +212,11 @@ proc add_cell_before_pin {pins master_name name location} {
 # the names of the nets that the snapshot holds and whose pins changed since; a new net has
 # no section in the input's SPEF
 proc changed_net_names {snapshot} {
-  lassign $snapshot cells_before nets_before
+  lassign $snapshot cells_before nets_before members_before
   set names {}
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    if {[dict exists $members_before $name] && [dict get $members_before $name] ne [net_members $net]} {
       lappend names $name
     }
   }
@@ -291,10 +291,22 @@ proc block_snapshot {} {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   set nets [dict create]
+  set members [dict create]
   foreach net [$block getNets] {
     dict set nets [$net getName] [llength [$net getITerms]]
+    dict set members [$net getName] [net_members $net]
   }
-  return [list $cells $nets]
+  return [list $cells $nets $members]
+}
+
+# the instance pins of a net, sorted: an inserted buffer keeps a net's pin count (its input
+# takes the place of the load it drives), but not its pins
+proc net_members {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $names]
 }
 
 # legalisation with every cell placed before the repair locked, so that only new and resized
