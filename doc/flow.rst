@@ -498,11 +498,20 @@ hand-off database ``eco.odb``. It is the answer to three misses of release build
 - Slew at scan inputs. The chains stitched again by clock leaf after the tree can join two
   flops 180 um apart with no buffer on the hop (final-7: 0.3596 ns at SS against 0.32 ns).
   The round sets a maximum transition of ``ECO_SLEW_LIMIT_PS`` (288 ps, the limit less
-  10%) on the design and puts a ``BUFx4`` at the driver of each net whose load exceeds it.
-  ``repair_design`` stopped here with RSZ-0074 on a net without a global route.
+  10%) on the design and puts a ``BUFx4`` at the driver of each net whose loads exceed it;
+  the buffer drives every load of the net that is over. ``repair_design`` stopped here
+  with RSZ-0074 on a net without a global route.
 - Repeated trunk vias. ``flow/trunk_vias.py`` removes any via that a trunk's route lays
   twice at one place and lays the changed trunks again; the pre-route now lays each via
   once, so on final-8 this changes no net.
+
+After these cells the round reads the input's SPEF again for every net whose pins did not
+change. A net whose pins changed keeps its name, and the SPEF would give it the wire and
+loads it had before the edit, so it keeps the estimate from its global route
+(``flow/spef_without.py`` leaves its section out of the copy that is read). On final-9 the
+stale section of a memory enable register's output, whose long scan hop had gone to a new
+buffer, made the round read hold at the memory's ``ce_in`` at +8.0 ps, where the
+extraction after the round read -13.3 ps at FF.
 
 Then setup below 0 and hold below the margin are repaired as in the final stage, and every
 endpoint must end at 0 ps or above (``repair_hold_fully``). The cells are made by
