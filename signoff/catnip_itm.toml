@@ -78,7 +78,7 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in the test modes the reset pin drives the reset directly, changed by the tester while the clocks stand"
 
-# hand-off views: the committed abstract and timing models equal the ones that make views
+# hand-off views: the committed abstract, timing models and mode SDCs equal the ones that make views
 # (flow/views.mk) builds from the block's final database
 [[rebuilt]]
 committed = "views/catnip_itm.lef"
@@ -91,3 +91,15 @@ built = "$block/views/catnip_itm_ss.lib"
 [[rebuilt]]
 committed = "views/catnip_itm_ff.lib"
 built = "$block/views/catnip_itm_ff.lib"
+
+[[rebuilt]]
+committed = "views/catnip_itm.func.sdc"
+built = "$block/views/catnip_itm.func.sdc"
+
+[[rebuilt]]
+committed = "views/catnip_itm.shift.sdc"
+built = "$block/views/catnip_itm.shift.sdc"
+
+[[rebuilt]]
+committed = "views/catnip_itm.capture.sdc"
+built = "$block/views/catnip_itm.capture.sdc"
