@@ -321,6 +321,75 @@ Clock
 output for both clocks. The chip's clock controller must hold both clocks low while
 ``test_mode`` or ``scan_en`` changes, since the mux is a plain AND-OR gate.
 
+Settle time of the test controls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks must stand low at the block's pins for at least 3 ns after each change of
+``scan_en`` and for at least 1 ns after each change of ``test_mode``. ``scan_en`` reaches
+the SE pin of the 12,962 scan flip-flops, the SE pin of the 16 clock gates and the clock
+mux select. ``test_mode`` reaches the clock mux select and the reset selection, and through
+the internal reset the D pin of 945 flip-flops and the enable of the 16 clock gates. No
+sign-off mode times these paths, since each mode fixes both controls by case analysis.
+``make settle`` (``flow/settle.tcl``, ``flow/settle.py``) measures them without case
+analysis, one control at a time, on the hand-off database with its extracted parasitics at
+SS, with the chip's driver and load of the port constraints (``BUFx4_ASAP7_75t_L``, 5 fF)
+and the 5% derates, and writes ``reports/settle_ss.txt``. A stand time is the latest
+arrival of the control plus 120 ps, rounded up to a whole ns; the 120 ps cover the largest
+setup time of a reached pin in the kit's SS tables (116.5 ps at the clock gates' SE). The
+clock's insertion delay from the pin to the registers is not counted against it.
+
+.. list-table:: Arrival of the test controls from the block's pins at SS (run final-9, ``make settle``)
+   :header-rows: 1
+
+   * - control
+     - pins reached
+     - latest
+     - at
+     - earliest
+   * - ``scan_en``
+     - SE of 12,962 scan flip-flops
+     - 2,284.1 ps
+     - ``u_guided_filter.u_coef_buffer.bank[3].u_sram.enable_pin``
+     - 120.8 ps
+   * - ``scan_en``
+     - SE of 16 clock gates
+     - 879.5 ps
+     - ``u_expander.u_gain_interp.u_chain_gate.u_icg``
+     - 199.0 ps
+   * - ``scan_en``
+     - clock mux select
+     - 285.9 ps
+     - ``u_clock_mux.u_mux/A2``
+     - 195.8 ps
+   * - ``test_mode``
+     - clock mux select
+     - 155.3 ps
+     - ``u_clock_mux.u_mux/A2``
+     - 90.8 ps
+   * - ``test_mode``
+     - reset selection (13 gates)
+     - 147.0 ps
+     - ``_76719_/B2``
+     - 33.0 ps
+   * - ``test_mode``
+     - D of 945 flip-flops, through the internal reset
+     - 584.1 ps
+     - ``u_input_stage.u_parameters.pending_period[6]``
+     - 137.9 ps
+   * - ``test_mode``
+     - enable of 16 clock gates, through the internal reset
+     - 553.7 ps
+     - ``u_calculator.g_gain_slot[2].u_slot_gate.u_icg``
+     - 134.0 ps
+
+The 3 ns come from the distribution of ``scan_en`` to the scan flip-flops, which on a
+placed trial database ran through a chain of about 40 buffers, not a tree. A change may
+follow the falling edge of the last clock pulse at once. At SS the last rising edge of
+``vclk`` reaches the latest register at most 46.0 ps after the next falling edge at the pin
+(insertion delay up to 508.9 ps against a half period of 463.0 ps, final-9's stage
+summary); the earliest ``scan_en`` arrives at an SE pin 120.8 ps after the change, and the
+SE hold time is at most 35.2 ps in the kit's SS tables.
+
 .. list-table:: Clock of the routed block, mode func
    :header-rows: 1
 
