@@ -323,3 +323,70 @@ are the runs that judge them.
      - on final-7's tree the route stage's extracted setup was +7.1 ps at SS, and the
        ECO needed no setup repair; sign-off setup +7.0 ps at SS (runs/final-7.rst). On
        final-8: +5.4 ps after the route stage, +5.3 ps at sign-off
+   * - CR-12
+     - Output chroma reached codes 0 and 4095, which Recommendation ITU-R BT.2100 reserves
+       for timing references (table of the 10- and 12-bit digital representation): the
+       plan's Expander step 9 and the chroma scale clamped to 0 to 4095. Luma code 400 with
+       Cb 960 and Cr 64, at peak level 65535, gave TDATA 0xFFFD91 and 0x000D91.
+     - high
+     - The plan, the model and ``catnip_chroma_scale`` clamp output chroma to 16 to 4079;
+       the interface specification ("Beat formats") gives that range. Output luma already
+       lies within 256 to 3760.
+     - bench run ``uniform`` (case from reset, doc/verification.rst); model test
+       ``test_chroma_within_video_range``
+     - fails on the frozen RTL (0xFFFD91 for 0xFEFD91, 0x000D91 for 0x010D91, 12 of 12
+       compared beats wrong) and passes after the change on the RTL (lock, design, bench 16 of 16 items, coverage 99.7% and 99.5%, mutants 28 of 30 and 17 of 20 on commit 4711fc7) and on both
+       netlists (gatesim of the sign-off run on final-9)
+   * - CR-13
+     - The global curve was the mean of the thresholded histogram projection and the
+       identity, where the requirements (Function) ask for the projection as in the
+       reference, "Implement Detail Enhancement Algorithm on FPGA for Real-Time and
+       Energy-Efficient Embedded Systems", section II.
+     - high
+     - ``proj[k] = (cum[k] * R[n]) >> 4`` for n >= 1 in the plan, the model and
+       ``catnip_calculator``; the identity stays for n = 0.
+     - bench run ``uniform`` (a frame of 362 x 17 in bins 0, 4 and 5, then a frame that
+       takes its curve); model test ``test_projection_of_three_bins``
+     - fails on the frozen RTL (the frame that takes the curve differs from its first
+       pixel) and passes after the change on the RTL and on both netlists (as CR-12)
+   * - CR-14
+     - The hand-off SDC views sourced the sign-off command's SDC helper and wrote every
+       port delay as ``{*}$outside``: a timer without that helper could not read them, and
+       one with it chose the reference register again among the chip's registers.
+     - medium
+     - ``make views`` chooses each mode's reference register on the hand-off database
+       (``flow/views_reference.tcl``) and writes it into the view as
+       ``-reference_pin``; ``flow/views_sdc.py`` refuses a view with a ``source`` line, a
+       list expansion or a helper call, and plain OpenSTA reads each view on the hand-off
+       netlist before it is kept.
+     - tests/flow/test_views.py; ``make views`` on final-9
+     - passes: the three views of final-9 name the register ``u_expander.linear_q[0]`` as reference and are read by OpenSTA without the helper; ``rebuilt`` passes on them in final-9's release run
+   * - CR-15
+     - No settle time was given for ``test_mode`` and ``scan_en``; every sign-off mode
+       fixes both by case analysis, so no check measured their arrival.
+     - medium
+     - ``make settle`` measures the latest arrival of each control at each class of pin
+       it reaches on the hand-off block at SS, without case analysis, and the integration
+       notes ("Clock") state the time the clocks must stand after each change.
+     - tests/flow/test_settle.py; ``make settle`` on final-9
+     - passes on final-9: 2,284.1 ps for ``scan_en`` at the scan flops' SE and 584.1 ps for ``test_mode``; the clocks stand 3 ns and 1 ns (doc/integration.rst, "Clock")
+   * - CR-16
+     - The reserved-M7 rule report and the abstract's M7 facts skipped every via shape, so
+       a via's M7 enclosure in a band, or within the abstract's 0.056 um clearance, was
+       neither reported nor kept under the obstruction.
+     - medium
+     - ``flow/rules_export.tcl`` and ``flow/views_lef.tcl`` take the M7 boxes of every via,
+       in signal and special wiring.
+     - tests/flow/test_rules.py (a via in a band fails the report with 2 violations),
+       tests/flow/test_abstract_vias.py; the rule report of ``make signoff`` on final-9
+     - the tests pass and fail as stated; the rule report on final-9 is in runs/final-9.rst
+   * - CR-17
+     - The closing ECO read hold at a net whose pins it had changed from the input's SPEF,
+       which still held the net's old wire and loads. On final-9's first closing ECO a slew
+       buffer took a long scan hop off a memory enable register's output; the round read
+       hold +8.0 ps and the extraction after it -13.3 ps at FF at that memory's ``ce_in``.
+     - high
+     - The round reads the SPEF without the sections of the nets whose pins changed
+       (``flow/spef_without.py``); those keep the estimate from their global route.
+     - tests/flow/test_spef_without.py; the closing ECO and check ``slack`` of final-9
+     - on final-9's third closing ECO the round kept 20 changed nets on their estimate, read -16.2 ps at that ``ce_in`` and repaired it; sign-off hold +5.1 ps at FF, +15.0 ps at SS (runs/final-9.rst)
