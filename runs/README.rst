@@ -231,6 +231,17 @@ tree on, hold is given at SS and FF and the cell count includes tree and hold bu
      - 54,967
      - 9,386
      - 347.0 x 235.4
+   * - final-9
+     - 4711fc7
+     - clean checkout to GDS with the RTL after the freeze, closing ECO at c687853, views, make signoff and release run (SIGNOFF FAIL: routing, parasitics, clocks)
+     - +53.3 (sign-off)
+     - 0
+     - +15.0 SS, +8.4 TT, +5.1 FF (sign-off)
+     - 0
+     - 0 router markers; 4 M5 end-of-line markers on one trunk net (sign-off routing)
+     - 55,927
+     - 9,480
+     - 347.0 x 235.4
 
 Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.rst, synth-size.rst,
 place-1.rst, place-2.rst, place-3.rst, place-4.rst, cts-1.rst, route-1.rst, route-2.rst, cts-2.rst,
@@ -240,9 +251,9 @@ grid-eco.rst, trunk-trials.rst, final-5.rst, final-5-reports.rst, final-6.rst,
 final-6-reports.rst, host-trials.rst (where two builds part: trials gr1 and pl1 to pl7),
 hold-trials.rst (hold-diag, scan-restitch, cts1, eco-margin-10), trunk-preroute.rst (trial
 dr1), final-7.rst, final-7-reports.rst, ir-trace.rst (final-6 against final-7), final-8.rst,
-final-8-reports.rst and release-1.1.rst. The layout picture place.png is from place-4,
-final.png (M3 to M5) from final-8; signoff.csv holds the figures of the whole sign-off run
-of ``make signoff`` on final-8. From route-2 on, timing is on
+final-8-reports.rst, release-1.1.rst, final-9.rst and final-9-release-run.rst. The layout
+picture place.png is from place-4, final.png (M3 to M5) from final-9; signoff.csv holds the
+figures of the whole sign-off run of ``make signoff`` on final-9. From route-2 on, timing is on
 the extracted parasitics, each mode and corner in a session of its own.
 
 Function checks in the whole sign-off run on final-6 (commit 11d9a49, RTL 112e005):
