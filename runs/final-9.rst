@@ -105,8 +105,12 @@ Sign-off
 The release run on 5fbc282 (runs/final-9-release-run.rst) ended SIGNOFF FAIL: 27 checks
 passed, and routing, parasitics and clocks failed. ``make signoff`` at the same commit found
 every stage up to date and ran the whole sign-off run (``-j 7``), which ended SIGNOFF FAIL
-on the same three checks, then the project's own checks (see the README for its verdict
-line). The gate simulation passed on both netlists (24 of 24 items), so the two function
+on the same three checks, then the project's own checks: the scan flush, the four-state
+check, the rule report (0 violations in reserved M7, clock trunks and padding; 6,711 M7
+shapes, 6,574 of them via enclosures) and the stage summary passed. Its last lines::
+
+    passed: scan_flush fourstate rules stage_summary
+    MAKE SIGNOFF FAIL: signoff The gate simulation passed on both netlists (24 of 24 items), so the two function
 cases pass on the synthesis netlist and on the hand-off netlist.
 
 The misses, each in signoff/pending:
