@@ -110,7 +110,9 @@ check, the rule report (0 violations in reserved M7, clock trunks and padding; 6
 shapes, 6,574 of them via enclosures) and the stage summary passed. Its last lines::
 
     passed: scan_flush fourstate rules stage_summary
-    MAKE SIGNOFF FAIL: signoff The gate simulation passed on both netlists (24 of 24 items), so the two function
+    MAKE SIGNOFF FAIL: signoff
+
+The gate simulation passed on both netlists (24 of 24 items), so the two function
 cases pass on the synthesis netlist and on the hand-off netlist.
 
 The misses, each in signoff/pending:
