@@ -263,6 +263,25 @@ proc trunk_route_wire_shapes {net} {
   return [lsort $shapes]
 }
 
+# paths of a net's wire that start on their own rather than at a junction. a trunk is laid
+# as one path and its branches, so more than one start means a piece of wire that the
+# extraction does not join to the rest of the net
+proc trunk_route_path_starts {net} {
+  set starts 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {true} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_PATH} {
+      incr starts
+    }
+  }
+  return $starts
+}
+
 # special wiring of one net from its route. the net is marked special and loses its global
 # route guides, so that global_route gives it none and detailed_route keeps its wires.
 # global_route reads the special wiring of supply nets only, so each wire also gets a
@@ -286,7 +305,9 @@ proc trunk_route_special {net route} {
 
 # ordinary wiring of one net from its paths: the M6 spine first, then from each of its
 # points a V5 and the M5 run through the V4s on that track, then each pin's stack from its
-# V4. every point is a junction, named by its layer and place, that a later path starts from
+# V4. every point and every via is a junction, named by its layer and place, that a later
+# path starts from. a via is named by the layer it leaves to, so that a branch that leaves
+# a via laid by an earlier path is joined to that via in the wire, as the extraction needs
 proc trunk_route_encode {net paths} {
   set tech [ord::get_db_tech]
   set wire [odb::dbWire_create $net]
@@ -315,9 +336,10 @@ proc trunk_route_encode {net paths} {
       }
       cut {
         set via [$tech findVia [lindex $rest 0]]
-        $encoder addTechVia $via
+        set junction [$encoder addTechVia $via]
         set bottom [[$via getBottomLayer] getName]
         set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+        dict set junctions "$layer $x $y" $junction
       }
     }
   }
@@ -381,6 +403,10 @@ proc trunk_route_release {file} {
     trunk_route_encode $net [dict get $route paths]
     if {[trunk_route_wire_shapes $net] ne $before} {
       error "trunk_route: the released wiring of $name differs from its special wiring"
+    }
+    set starts [trunk_route_path_starts $net]
+    if {$starts != 1} {
+      error "trunk_route: the released wiring of $name has $starts unjoined paths, not 1"
     }
   }
   puts "trunk_route: [dict size $routes] trunk nets released to ordinary wiring"

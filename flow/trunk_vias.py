@@ -5,8 +5,11 @@ path of the pre-route (flow/trunk_route.py) starts with its own VIA56 there, so 
 released wiring holds two equal cuts at one place. The router and the DRC deck merge them;
 sign-off's routing check reads them as a cut short (release build final-7: 36 V5 cuts on 23
 nets). This script writes the routes with each via laid once: a path whose first step is a
-via already laid at its start point starts on the via's other layer instead, and the via
-leaves the net's via list. A repeated via anywhere else in a path stops the script.
+via already laid at its start point branches instead from that via, on the via's other
+layer, and the via leaves the net's via list. The branch is a junction of the wire, so the
+extraction joins it to the rest of the net; a path that only starts at the via's place is
+a wire of its own to the extraction (release build final-9: one clock net in two RC parts).
+A repeated via anywhere else in a path stops the script.
 
     trunk_vias.py --routes IN.json --out OUT.json
 """
@@ -51,11 +54,11 @@ def drop_repeated_vias(route):
         point = tuple(path["start"] if "start" in path else path["from"])
         steps = list(path["steps"])
         if steps and steps[0][0] == "via" and (steps[0][1], *point) in seen:
-            # the branch starts from the via that an earlier path laid: it starts on the
-            # via's far layer at the same point, as a path of its own
+            # the branch starts from the via that an earlier path laid: it branches from
+            # that via on the via's far layer at the same point
             via = steps.pop(0)[1]
             dropped.append((via, *point))
-            path = {"layer": other_layer(via, layer), "start": list(point), "steps": steps}
+            path = {"layer": other_layer(via, layer), "from": list(point), "steps": steps}
         paths.append(path)
         for step in steps:
             if step[0] == "point":

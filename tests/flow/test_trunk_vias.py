@@ -37,11 +37,11 @@ def test_repeated_vias_are_found():
     assert trunk_vias.repeated_vias(spine_route()) == [("VIA56", 1000, 500)]
 
 
-def test_second_branch_starts_on_m6_without_its_via():
+def test_second_branch_leaves_the_first_via_on_m6():
     route, dropped = trunk_vias.drop_repeated_vias(spine_route())
     assert dropped == [("VIA56", 1000, 500)]
     assert route["paths"][1] == branch(1000, 500, 400)
-    assert route["paths"][2] == {"layer": "M6", "start": [1000, 500],
+    assert route["paths"][2] == {"layer": "M6", "from": [1000, 500],
                                  "steps": [["point", 1600, 500], ["via", "VIA56"], ["point", 1600, 544]]}
     assert route["vias"].count({"name": "VIA56", "at": [1000, 500]}) == 1
     assert len(route["vias"]) == 3
