@@ -25,6 +25,8 @@ MACROS := fakeram7_2048x39 fakeram_256x64
 export LIBS_SS := $(call kit_libs,LVT,SS)
 export LIBS_SS_SLVT := $(call kit_libs,SLVT,SS)
 export LIBS_FF := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
+# typical views: sign-off judges clock-pin slew at typical, and so does each stage's summary
+export LIBS_TT := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT)
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -304,13 +306,15 @@ $(HANDOFF): $(BUILD)/$(HANDOFF).gds $(REPORTS)/$(HANDOFF).png
 gds: $(BUILD)/$(HANDOFF).gds
 
 # timing, clock skew and insertion delay of a stage in every mode at both corners, one
-# session each, and the stage's summary against the skew and slvt targets
+# session each, and the stage's summary against the skew, clock slew and slvt targets. the
+# clock slew is judged at typical, as sign-off judges it, in the functional mode: the other
+# modes run the same tree from the clock mux
 define stage_timing
 $(REPORTS)/$(1)_summary.txt: $(BUILD)/$(1).odb $(if $(filter-out cts,$(1)),$(BUILD)/$(1).spef) $(FLOW_DIR)/stage_timing.tcl $(FLOW_DIR)/stage_summary.py $(foreach mode,$(MODES),constraints/$(TOP).$(mode).sdc)
-	for mode in $(MODES); do for corner in ss ff; do \
+	for mode_corner in func:tt $(foreach mode,$(MODES),$(mode):ss $(mode):ff); do mode=$$$${mode_corner%:*}; corner=$$$${mode_corner#*:}; \
 	  MODE=$$$$mode CORNER=$$$$corner STAGE=$(1) THREADS=$(POST_PLACE_THREADS) $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/stage_timing.tcl > $(LOGS)/$(1)_timing_$$$${mode}_$$$$corner.log 2>&1 || (tail -20 $(LOGS)/$(1)_timing_$$$${mode}_$$$$corner.log; exit 1) || exit 1; \
 	  if grep -E "STA-[0-9]+.* not found" $(LOGS)/$(1)_timing_$$$${mode}_$$$$corner.log; then echo "constraints of mode $$$$mode name objects that do not exist"; exit 1; fi; \
-	done; done
+	done
 	$(PYTHON) $(FLOW_DIR)/stage_summary.py --stage $(1) --reports $(REPORTS) > $$@.tmp; status=$$$$?; cat $$@.tmp; \
 	  if [ $$$$status -eq 0 ]; then mv $$@.tmp $$@; else mv $$@.tmp $$@.failed; exit 1; fi
 endef

@@ -54,6 +54,21 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# centre of the bounding box of some instance pins, from the pins' own shapes, so that a
+# memory's clock pin counts at its edge and not at the macro's centre
+proc pins_center {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+}
+
 # sink groups: each driver of a sink clock net with the arrivals of its sinks
 proc sink_groups {} {
   set groups [dict create]
@@ -280,12 +295,17 @@ proc delay_early_groups {window_ps rounds buffer_cell {estimate placement} {pref
       set driver [[ord::get_db_block] findInst $driver_name]
       set output [[$driver findITerm [expr {[$driver findITerm Y] ne "NULL" ? "Y" : "GCLK"}]] getNet]
       set sinks [pure_sink_loads $output]
-      lassign [inst_center $driver] x y
       incr added
       if {[llength $sinks] == [llength [$output getITerms]] - 1} {
+        # in front of the driver, beside it: the driver still drives its sinks
         set input [tree_input_pin $driver]
+        lassign [inst_center $driver] x y
         add_clock_buffer $buffer_cell $prefix$added [$input getNet] [list $input] $x $y
       } else {
+        # among the sinks that it drives, so that its own net is short: placed beside the
+        # driver, one balance buffer of final-9 drove two far flip-flops over 14.6 fF of wire
+        # and gave them 91.1 ps of clock slew at TT, against the 60 ps limit
+        lassign [pins_center $sinks] x y
         add_clock_buffer $buffer_cell $prefix$added $output $sinks $x $y
       }
     }

@@ -1,8 +1,9 @@
 """Timing, clock skew, insertion delay, SLVT share and utilization of a stage, from its reports.
 
-Reads STAGE_timing_MODE_CORNER.txt for every mode at both corners and STAGE_area.txt.
-A missing report, a missing or unreadable figure, and a skew, SLVT share or utilization outside
-its target fail. Setup and hold are printed for reading; they are not judged here.
+Reads STAGE_timing_MODE_CORNER.txt for every mode at both corners, STAGE_timing_func_tt.txt
+and STAGE_area.txt. A missing report, a missing or unreadable figure, and a skew, clock slew,
+SLVT share or utilization outside its target fail. Setup and hold are printed for reading;
+they are not judged here.
 """
 
 import argparse
@@ -30,6 +31,10 @@ TIMING_KEYS = (
 SLVT_KEYS = ("cells", "slvt_pct")
 AREA_KEYS = ("cell_area_um2", "macro_area_um2", "core_area_um2", "utilization_pct")
 SKEW_LIMIT_PS = 80.0
+# clock-pin slew at typical: sign-off's limit for ASAP7 ('signoff help timing', clocks)
+CLOCK_SLEW_CORNER = "tt"
+CLOCK_SLEW_LIMIT_PS = 60.0
+SLEW_KEYS = ("clock_sinks", "clock_slew_max_ps")
 SLVT_LIMIT_PCT = 32.0
 
 
@@ -107,6 +112,20 @@ def main():
             if skew > SKEW_LIMIT_PS:
                 failures.append(f"over target: skew {skew:.1f} ps in {mode} at {corner} is over {SKEW_LIMIT_PS:.0f} ps")
 
+    # clock slew at typical, in the functional mode
+    slew_path = reports / f"{args.stage}_timing_func_{CLOCK_SLEW_CORNER}.txt"
+    slew = {}
+    slew_pin = "-"
+    if slew_path.is_file():
+        figures = read_figures(slew_path)
+        slew = read_numbers(slew_path, figures, SLEW_KEYS, problems)
+        slew_pin = figures.get("clock_slew_max_pin", "-")
+        if "clock_slew_max_ps" in slew and slew["clock_slew_max_ps"] > CLOCK_SLEW_LIMIT_PS:
+            failures.append(f"over target: clock slew {slew['clock_slew_max_ps']:.1f} ps at {slew_pin} at "
+                            f"{CLOCK_SLEW_CORNER} is over {CLOCK_SLEW_LIMIT_PS:.0f} ps")
+    else:
+        problems.append(f"missing: {slew_path.name} does not exist")
+
     area_path = reports / f"{args.stage}_area.txt"
     slvt = {}
     area = {}
@@ -141,6 +160,9 @@ def main():
               f"{figures['insertion_delay_max_ps']:8.1f} {skew:8.1f}")
 
     print()
+    print(f"clock slew at {CLOCK_SLEW_CORNER}: {cell(slew, 'clock_slew_max_ps', 1)} ps at {slew_pin} "
+          f"(limit {CLOCK_SLEW_LIMIT_PS:.0f} ps)")
+    print()
     print(f"{'cells':>8} {'SLVT %':>7} {'cell um2':>10} {'macro um2':>10} {'core um2':>10} {'utilization %':>14}")
     utilization_text = "-" if utilization is None else f"{utilization:.1f}"
     print(f"{cell(slvt, 'cells', 8, 0)} {cell(slvt, 'slvt_pct', 7)} {cell(area, 'cell_area_um2', 10)} "
@@ -148,10 +170,10 @@ def main():
 
     for line in problems + failures:
         print(line)
-    # the verdict judges skew, the SLVT share and utilization only. the table's setup and hold
+    # the verdict judges skew, clock slew, the SLVT share and utilization only. the table's setup and hold
     # are shown, not judged here: sign-off's slack check judges them at every corner
     verdict = "FAIL" if problems or failures else "PASS"
-    print(f"{args.stage} summary of skew, SLVT share and utilization (timing shown, not judged): {verdict}")
+    print(f"{args.stage} summary of skew, clock slew, SLVT share and utilization (timing shown, not judged): {verdict}")
     return 1 if verdict == "FAIL" else 0
 
 

@@ -6,7 +6,7 @@ set stage $::env(STAGE)
 
 # one corner a session, since several in one session mix their clock latencies
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-set libraries [dict create ss [concat $::env(LIBS_SS) $::env(LIBS_SS_SLVT)] ff $::env(LIBS_FF)]
+set libraries [dict create ss [concat $::env(LIBS_SS) $::env(LIBS_SS_SLVT)] ff $::env(LIBS_FF) tt $::env(LIBS_TT)]
 foreach lib [concat [dict get $libraries $corner] $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
@@ -46,6 +46,7 @@ puts $handle [format "total_negative_hold_slack_ps %.1f" [sta::total_negative_sl
 # are no sinks; the registers behind them are
 set late {}
 set early {}
+set slews {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -61,6 +62,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   lappend late [list $arrival [get_full_name $pin] [$master isBlock]]
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
   lappend early [get_property $pin arrival_min_rise]
 }
 set late [lsort -real -index 0 $late]
@@ -81,6 +83,10 @@ if {$count > 0} {
   puts $handle [format "insertion_delay_max_ps %.1f" [lindex $late end 0]]
   puts $handle [format "skew_late_ps %.1f" [expr {[lindex $late end 0] - [lindex $late 0 0]}]]
   puts $handle [format "skew_early_ps %.1f" [expr {[lindex $early end] - [lindex $early 0]}]]
+  # the sharpest edge that sign-off asks for at a clock pin; in ps, as the sdc's unit
+  set slews [lsort -real -index 0 $slews]
+  puts $handle [format "clock_slew_max_ps %.1f" [lindex $slews end 0]]
+  puts $handle "clock_slew_max_pin [lindex $slews end 1]"
   puts $handle "earliest_sink [lindex $late 0 1]"
   puts $handle "latest_sink [lindex $late end 1]"
   if {[llength $macro_arrivals] > 0} {

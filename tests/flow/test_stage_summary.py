@@ -37,6 +37,8 @@ TIMING = {
     "macro_sinks": "13",
     "macro_insertion_min_ps": "443.4",
     "macro_insertion_max_ps": "512.0",
+    "clock_slew_max_ps": "41.7",
+    "clock_slew_max_pin": "u_calculator.product[26]$_SDFFE_PP0P_/CLK",
 }
 
 
@@ -60,6 +62,7 @@ def reports(tmp_path):
     for mode in MODES:
         for corner in CORNERS:
             write_report(timing_path(tmp_path, mode, corner), TIMING, f"mode {mode} corner {corner}")
+    write_report(timing_path(tmp_path, "func", "tt"), TIMING, "mode func corner tt")
     write_report(area_path(tmp_path), AREA)
     return tmp_path
 
@@ -86,14 +89,14 @@ def assert_fails(reports, message):
     code, out, err = summary(reports)
     assert code == 1
     assert "Traceback" not in err
-    assert out.splitlines()[-1] == "cts summary of skew, SLVT share and utilization (timing shown, not judged): FAIL"
+    assert out.splitlines()[-1] == "cts summary of skew, clock slew, SLVT share and utilization (timing shown, not judged): FAIL"
     assert message in out
 
 
 def test_clean_set_passes(reports):
     code, out, err = summary(reports)
     assert code == 0, out + err
-    assert out.splitlines()[-1] == "cts summary of skew, SLVT share and utilization (timing shown, not judged): PASS"
+    assert out.splitlines()[-1] == "cts summary of skew, clock slew, SLVT share and utilization (timing shown, not judged): PASS"
     lines = out.splitlines()
     header = next(line for line in lines if "utilization %" in line)
     values = lines[lines.index(header) + 1].split()
@@ -112,6 +115,7 @@ def test_limits_themselves_pass(reports):
         for corner in CORNERS:
             edit(timing_path(reports, mode, corner), "skew_late_ps", "80.0")
     edit(area_path(reports), "slvt_pct", "32.0")
+    edit(timing_path(reports, "func", "tt"), "clock_slew_max_ps", "60.0")
     # 50.0% of the core
     set_cell_area(reports, "6308.8")
     code, out, err = summary(reports)
@@ -182,3 +186,24 @@ def test_unparsable_figure_fails(reports, name, key, value):
 def test_empty_core_fails(reports):
     edit(area_path(reports), "core_area_um2", "0.0")
     assert_fails(reports, "unreadable: cts_area.txt gives a core area of 0.0 um2")
+
+
+def test_clock_slew_over_60_ps_at_typical_fails(reports):
+    edit(timing_path(reports, "func", "tt"), "clock_slew_max_ps", "91.1")
+    assert_fails(reports, "clock slew 91.1 ps at u_calculator.product[26]$_SDFFE_PP0P_/CLK at tt is over 60 ps")
+
+
+def test_clock_slew_at_slow_corner_is_not_judged(reports):
+    edit(timing_path(reports, "func", "ss"), "clock_slew_max_ps", "91.1")
+    code, out, err = summary(reports)
+    assert code == 0, out + err
+
+
+def test_missing_typical_report_fails(reports):
+    timing_path(reports, "func", "tt").unlink()
+    assert_fails(reports, "missing: cts_timing_func_tt.txt does not exist")
+
+
+def test_missing_clock_slew_fails(reports):
+    edit(timing_path(reports, "func", "tt"), "clock_slew_max_ps")
+    assert_fails(reports, "missing: cts_timing_func_tt.txt lacks clock_slew_max_ps")
