@@ -61,7 +61,7 @@ views are built. It runs every part even after a failure: the whole ``signoff ru
 ``--record`` in ``build/catnip_itm/signoff_run/`` (its own ``--out``), passing only on
 the verdict line SIGNOFF PASS; the scan flush through all eight chains of the hand-off
 netlist; the four-state check; the rule report on the hand-off database; and its stage
-summary (skew over all sinks, SLVT share, utilization). It ends with one verdict
+summary (skew over all sinks, clock-pin slew at typical, SLVT share, utilization). It ends with one verdict
 line, ``MAKE SIGNOFF PASS`` or ``MAKE SIGNOFF FAIL`` with the failed parts, and exits
 with 1 when any part fails. The sign-off command refuses ``--release`` together with ``--record``, which the script always
 passes, so the release run is a ``signoff run --release`` of its own (final-7, the third
@@ -286,11 +286,16 @@ that question away from the router:
   nets within spacing, a wire under minimum area, an open pin and a pin left without an M2
   access point, and on a via that a net's paths lay twice at one place. The stage stops
   when it fails, and the tests under ``tests/flow`` show each failure on a small case.
-- Where two M6 branches leave an M5 spine at one point, the second branch starts on M6
+- Where two M6 branches leave an M5 spine at one point, the second branch branches on M6
   from the first branch's VIA56 (``drop_repeated_vias`` in ``flow/trunk_vias.py``).
   Final-7's pre-route gave each branch its own VIA56 there: 36 equal V5 cuts on 23 nets,
   which the router and the DRC deck merge and sign-off's routing check reads as cut
-  shorts.
+  shorts. The branch is a junction of that via in the released wire
+  (``trunk_route_encode`` names every via as a junction on the layer it leaves to). In
+  final-9 it was a wire path of its own that only started at the via's place, and the
+  extraction, which joins paths only at junctions, gave clknet_6_36_0_clk_regs two RC
+  parts. The release now stops on a trunk net whose wire has more than one path that
+  starts on its own (``tests/flow/test_trunk_encode.py``).
 
 How the routers keep the trunks: each trunk net is written as special wiring (fixed
 ``dbSWire`` shapes with the kit's vias) and marked special, and a routing obstruction lies
@@ -364,8 +369,12 @@ sinks of one driver) whose earliest sink lies more than 45 ps below the latest s
 (the 99.5th percentile, set once from the first measurement). Each gets a ``BUFx4`` in
 front of its driver where that driver feeds only sinks, or a ``BUFx4`` of its own for
 its sinks where the driver also feeds tree cells, so that no subtree below is delayed
-with it. Up to four rounds repeat this. The gated branches are the early ones: the
-builder balances them against the free branches only coarsely.
+with it. That buffer stands at the centre of its sinks' pins, so that its own net is
+short; the buffer in front of a driver stands beside the driver. In final-9 the buffer of
+its own stood beside the driver, and clkbuf_balance_76 drove two far flip-flops with
+132.0 ps of clock slew at TT on the placement estimate of the tree stage and 91.1 ps at
+sign-off, against the 60 ps limit. Up to four rounds repeat this. The gated branches are
+the early ones: the builder balances them against the free branches only coarsely.
 
 On a trial from the place-4 database (placement parasitics, SS), the tree alone spread
 the registers' arrivals over 79.5 ps. After the memories were hung and 280 balance
@@ -396,9 +405,14 @@ at 1.4% more wire and the same setup (runs/host-trials.rst).
 ``flow/stage_timing.tcl`` times a stage in one session for each mode and corner, with
 propagated clocks. It also measures the clock arrival at every register and memory
 clock pin (clock gates are no sinks), and gives the skew over all of them and the mean,
-least and greatest insertion delay. ``flow/stage_summary.py`` gathers the six reports
-and the SLVT share. It fails when a report or a figure is missing, and when the skew is
-over 80 ps or the SLVT share over 32%.
+least and greatest insertion delay, and the worst clock-pin slew. A seventh session
+times the functional mode at the typical corner (``LIBS_TT``), where sign-off judges
+clock-pin slew. ``flow/stage_summary.py`` gathers the seven reports and the SLVT share.
+It fails when a report or a figure is missing, and when the skew is over 80 ps, the
+clock-pin slew at typical over 60 ps (sign-off's limit for the kit) or the SLVT share
+over 32%. On the tree stage of the final-9 flow, rebuilt at d0667f3, the typical session
+read 132.0 ps at u_input_stage.beat_data[20], the pin of final-9's sign-off miss, so the
+summary fails there.
 
 Routing
 -------
