@@ -30,10 +30,9 @@ $(VIEWS)/$(TOP).lef: $(VIEWS_WORK)/handoff.hash $(FLOW_DIR)/views_lef.tcl $(FLOW
 # hand-off block, with its spef and that mode's case analysis, and the view names it
 SDC_HELPER := /opt/signoff/sdc.tcl
 STA ?= sta
-LIBS_TT := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT)
 $(VIEWS_WORK)/reference.%.txt: $(VIEWS_WORK)/handoff.hash constraints/$(TOP).%.sdc constraints/$(TOP).ports.sdc $(FLOW_DIR)/views_reference.tcl $(LIBRARY) $(KIT_VIEWS) $(LIBS_TT) $(LIBS_FF)
 	@mkdir -p $(VIEWS_WORK) $(LOGS)
-	MODE=$* REFERENCE=$@.tmp LIBS_TT="$(LIBS_TT)" THREADS=$(POST_PLACE_THREADS) \
+	MODE=$* REFERENCE=$@.tmp THREADS=$(POST_PLACE_THREADS) \
 	  $(OPENROAD) -no_init -exit -threads $(POST_PLACE_THREADS) $(FLOW_DIR)/views_reference.tcl > $(LOGS)/views_reference_$*.log 2>&1 || (tail -20 $(LOGS)/views_reference_$*.log; exit 1)
 	mv $@.tmp $@
 .SECONDARY: $(foreach mode,$(MODES),$(VIEWS_WORK)/reference.$(mode).txt)
