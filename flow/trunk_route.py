@@ -439,6 +439,20 @@ def blocked(tech, index, net, shapes):
     return index.access is not None and index.access.starves(tech, shapes)
 
 
+def own_clash(tech, own, shapes):
+    """Whether a new metal shape of a net lies within spacing of a shape that the net already
+    has on that layer without touching it. Two such pieces are apart in the wire, and the
+    gap between them breaks the end-of-line rules (final-9: two branches' M5 runs on one
+    track of clknet_4_7_0_clk_regs, 34 nm apart, gave four router markers)."""
+    for layer, rect in shapes:
+        if layer in tech["cuts"]:
+            continue
+        for other_layer, other in own:
+            if other_layer == layer and not touching(rect, other) and conflict(tech, layer, rect, other):
+                return True
+    return False
+
+
 def cut_clash(tech, cuts, layer, rect):
     """Whether a cut of the net itself lies too close to another of its cuts on that layer."""
     return any(other_layer == layer and other != rect and conflict(tech, layer, rect, other) for other_layer, other in cuts)
@@ -535,12 +549,14 @@ def route_vertical(tech, net, order, options, index, window):
         chosen = {}
         cuts = []
         landings = []
+        own = []
+        own_vias = set()
         for name in order:
             stacks = [options[name]] if options[name][0] is None else options[name]
             found = None
             for option in stacks:
                 stack = option if isinstance(option, Stack) else None
-                found = branch_to_spine(tech, net["name"], stack, top_of(option), spine_x, index, cuts, landings)
+                found = branch_to_spine(tech, net["name"], stack, top_of(option), spine_x, index, cuts, landings, own, own_vias)
                 if found:
                     break
             if not found:
@@ -549,6 +565,8 @@ def route_vertical(tech, net, order, options, index, window):
             chosen[name] = found
             cuts += found["cuts"]
             landings += [shape for shape in (stack.shapes(tech) if stack else ()) if shape[0] in ("M2", "M3", "M4")]
+            own += found["metal"]
+            own_vias.update(found["vias"])
         else:
             ys = [item["join"] for item in chosen.values()]
             spine = [("M5", segment_rect(tech, "M5", (spine_x, min(ys)), (spine_x, max(ys))))]
@@ -559,8 +577,10 @@ def route_vertical(tech, net, order, options, index, window):
     return None, reason
 
 
-def branch_to_spine(tech, net, stack, top, spine_x, index, cuts, landings):
-    """Shapes that join one stack top (or port) to the vertical spine, or None."""
+def branch_to_spine(tech, net, stack, top, spine_x, index, cuts, landings, own=(), own_vias=()):
+    """Shapes that join one stack top (or port) to the vertical spine, or None. own holds
+    the M5 and M6 shapes of the net's branches chosen before: a new branch keeps clear of
+    them or touches them, so that the net has no gap within spacing of itself."""
     x5, y4 = top
     below = [shape for shape in (stack.shapes(tech) if stack else ()) if shape[0] in ("M2", "M3", "M4")]
     if any(layer == other_layer and conflict(tech, layer, rect, other) for layer, rect in below for other_layer, other in landings):
@@ -568,14 +588,21 @@ def branch_to_spine(tech, net, stack, top, spine_x, index, cuts, landings):
     stack_cuts = [shape for shape in (stack.shapes(tech) if stack else ()) if shape[0] in tech["cuts"]]
     if any(cut_clash(tech, cuts, layer, rect) for layer, rect in stack_cuts):
         return None
+    top_metal = [shape for shape in (stack.shapes(tech) if stack else ()) if shape[0] in ("M5", "M6")]
     if x5 == spine_x:
-        return {"stack": stack, "top": top, "join": y4, "y6": None, "wires": [], "vias": [], "cuts": stack_cuts}
+        if own_clash(tech, own, top_metal):
+            return None
+        return {"stack": stack, "top": top, "join": y4, "y6": None, "wires": [], "vias": [], "cuts": stack_cuts, "metal": top_metal}
     for y6 in sorted(tracks_in(tech, "M6", y4 - 400, y4 + 400), key=lambda y: abs(y - y4)):
         run = run_shapes(tech, x5, y4, y6, "VIA45" if stack else None)
         if run is None:
             continue
         branch = [("M6", segment_rect(tech, "M6", (min(x5, spine_x), y6), (max(x5, spine_x), y6)))]
         vias = [("VIA56", (x5, y6)), ("VIA56", (spine_x, y6))]
+        # a VIA56 that another branch of the net already has at the stack's end would be
+        # laid twice inside one path; at the spine it is shared, as trunk_vias.py lays it
+        if ("VIA56", (x5, y6)) in own_vias:
+            continue
         via_parts = [shape for name, point in vias for shape in via_shapes(tech, name, *point)]
         own_cuts = stack_cuts + [shape for shape in via_parts if shape[0] in tech["cuts"]]
         # the branch's two V5 cuts need the cut spacing between them too: a stack on the
@@ -584,7 +611,10 @@ def branch_to_spine(tech, net, stack, top, spine_x, index, cuts, landings):
             continue
         if blocked(tech, index, net, run + branch + via_parts):
             continue
-        return {"stack": stack, "top": top, "join": y6, "y6": y6, "wires": run + branch, "vias": vias, "cuts": own_cuts}
+        metal = top_metal + run + branch + [shape for shape in via_parts if shape[0] in ("M5", "M6")]
+        if own_clash(tech, own, metal):
+            continue
+        return {"stack": stack, "top": top, "join": y6, "y6": y6, "wires": run + branch, "vias": vias, "cuts": own_cuts, "metal": metal}
     return None
 
 
@@ -893,7 +923,16 @@ def check(tech, rules_data, facts, routes):
                 continue
             pin_rects = [rect for pin in net["pins"] for pin_layer, rect in pins[pin["name"]] if pin_layer == layer]
             axis = "x" if tech["layers"][layer]["direction"] == "HORIZONTAL" else "y"
-            for group in components(rects + pin_rects):
+            groups = components(rects + pin_rects)
+            # pieces of the net on one layer that do not touch but lie within spacing of
+            # each other: the gap breaks the end-of-line rules
+            for first, second in itertools.combinations(groups, 2):
+                pairs = [((rects + pin_rects)[a], (rects + pin_rects)[b]) for a in first for b in second]
+                close = [pair for pair in pairs if conflict(tech, layer, *pair)]
+                if close:
+                    a, b = close[0]
+                    failures.append(f"{name}: {layer} pieces at {[um(v) for v in a]} and {[um(v) for v in b]} of the net itself lie within spacing without touching")
+            for group in groups:
                 members = [(rects + pin_rects)[item] for item in group]
                 wires = [rects[item] for item in group if item < len(rects)]
                 if not wires:

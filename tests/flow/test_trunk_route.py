@@ -167,3 +167,18 @@ def test_via_laid_twice_fails():
 def test_plan_lays_each_via_once():
     routes = trunk_route.plan(load("tech.json"), load("rules.json"), load("facts.json"))
     assert all(not trunk_route.trunk_vias.repeated_vias(route) for route in routes["nets"])
+
+
+def test_gap_within_the_net_itself_fails():
+    # a second M5 piece of clknet_0 on the track of its run to (9.132, 3.720), 40 nm beyond
+    # its end: the two pieces do not touch, and the gap is under the end-of-line spacing,
+    # as on clknet_4_7_0_clk_regs of final-9
+    routes = load("good.json")
+    route = next(route for route in routes["nets"] if route["net"] == "clknet_0")
+    top = max(wire["rect"][3] for wire in route["wires"] if wire["layer"] == "M5" and wire["rect"][0] == 9120)
+    top = max([top] + [via["at"][1] + 20 for via in route["vias"] if via["at"][0] == 9132 and via["at"][1] >= top - 40])
+    route["wires"].append({"layer": "M5", "rect": [9120, top + 40, 9144, top + 140]})
+    failures = trunk_route.check(load("tech.json"), load("rules.json"), load("facts.json"), routes)
+    assert any(line.startswith("clknet_0: M5 pieces at") and "of the net itself lie within spacing without touching" in line
+               for line in failures), failures
+
