@@ -439,16 +439,37 @@ def blocked(tech, index, net, shapes):
     return index.access is not None and index.access.starves(tech, shapes)
 
 
-def own_clash(tech, own, shapes):
-    """Whether a new metal shape of a net lies within spacing of a shape that the net already
-    has on that layer without touching it. Two such pieces are apart in the wire, and the
-    gap between them breaks the end-of-line rules (final-9: two branches' M5 runs on one
-    track of clknet_4_7_0_clk_regs, 34 nm apart, gave four router markers)."""
+def spine_reach(tech):
+    """Half-width in x of the metal that the vias on a vertical spine's track lay around it:
+    shapes of a net's branches may meet there, where the spine joins them."""
+    reach = 0
+    for name in ("VIA45", "VIA56"):
+        for layer, rect in via_shapes(tech, name, 0, 0):
+            if layer in ("M5", "M6"):
+                reach = max(reach, -rect[0], rect[2])
+    return reach
+
+
+def own_clash(tech, own, shapes, spine_x):
+    """Whether a new branch of a vertical trunk comes near the net's earlier branches
+    anywhere but at the spine. Two pieces within spacing that do not touch break the
+    end-of-line rules (final-9: two M5 runs of clknet_4_7_0_clk_regs 34 nm apart on one
+    track, four router markers). Two pieces that overlap make a loop of metal, which the
+    extraction cut in two (this build's route stage: an M6 branch of
+    clknet_6_36_0_clk_regs laid over another from the spine, 88 and 4 nodes apart)."""
+    reach = spine_reach(tech)
     for layer, rect in shapes:
         if layer in tech["cuts"]:
             continue
         for other_layer, other in own:
-            if other_layer == layer and not touching(rect, other) and conflict(tech, layer, rect, other):
+            if other_layer != layer:
+                continue
+            if touching(rect, other):
+                meet = (max(rect[0], other[0]), min(rect[2], other[2]))
+                if spine_x - reach <= meet[0] and meet[1] <= spine_x + reach:
+                    continue
+                return True
+            if conflict(tech, layer, rect, other):
                 return True
     return False
 
@@ -580,7 +601,8 @@ def route_vertical(tech, net, order, options, index, window):
 def branch_to_spine(tech, net, stack, top, spine_x, index, cuts, landings, own=(), own_vias=()):
     """Shapes that join one stack top (or port) to the vertical spine, or None. own holds
     the M5 and M6 shapes of the net's branches chosen before: a new branch keeps clear of
-    them or touches them, so that the net has no gap within spacing of itself."""
+    them except at the spine, so that the net has neither a gap within spacing of itself
+    nor a loop of metal."""
     x5, y4 = top
     below = [shape for shape in (stack.shapes(tech) if stack else ()) if shape[0] in ("M2", "M3", "M4")]
     if any(layer == other_layer and conflict(tech, layer, rect, other) for layer, rect in below for other_layer, other in landings):
@@ -590,7 +612,7 @@ def branch_to_spine(tech, net, stack, top, spine_x, index, cuts, landings, own=(
         return None
     top_metal = [shape for shape in (stack.shapes(tech) if stack else ()) if shape[0] in ("M5", "M6")]
     if x5 == spine_x:
-        if own_clash(tech, own, top_metal):
+        if own_clash(tech, own, top_metal, spine_x):
             return None
         return {"stack": stack, "top": top, "join": y4, "y6": None, "wires": [], "vias": [], "cuts": stack_cuts, "metal": top_metal}
     for y6 in sorted(tracks_in(tech, "M6", y4 - 400, y4 + 400), key=lambda y: abs(y - y4)):
@@ -612,7 +634,7 @@ def branch_to_spine(tech, net, stack, top, spine_x, index, cuts, landings, own=(
         if blocked(tech, index, net, run + branch + via_parts):
             continue
         metal = top_metal + run + branch + [shape for shape in via_parts if shape[0] in ("M5", "M6")]
-        if own_clash(tech, own, metal):
+        if own_clash(tech, own, metal, spine_x):
             continue
         return {"stack": stack, "top": top, "join": y6, "y6": y6, "wires": run + branch, "vias": vias, "cuts": own_cuts, "metal": metal}
     return None

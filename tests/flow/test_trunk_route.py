@@ -182,3 +182,19 @@ def test_gap_within_the_net_itself_fails():
     assert any(line.startswith("clknet_0: M5 pieces at") and "of the net itself lie within spacing without touching" in line
                for line in failures), failures
 
+
+
+def test_branch_shapes_meet_the_net_only_at_the_spine():
+    # own_clash on the small block's technology: a vertical spine on the M5 track at x 1008
+    tech = load("tech.json")
+    spine_x = 1008
+    earlier = [("M6", [1000, 484, 3000, 516])]
+    # an M6 branch laid over the earlier one from the spine makes a loop of metal
+    assert trunk_route.own_clash(tech, earlier, [("M6", [1000, 484, 2000, 516])], spine_x)
+    # a branch that leaves the spine on the other side meets it at the spine only
+    assert not trunk_route.own_clash(tech, earlier, [("M6", [-500, 484, 1016, 516])], spine_x)
+    # an M5 run that ends 34 nm short of another on its track leaves a gap within spacing
+    runs = [("M5", [2988, 100, 3012, 500])]
+    assert trunk_route.own_clash(tech, runs, [("M5", [2988, 534, 3012, 800])], spine_x)
+    # one a track pitch away keeps clear
+    assert not trunk_route.own_clash(tech, runs, [("M5", [3084, 534, 3108, 800])], spine_x)
