@@ -283,19 +283,26 @@ that question away from the router:
   round, since a pin under an M5 strap pair has only two usable tracks.
 - The checker reads the plan's file back and fails on a landing over the allowance, a
   trunk wire below M5 outside the reach, a wire or via on or within spacing of a strap, two
-  nets within spacing, a wire under minimum area, an open pin and a pin left without an M2
-  access point, and on a via that a net's paths lay twice at one place. The stage stops
-  when it fails, and the tests under ``tests/flow`` show each failure on a small case.
-- Where two M6 branches leave an M5 spine at one point, the second branch branches on M6
-  from the first branch's VIA56 (``drop_repeated_vias`` in ``flow/trunk_vias.py``).
-  Final-7's pre-route gave each branch its own VIA56 there: 36 equal V5 cuts on 23 nets,
-  which the router and the DRC deck merge and sign-off's routing check reads as cut
-  shorts. The branch is a junction of that via in the released wire
-  (``trunk_route_encode`` names every via as a junction on the layer it leaves to). In
-  final-9 it was a wire path of its own that only started at the via's place, and the
-  extraction, which joins paths only at junctions, gave clknet_6_36_0_clk_regs two RC
-  parts. The release now stops on a trunk net whose wire has more than one path that
-  starts on its own (``tests/flow/test_trunk_encode.py``).
+  nets within spacing, two pieces of one net on one layer within spacing that do not
+  touch, a wire under minimum area, an open pin and a pin left without an M2 access point,
+  and on a via that a net's paths lay twice at one place. The stage stops when it fails,
+  and the tests under ``tests/flow`` show each failure on a small case.
+- A vertical trunk's branch meets the net's earlier branches only within the vias' reach
+  of the spine's track (``own_clash`` in ``flow/trunk_route.py``). Elsewhere it keeps the
+  spacing from them. Final-9 broke this in two ways. Two M5 runs of
+  clknet_4_7_0_clk_regs ended 34 nm apart on one track, and sign-off's router check
+  found four end-of-line markers there. One M6 branch of clknet_6_36_0_clk_regs ran from
+  the spine over another branch of the net on the same track. The extraction cut that
+  net in two RC parts of 84 and 4 nodes. The first route stage of final-10 repeated
+  both. Re-encoded on that database with the overlapping branch leaving a point of the
+  other, the net extracted in one part; re-encoded as planned, the split repeated.
+- Where two M6 branches leave an M5 spine at one point on opposite sides, the second
+  branches on M6 from the first branch's VIA56 (``drop_repeated_vias`` in
+  ``flow/trunk_vias.py``), and ``trunk_route_encode`` names every via as a junction on
+  the layer it leaves to. Final-7's pre-route gave each branch its own VIA56 there: 36
+  equal V5 cuts on 23 nets, which the router and the DRC deck merge and sign-off's
+  routing check reads as cut shorts. The release stops on a trunk net whose wire has more
+  than one path that starts on its own (``tests/flow/test_trunk_encode.py``).
 
 How the routers keep the trunks: each trunk net is written as special wiring (fixed
 ``dbSWire`` shapes with the kit's vias) and marked special, and a routing obstruction lies

@@ -6,10 +6,8 @@ released wiring holds two equal cuts at one place. The router and the DRC deck m
 sign-off's routing check reads them as a cut short (release build final-7: 36 V5 cuts on 23
 nets). This script writes the routes with each via laid once: a path whose first step is a
 via already laid at its start point branches instead from that via, on the via's other
-layer, and the via leaves the net's via list. The branch is a junction of the wire, so the
-extraction joins it to the rest of the net; a path that only starts at the via's place is
-a wire of its own to the extraction (release build final-9: one clock net in two RC parts).
-A repeated via anywhere else in a path stops the script.
+layer, and the via leaves the net's via list, so that the branch is a junction of the
+wire. A repeated via anywhere else in a path stops the script.
 
     trunk_vias.py --routes IN.json --out OUT.json
 """
