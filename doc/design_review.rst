@@ -390,3 +390,46 @@ are the runs that judge them.
        (``flow/spef_without.py``); those keep the estimate from their global route.
      - tests/flow/test_spef_without.py; the closing ECO and check ``slack`` of final-9
      - on final-9's third closing ECO the round kept 20 changed nets on their estimate, read -16.2 ps at that ``ce_in`` and repaired it; sign-off hold +5.1 ps at FF, +15.0 ps at SS (runs/final-9.rst)
+   * - CR-18
+     - Two branches of one vertical clock trunk could end within spacing of each other on
+       one M5 track: the planner's spacing model ignored the net's own shapes. On final-9,
+       two M5 runs of ``clknet_4_7_0_clk_regs`` ended 34 nm apart, and sign-off's routing
+       check found 4 end-of-line markers there.
+     - high
+     - ``own_clash`` in ``flow/trunk_route.py``: a new branch keeps the spacing from the
+       net's earlier branches except within the vias' reach of the spine's track; the
+       checker fails on two pieces of one net on one layer within spacing that do not touch.
+     - tests/flow/test_trunk_route.py (a gap of 40 nm beyond a run's end fails the check;
+       own_clash cases); check ``routing`` of final-10's sign-off run
+     - the old plan fails the new check on the first tree database of final-10 (pieces at
+       158.208 um, 180.552 and 180.597 um); the new plan passes it; final-10's sign-off
+       result: see runs/final-10.rst
+   * - CR-19
+     - One M6 branch of a vertical clock trunk could run from the spine over another branch
+       of the same net on the same track. The extraction cut such a net in two RC parts:
+       ``clknet_6_36_0_clk_regs`` on final-9 and on the first route stage of final-10 (84
+       and 4 nodes, the load ``clkbuf_balance_256/A`` apart).
+     - high
+     - ``own_clash`` rejects a branch whose M5 or M6 metal overlaps the net's earlier
+       branches away from the spine; the branch takes another M6 track.
+     - tests/flow/test_trunk_route.py; a trial that re-encodes that net on the first route
+       database of final-10 and extracts it; check ``parasitics`` of final-10's sign-off run
+     - the trial split the net as planned and joined it with the overlapping branch
+       leaving a point of the other; on the second route stage's SPEF no net has more
+       than one RC part (a trial count, not a flow step); final-10's sign-off result: see
+       runs/final-10.rst
+   * - CR-20
+     - The tree stage placed a balance buffer that takes the sinks of a net beside the
+       net's driver, however far the sinks lay. On final-9 ``clkbuf_balance_76`` (BUFx4)
+       drove two far flip-flops over 14.6 fF of wire: clock slew 91.1 ps at TT at
+       sign-off, against 60 ps. No flow stage measured clock slew at typical.
+     - high
+     - The buffer stands at the centre of its sinks' pins (``flow/clock_balance.tcl``).
+       Each stage's timing has a functional session at TT, and its summary fails on a
+       clock-pin slew over 60 ps.
+     - tests/flow/test_stage_summary.py; the tree and route stage summaries of final-10;
+       check ``clocks`` of its sign-off run
+     - on the first tree database of final-10 (the old placement of the buffer) the TT
+       session read 132.0 ps at ``u_input_stage.beat_data[20]``, the pin of final-9's
+       miss; after the change 41.1 ps at that pin in the tree stage and 32.8 ps at worst
+       in the route stage; final-10's sign-off result: see runs/final-10.rst
