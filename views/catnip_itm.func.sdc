@@ -42,14 +42,14 @@ set_false_path -hold -from [get_ports rst_n]
 # end of constraints/catnip_itm.ports.sdc
 
 # video ports at the mean clock arrival
-# port delays on vclk count from u_expander.linear_q[0]$_SDFF_PP1_/CLK, the register clock pin nearest the mean vclk arrival at every corner on the hand-off block (mean and this pin: ss 440.4 and 440.4 ps, tt 325.0 and 325.0 ps, ff 259.4 and 259.4 ps)
-set_input_delay -clock vclk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -max 370 $video_inputs
-set_input_delay -clock vclk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -min 0 $video_inputs
-set_output_delay -clock vclk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -max 460 $video_outputs
-set_output_delay -clock vclk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -min 0 $video_outputs
+# port delays on vclk count from u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK, the register clock pin nearest the mean vclk arrival at every corner on the hand-off block (mean and this pin: ss 441.1 and 441.1 ps, tt 325.6 and 325.6 ps, ff 259.9 and 259.9 ps)
+set_input_delay -clock vclk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -max 370 $video_inputs
+set_input_delay -clock vclk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -min 0 $video_inputs
+set_output_delay -clock vclk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -max 460 $video_outputs
+set_output_delay -clock vclk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -min 0 $video_outputs
 
 # scan ports idle in this mode and are timed with the video budgets
-set_input_delay -clock vclk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -max 370 $scan_inputs
-set_input_delay -clock vclk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -min 0 $scan_inputs
-set_output_delay -clock vclk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -max 460 $scan_outputs
-set_output_delay -clock vclk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -min 0 $scan_outputs
+set_input_delay -clock vclk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -max 370 $scan_inputs
+set_input_delay -clock vclk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -min 0 $scan_inputs
+set_output_delay -clock vclk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -max 460 $scan_outputs
+set_output_delay -clock vclk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -min 0 $scan_outputs

@@ -41,12 +41,12 @@ set_false_path -hold -from [get_ports rst_n]
 # end of constraints/catnip_itm.ports.sdc
 
 # ports at the mean scan clock arrival: the tester's budget of 2 ns each way
-# port delays on scan_clk count from u_expander.linear_q[0]$_SDFF_PP1_/CLK, the register clock pin nearest the mean scan_clk arrival at every corner on the hand-off block (mean and this pin: ss 445.1 and 445.1 ps, tt 328.1 and 328.1 ps, ff 261.4 and 261.4 ps)
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -max 2000 $scan_inputs
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -min 0 $scan_inputs
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -max 2000 $scan_outputs
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -min 0 $scan_outputs
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -max 2000 $video_inputs
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -min 0 $video_inputs
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -max 2000 $video_outputs
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_expander.linear_q[0]$_SDFF_PP1_/CLK}] -min 0 $video_outputs
+# port delays on scan_clk count from u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK, the register clock pin nearest the mean scan_clk arrival at every corner on the hand-off block (mean and this pin: ss 444.6 and 444.6 ps, tt 327.9 and 327.9 ps, ff 261.2 and 261.2 ps)
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -max 2000 $scan_inputs
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -min 0 $scan_inputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -max 2000 $scan_outputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -min 0 $scan_outputs
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -max 2000 $video_inputs
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -min 0 $video_inputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -max 2000 $video_outputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_input_stage.u_ack_queue.departure_clock[3]$_SDFF_PP0_/CLK}] -min 0 $video_outputs
