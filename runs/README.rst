@@ -242,6 +242,17 @@ tree on, hold is given at SS and FF and the cell count includes tree and hold bu
      - 55,927
      - 9,480
      - 347.0 x 235.4
+   * - final-10
+     - 4711fc7
+     - clean checkout to GDS with the trunk planner and balance fixes (flow at e6d5be4), views, make signoff and release run at 5145a1c (SIGNOFF PASS)
+     - +12.6 (sign-off)
+     - 0
+     - +3.4 SS, +1.7 TT, +0.6 FF (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers, routing and parasitics checks pass
+     - 55,917
+     - 9,479
+     - 347.0 x 235.4
 
 Placed cells exclude taps (9,183 to 9,847). Records: place-0.rst, synth-trials.rst, synth-size.rst,
 place-1.rst, place-2.rst, place-3.rst, place-4.rst, cts-1.rst, route-1.rst, route-2.rst, cts-2.rst,
@@ -251,9 +262,10 @@ grid-eco.rst, trunk-trials.rst, final-5.rst, final-5-reports.rst, final-6.rst,
 final-6-reports.rst, host-trials.rst (where two builds part: trials gr1 and pl1 to pl7),
 hold-trials.rst (hold-diag, scan-restitch, cts1, eco-margin-10), trunk-preroute.rst (trial
 dr1), final-7.rst, final-7-reports.rst, ir-trace.rst (final-6 against final-7), final-8.rst,
-final-8-reports.rst, release-1.1.rst, final-9.rst and final-9-release-run.rst. The layout
-picture place.png is from place-4, final.png (M3 to M5) from final-9; signoff.csv holds the
-figures of the whole sign-off run of ``make signoff`` on final-9. From route-2 on, timing is on
+final-8-reports.rst, release-1.1.rst, final-9.rst, final-9-release-run.rst, final-10.rst
+and final-10-release-run.rst. The layout picture place.png is from place-4, final.png (M3
+to M5) from final-10; signoff.csv holds the figures of the whole sign-off run of ``make
+signoff`` on final-10. From route-2 on, timing is on
 the extracted parasitics, each mode and corner in a session of its own.
 
 Function checks in the whole sign-off run on final-6 (commit 11d9a49, RTL 112e005):

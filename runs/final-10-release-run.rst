@@ -72,4 +72,55 @@ to ``u_highlight_seg.segment_bin[3][7]`` SI, in every mode), clock skew 58.8 ps,
 wire 285,037 um, 55,917 placed cells, utilization 54.0%. Power, IR drop and hold at a
 memory input rest on the memories' typical-only views and are estimates.
 
-Run 2, at 5145a1c (signoff/pending emptied): see below.
+Run 2, at 5145a1c (signoff/pending emptied), 31 minutes; its routing check was the last to
+end (1,661 s). Its figures equal run 1's. Verdict::
+
+    SIGNOFF PASS catnip_itm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Checks of run 2, as the run printed them:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    6 of 6 items passed, 34 s
+    PASS  design       14 of 14 items passed, 40 s
+    PASS  equiv        6 of 6 items passed, 45 s
+    PASS  bench        16 of 16 items passed, 57 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 104 s
+    PASS  crossings    6 of 6 items passed, 129 s
+    PASS  gatesim      24 of 24 items passed, 366 s
+    PASS  lvs          7 of 7 items passed, 397 s
+    PASS  rtl          7 of 7 items passed, 533 s
+    PASS  placement    4 of 4 items passed, 555 s
+    PASS  power        4 of 4 items passed, 770 s
+    PASS  grid         7 of 7 items passed, 781 s
+    PASS  mutants      2 of 2 items passed, 836 s
+    PASS  electrical   19 of 19 items passed, 990 s
+    PASS  parasitics   3 of 3 items passed, 992 s
+    PASS  corners      14 of 14 items passed, 993 s
+    PASS  slack        54 of 54 items passed, 994 s
+    PASS  macros       11 of 11 items passed, 1021 s
+    PASS  ir           2 of 2 items passed, 1081 s
+    PASS  exceptions   3 of 3 items passed, 1255 s
+    PASS  constrained  26 of 26 items passed, 1255 s
+    PASS  clocks       15 of 15 items passed, 1255 s
+    PASS  sdc          30 of 30 items passed, 1255 s
+    PASS  drc          3 of 3 items passed, 1288 s
+    PASS  routing      5 of 5 items passed, 1661 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+
+``make signoff`` at 5145a1c, beside run 2, found every stage up to date and ended::
+
+    passed: signoff scan_flush fourstate rules stage_summary
+    MAKE SIGNOFF PASS
+
+Its whole sign-off run (``--record``) ended SIGNOFF PASS; the rule report read 0
+violations in reserved M7, clock trunks and padding, with 6,702 M7 shapes judged, 6,568 of
+them of vias. runs/signoff.csv is that run's record.

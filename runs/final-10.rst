@@ -1,5 +1,5 @@
 final-10: a clean build with the trunk planner and the clock balance fixed
-=========================================================================
+==========================================================================
 
 Run: a fresh clone of the repository with an empty build folder, on this machine (15
 cores, 47 GB), with the Makefile's thread counts (``THREADS`` 4 up to placement,
@@ -80,4 +80,10 @@ final-9. It is not configured as sign-off's check is, and its count is not used 
 Sign-off
 --------
 
-See the release run record, runs/final-10-release-run.rst.
+The release run at 5145a1c ends SIGNOFF PASS with 30 checks passed, and ``make signoff``
+at that commit ends MAKE SIGNOFF PASS (runs/final-10-release-run.rst). The first release
+run, at d35900a, failed only on final-9's three pending rows, since nothing failed under
+them any more. Figures: setup +12.6 ps at SS, hold +3.4 ps at SS, +1.7 ps at TT and
++0.6 ps at FF (``scan_in[4]`` to a scan input), clock skew 58.8 ps, port skew 23.8 ps,
+clock slew 32.8 ps at TT, power 107.2 mW, IR drop 1.646% on VDD and 2.062% on VSS
+(estimates, as is hold at a memory input).
